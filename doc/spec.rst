@@ -27,15 +27,20 @@ Every channel delivers one output per nine cycles over a whole layer.
 
 The workload run of the testbench prints two figures.
 
-===========================  ====================================================  ======
-figure                       definition                                            goal
-===========================  ====================================================  ======
-``pw_macs_per_cycle``        128 x result words / cycles from the first to the     >= 128
-                             last result word of a pointwise layer, plus one
-``dw_cycles_per_output``     cycles from the first to the last result word that    <= 9
-                             holds channel 0, divided by channel 0's outputs
-                             less one, over a whole depthwise layer
-===========================  ====================================================  ======
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - goal
+   * - ``pw_macs_per_cycle``
+     - 128 x the result words of a pointwise layer / (``t1 - t0 + 1``), where
+       ``t0`` and ``t1`` are the cycles of its first and last result word
+     - at least 128
+   * - ``dw_cycles_per_output``
+     - cycles from the first to the last result word that holds channel 0,
+       divided by channel 0's outputs less one, over a whole depthwise layer
+     - at most 9
 
 Top ports
 ---------
@@ -142,10 +147,12 @@ padding, and a layer with several sets has no gap between its sets.
 Array timing
 ~~~~~~~~~~~~
 
-The array advances only on a cycle with a wavefront. A cycle without one (an
-input gap, a full output bank, a weight set that is not loaded yet) freezes
-every activation, weight, product, partial-sum and token register of all eight
-tiles in the same cycle. We count array time in advances: advance ``n`` is the
+The array advances only on a cycle with a wavefront, in both modes. A cycle
+without one (an input gap, a full output bank, a weight set that is not loaded
+yet) freezes every activation, weight, product, partial-sum and token register
+of all eight tiles in the same cycle, and in depthwise mode also the result
+registers, the register-file ports, the drain register and the tile's schedule
+state. The collector holds in the same cycle. We count array time in advances: advance ``n`` is the
 ``n``-th edge at which the array moves in this layer, and it loads wavefront
 ``n`` into the activation registers. The sequencer adds two advances after
 wavefront ``T + 30`` to drain the product and partial-sum stages.
@@ -238,10 +245,13 @@ columns of one output row and the first columns of the next fall into the same
 periods, with complementary cycles, so a layer takes ``S + 2`` periods of reads
 and each channel completes one output per period.
 
-A pixel is kept in the bank until its last read. Before each period ``q`` every
-pixel whose raster index lies below ``i * W + j`` of output ``q - 2`` (or 0) is
-freed. The reads of a period then lie within ``2W + 4`` entries of that bound,
-which fits the 128-entry ring for ``W`` up to 62.
+A pixel is kept in the bank until its last read. Before each period ``q`` (``q``
+>= 2) every pixel whose raster index lies below ``i * W + j + 2`` of output ``s =
+q - 2`` is freed, since the reads of output ``s`` that remain are of column ``j +
+2`` and every later output reads no pixel before it. From period ``S + 2`` on,
+the whole layer is freed. The reads of a period then span at most ``2W + 3``
+entries from that bound, which fits the 128-entry ring for ``W`` up to 62
+(127 entries). In pointwise mode a beat is freed once it has been read.
 
 Accumulation and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +273,12 @@ advance     action
 ``n + 3``   Wd writes ``result[d]`` back into the entry
 ==========  ===================================================================
 
-The write-back of an update lands at the same edge as the add of the next
-update. When two consecutive updates of a PE name the same entry, the second
-takes ``result[d]`` as its operand instead of the entry (the write-back bypass).
+The write-back of an update lands at the same edge as the add of the update
+read one advance later. When the updates read at advances ``n`` and ``n + 1``
+name the same entry, the second takes ``result[d]`` as its operand instead of
+the entry (the write-back bypass). In every other case the operand is the entry,
+which by then holds the earlier write-back, also where idle cycles lie between
+two updates of one output (at the start and the end of a layer).
 An entry is final after the write-back of its last update, at advance ``9s +
 23``.
 
@@ -392,8 +405,9 @@ cases:
 - an offset above 0x020;
 - a write to ``ID``, ``STATUS`` or ``WORD_COUNT``;
 - a write of 1 to ``START`` while a layer is busy or a start is in flight, or
-  with a shape outside its range (``PIXELS`` below 64, ``SETS`` of 0, ``W``
-  outside 3 to 62, ``H`` below 3);
+  with a shape of the selected mode outside its range (pointwise: ``PIXELS``
+  below 64 or ``SETS`` of 0; depthwise: ``W`` outside 3 to 62 or ``H`` below
+  3); the shape register of the other mode is not checked;
 - while the APB side sees the core in reset: a write to ``START`` or
   ``IRQ_STATUS``, and a read of ``STATUS``, ``IRQ_STATUS`` or ``WORD_COUNT``.
 
