@@ -390,9 +390,11 @@ offset      name              access  reset        fields
 ==========  ================  ======  ===========  ===========================================
 
 ``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT`` read a copy of the core's status
-that is renewed by a handshake every few core cycles, so a read can lag the core
-by up to about 10 core cycles and 4 ``pclk`` cycles. ``irq`` is ``done
-pending`` AND ``IRQ_ENABLE[0]``, driven from a core-clock flop.
+that is renewed by a request and acknowledge loop, so a read can lag the core by
+up to six ``pclk`` cycles (60 ns). ``STATUS[0]`` reads 1 from the access that
+starts a layer until the copy shows the layer done, so a poll right after a
+start never sees the engine idle. ``irq`` is ``done pending`` AND
+``IRQ_ENABLE[0]``, driven from a core-clock flop.
 
 A write of 1 to ``START[0]`` copies ``MODE``, ``PW_SHAPE`` and ``DW_SHAPE`` into
 a command register and sends it to the core by handshake. The core starts the
@@ -527,7 +529,8 @@ Scan
 ----
 
 The ASAP7 scan flops have no asynchronous reset, so every scanned flop has a
-synchronous reset or none. The flops of the reset synchronizers and the three
+synchronous reset or none. The flops of the reset synchronizers and of the
+two-flop synchronizers of the crossings, and the three
 asynchronously cleared interface flops (``act_ready``, ``wgt_ready`` and
 ``res_valid``) are not on a chain, since their asynchronous clear is what stops
 a transfer on the first edge of a reset. No chain mixes clocks or ends on the
