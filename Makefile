@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+BUILD := build
+BUILD_REAL = $(realpath $(BUILD))
+
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-eqcheck tile-check tile-early tile-depths clean-tile FORCE
+all: tile
+
+# CONTENT HASHES
+# A stage runs again only when the content of one of its inputs, its settings
+# or a tool version has changed. Each stage's stamp holds the hash of all of
+# these and is rewritten only when the hash differs, so file dates alone never
+# start a stage.
+# $(call stamp,WORDS), in the recipe of a stamp whose prerequisites are the inputs
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(1) $(TOOL_VERSIONS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,LOG,COMMAND): runs the command, which writes the log, keeps
+# its wall time beside the log, and shows the end of the log if it fails
+define timed
+@mkdir -p $(dir $(1))
+@echo "$(basename $(notdir $(1)))"
+@start=$$(date +%s); \
+if $(2); then echo "$$(( $$(date +%s) - start )) s" > $(basename $(1)).time; \
+else status=$$?; tail -40 $(1); exit $$status; fi
+endef
+
+# TILE
+TILE ?= $(BUILD)/dwc_tile
+RF_DEPTH ?= 16
+TILE_RTL ?= $(sort $(wildcard rtl/tile/*_pkg.sv)) \
+            $(sort $(filter-out %_pkg.sv,$(wildcard rtl/tile/*.sv))) \
+            rtl/common/dwc_clock_gate.sv
+TILE_SDC := constraints/dwc_tile.func.sdc
+TILE_FLOW := flow/dwc_tile
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+tile: tile-place tile-views
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-place: $(TILE)/3_place.odb
+tile-views: $(TILE)/views/dwc_tile.lef
+
+$(TILE)/.stamp/synth: $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
+	$(call stamp,RF_DEPTH=$(RF_DEPTH) $(TILE_RTL))
+
+$(TILE)/1_synth.v: $(TILE)/.stamp/synth
+	@rm -rf $(TILE)/stages
+	$(call timed,$(TILE)/logs/1_synth.log,$(call synthesize,dwc_tile,$(TILE_RTL),RF_DEPTH=$(RF_DEPTH),$(TILE_SDC),$@,$(TILE)/stages,$(TILE)/reports,$(TILE)/logs/1_synth.log))
+
+$(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl $(FLOW_LIB) $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
+	$(call timed,$(TILE)/logs/2_floorplan.log,$(call layout,$(TILE_FLOW)/floorplan.tcl,$(TILE),$(TILE)/logs/2_floorplan.log))
+
+$(TILE)/.stamp/place: $(TILE)/2_floorplan.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(FLOW_LIB) $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/3_place.odb: $(TILE)/.stamp/place
+	$(call timed,$(TILE)/logs/3_place.log,$(call layout,$(TILE_FLOW)/place.tcl,$(TILE),$(TILE)/logs/3_place.log))
+
+$(TILE)/3_place.def $(TILE)/3_place.v: $(TILE)/3_place.odb
+
+# Views for the top: the abstract and one timing model for each corner.
+$(TILE)/.stamp/views: $(TILE)/3_place.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl $(FLOW_LIB) $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/views/dwc_tile.lef: $(TILE)/.stamp/views
+	@mkdir -p $(TILE)/views
+	@sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE)/views/dwc_tile.views.sdc
+	$(call timed,$(TILE)/logs/4_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),SS,$(TILE)/logs/4_views_ss.log))
+	$(call timed,$(TILE)/logs/4_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),FF,$(TILE)/logs/4_views_ff.log))
+
+# The last netlist of the flow against the RTL, in functional mode.
+tile-eqcheck: $(TILE)/3_place.v
+	@mkdir -p $(TILE)/logs
+	@echo eqcheck
+	@$(call equivalence_inputs,$(BUILD_REAL)/$(notdir $(TILE))/eqcheck,dwc_tile,$(abspath $(TILE_RTL)),RF_DEPTH=$(RF_DEPTH),$(TILE)/3_place.v,$(TILE)/stages,scan_out,scan_en=0,$(TILE)/logs/eqcheck.log)
+	@($(call equivalence,$(BUILD_REAL)/$(notdir $(TILE))/eqcheck,$(abspath $(TILE)/logs/eqcheck.log))) || { tail -20 $(TILE)/logs/eqcheck.log; exit 1; }
+	@tail -1 $(TILE)/logs/eqcheck.log
+
+tile-check: $(TILE)/3_place.def
+	python3 scripts/check_floorplan.py --def $(TILE)/3_place.def --settings $(TILE)/reports/3_place.settings \
+	    --limits signoff/dwc_tile.limits.toml
+
+# Constraints and taps of the placed tile, by the sign-off command.
+tile-early: $(TILE)/3_place.def
+	signoff run signoff/dwc_tile.toml --early $(TILE)/3_place.def
+
+# Cell counts over the accepted register-file depths.
+TILE_DEPTHS := 12 16 20 24
+tile-depths: $(foreach depth,$(TILE_DEPTHS),$(TILE)/depth/$(depth)/reports/synth_counts.txt)
+	@for depth in $(TILE_DEPTHS); do \
+	    echo "RF_DEPTH $$depth: $$(tr '\n' ' ' < $(TILE)/depth/$$depth/reports/synth_counts.txt)"; \
+	done | tee $(TILE)/depth/counts.txt
+
+.PRECIOUS: $(TILE)/depth/%/.stamp
+$(TILE)/depth/%/.stamp: $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
+	$(call stamp,RF_DEPTH=$* $(TILE_RTL))
+
+$(TILE)/depth/%/reports/synth_counts.txt: $(TILE)/depth/%/.stamp
+	@rm -rf $(TILE)/depth/$*/stages
+	$(call timed,$(TILE)/depth/$*/logs/synth.log,$(call synthesize,dwc_tile,$(TILE_RTL),RF_DEPTH=$*,$(TILE_SDC),$(TILE)/depth/$*/1_synth.v,$(TILE)/depth/$*/stages,$(TILE)/depth/$*/reports,$(TILE)/depth/$*/logs/synth.log))
+
+clean-tile:
+	rm -rf $(TILE)
+
+-include flow/varna_dwc/varna_dwc.mk

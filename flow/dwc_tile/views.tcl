@@ -1,0 +1,17 @@
+source flow/dwc_tile/setup.tcl
+
+# Each corner is written in a session of its own, from constraints without
+# the driving cells, so that the model's arcs hold neither the other
+# corner's clock to output nor the top's clock buffer.
+read_db $build_dir/3_place.odb
+flow_read_sdc $build_dir/views/$design.views.sdc
+flow_set_rc
+
+# The models hold the Liberty tables alone, as sign-off reads a block.
+set_signoff_aim -off
+estimate_parasitics -placement
+
+if {$corner eq "SS"} {
+    write_abstract_lef $build_dir/views/$design.lef
+}
+write_timing_model -library_name ${design}_[string tolower $corner] $build_dir/views/${design}_[string tolower $corner].lib
