@@ -32,7 +32,7 @@ endef
 
 # TILE
 TILE ?= $(BUILD)/dwc_tile
-RF_DEPTH ?= 16
+RF_DEPTH ?= 24
 TILE_RTL ?= $(sort $(wildcard rtl/tile/*_pkg.sv)) \
             $(sort $(filter-out %_pkg.sv,$(wildcard rtl/tile/*.sv))) \
             rtl/common/dwc_clock_gate.sv
