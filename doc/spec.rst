@@ -349,8 +349,10 @@ Output banks
 The result words of a layer fill the two 256-word output banks in ping-pong.
 The collector fills one bank from entry 0 while the other drains to the result
 port. A bank is handed to the drain when it holds 256 words, or at the end of a
-layer with the words it has. The drain reads a bank in order, from entry 0, and
-returns it when its last word has been accepted at the port. If the filling
+layer with the words it has. The drain reads a bank in order, from entry 0, into the result buffers of the
+lane groups, and returns it as soon as its last word has been read. The
+buffers hold the words that the port has not yet accepted, so a bank swap costs
+no cycle at the port. If the filling
 bank is full while the other is still draining, the array freezes until the
 other bank returns. The sequencer stops issuing wavefronts early enough that
 the words already past ``u_tile7`` fit.

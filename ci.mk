@@ -1,0 +1,39 @@
+# CONTINUOUS INTEGRATION
+# The landing checks: the sign-off command's lock, design, bench and mutant
+# checks of the top, the project's own model, unit and tile tests, the tile's
+# flow through placement with its equivalence and floorplan checks, and the
+# early sign-off run of both levels.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-bench ci-model ci-unit ci-tile-test ci-tile-flow ci-tile-early ci-top-early
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run signoff/varna_dwc.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_top
+
+ci-model:
+	python3 model/check_schedule.py
+
+ci-unit:
+	BUILD_DIR=$(CI_OUT)/unit tests/unit/run_apb_cdc.sh
+
+ci-tile-test:
+	BUILD_DIR=$(CI_OUT)/tile_test tests/tile/run.sh
+
+ci-tile-flow: tile-place tile-eqcheck tile-check
+
+ci-tile-early: $(TILE)/3_place.def
+	signoff run signoff/dwc_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/early_tile
+
+ci-top-early: $(TOP)/1_synth.v
+	signoff run signoff/varna_dwc.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/early_top

@@ -1,0 +1,97 @@
+{
+ "top": "varna_dwc",
+ "files": [
+  "rtl/common/dwc_clock_gate.sv",
+  "rtl/common/dwc_reset_sync.sv",
+  "rtl/common/dwc_sync2.sv",
+  "rtl/tile/dwc_pe.sv",
+  "rtl/tile/dwc_psum_rf.sv",
+  "rtl/tile/dwc_tile.sv",
+  "rtl/tile/dwc_tile_ctrl.sv",
+  "rtl/top/dwc_apb_regs.sv",
+  "rtl/top/dwc_cdc.sv",
+  "rtl/top/dwc_out_collect.sv",
+  "rtl/top/dwc_res_drain.sv",
+  "rtl/top/dwc_seq.sv",
+  "rtl/top/dwc_skid.sv",
+  "rtl/top/dwc_skid_ctrl.sv",
+  "rtl/top/dwc_skid_res_slice.sv",
+  "rtl/top/dwc_skid_wgt.sv",
+  "rtl/top/dwc_sram_act_bank.sv",
+  "rtl/top/dwc_sram_kbuf.sv",
+  "rtl/top/dwc_sram_out_bank.sv",
+  "rtl/top/dwc_top_pipe.sv",
+  "rtl/top/varna_dwc.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "varna_dwc_tb",
+  "files": [
+   "tb/varna_dwc_ref_pkg.sv",
+   "tb/varna_dwc_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=backpressure +seed=1",
+   "+test=apb",
+   "+test=widths",
+   "+test=mode_switch",
+   "+test=reset_core +seed=1",
+   "+test=reset_apb +seed=1",
+   "+test=reset_handshake +seed=1"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/varna_dwc.py",
+ "macros": [
+  "dwc_tile",
+  "fakeregfile_128x64",
+  "fakeram_256x64",
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/varna_dwc/setup.tcl",
+  "sdc": [
+   "constraints/varna_dwc.func.sdc",
+   "constraints/varna_dwc.shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_pw_macs_per_cycle",
+  "claimed": 128
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
