@@ -18,6 +18,9 @@ synthesize = gatesyn tools/synth.tcl top $(1) sources "$(2)" params "$(3)" sdc $
     netlist $(5) stages $(6) reports $(7) threads $(THREADS) > $(8) 2>&1
 
 # LAYOUT
+# Settings of the layout tool's own, which the layout scripts source.
+LAYOUT_HOOKS := tools/hooks/layout.tcl
+
 # $(call layout,SCRIPT,BUILD_DIR,LOG), with FLOW_CORNER set for views
 layout = BUILD_DIR=$(2) laypnr -exit $(1) > $(3) 2>&1
 layout_corner = FLOW_CORNER=$(3) BUILD_DIR=$(2) laypnr -exit $(1) > $(4) 2>&1
