@@ -5,7 +5,8 @@ include tools/tools.mk
 BUILD := build
 BUILD_REAL = $(realpath $(BUILD))
 
-.PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-eqcheck tile-check tile-early tile-depths clean-tile FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-signoff \
+        tile-eqcheck tile-check tile-early tile-depths clean-tile FORCE
 all: tile
 
 # CONTENT HASHES
@@ -30,6 +31,14 @@ if $(2); then echo "$$(( $$(date +%s) - start )) s" > $(basename $(1)).time; \
 else status=$$?; tail -40 $(1); exit $$status; fi
 endef
 
+# GDS AND PICTURES
+# Both use the open tools: KLayout merges the kit's cell layouts into the
+# routed DEF, and OpenROAD draws the layout.
+# $(call stream_gds,DEF,GDS,LOG)
+stream_gds = klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1
+# $(call picture,DEF,PNG,LOG)
+picture = DEF_FILE=$(1) IMAGE_FILE=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(3) 2>&1
+
 # TILE
 TILE ?= $(BUILD)/dwc_tile
 RF_DEPTH ?= 24
@@ -40,10 +49,13 @@ TILE_SDC := constraints/dwc_tile.func.sdc
 TILE_FLOW := flow/dwc_tile
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-tile: tile-place tile-views
+tile: tile-final tile-views
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/6_final.odb
+tile-final: $(TILE)/6_final.gds
 tile-views: $(TILE)/views/dwc_tile.lef
 
 $(TILE)/.stamp/synth: $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
@@ -53,13 +65,13 @@ $(TILE)/1_synth.v: $(TILE)/.stamp/synth
 	@rm -rf $(TILE)/stages
 	$(call timed,$(TILE)/logs/1_synth.log,$(call synthesize,dwc_tile,$(TILE_RTL),RF_DEPTH=$(RF_DEPTH),$(TILE_SDC),$@,$(TILE)/stages,$(TILE)/reports,$(TILE)/logs/1_synth.log))
 
-$(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl $(FLOW_LIB) $(TILE_SDC) FORCE
+$(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
 	$(call timed,$(TILE)/logs/2_floorplan.log,$(call layout,$(TILE_FLOW)/floorplan.tcl,$(TILE),$(TILE)/logs/2_floorplan.log))
 
-$(TILE)/.stamp/place: $(TILE)/2_floorplan.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(FLOW_LIB) $(TILE_SDC) FORCE
+$(TILE)/.stamp/place: $(TILE)/2_floorplan.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/3_place.odb: $(TILE)/.stamp/place
@@ -67,15 +79,48 @@ $(TILE)/3_place.odb: $(TILE)/.stamp/place
 
 $(TILE)/3_place.def $(TILE)/3_place.v: $(TILE)/3_place.odb
 
-# Views for the top: the abstract and one timing model for each corner.
-$(TILE)/.stamp/views: $(TILE)/3_place.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl $(FLOW_LIB) $(TILE_SDC) FORCE
+$(TILE)/.stamp/cts: $(TILE)/3_place.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/cts.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/4_cts.odb: $(TILE)/.stamp/cts
+	$(call timed,$(TILE)/logs/4_cts.log,$(call layout,$(TILE_FLOW)/cts.tcl,$(TILE),$(TILE)/logs/4_cts.log))
+
+# Global and detailed routing, fill and the final database, DEF and netlist.
+$(TILE)/.stamp/route: $(TILE)/4_cts.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/route.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE)/6_final.odb: $(TILE)/.stamp/route
+	$(call timed,$(TILE)/logs/5_route.log,$(call layout,$(TILE_FLOW)/route.tcl,$(TILE),$(TILE)/logs/5_route.log))
+
+$(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/6_final.odb
+
+# The GDS merges the routed DEF with the kit's cell layouts, and a picture
+# of the routed tile is drawn beside it.
+$(TILE)/.stamp/gds: $(TILE)/6_final.def flow/lib/stream_gds.py flow/lib/picture.tcl FORCE
+	$(call stamp)
+
+$(TILE)/6_final.gds: $(TILE)/.stamp/gds
+	$(call timed,$(TILE)/logs/6_gds.log,$(call stream_gds,$(TILE)/6_final.def,$@,$(TILE)/logs/6_gds.log))
+	$(call timed,$(TILE)/logs/6_picture.log,$(call picture,$(TILE)/6_final.def,$(TILE)/reports/tile.png,$(TILE)/logs/6_picture.log))
+
+# Views for the top: the abstract and one timing model for each corner, each
+# corner in a session of its own.
+$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/views/dwc_tile.lef: $(TILE)/.stamp/views
 	@mkdir -p $(TILE)/views
 	@sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE)/views/dwc_tile.views.sdc
-	$(call timed,$(TILE)/logs/4_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),SS,$(TILE)/logs/4_views_ss.log))
-	$(call timed,$(TILE)/logs/4_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),FF,$(TILE)/logs/4_views_ff.log))
+	$(call timed,$(TILE)/logs/7_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),SS,$(TILE)/logs/7_views_ss.log))
+	$(call timed,$(TILE)/logs/7_views_tt.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),TT,$(TILE)/logs/7_views_tt.log))
+	$(call timed,$(TILE)/logs/7_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),FF,$(TILE)/logs/7_views_ff.log))
+
+$(TILE)/views/dwc_tile_ss.lib $(TILE)/views/dwc_tile_tt.lib $(TILE)/views/dwc_tile_ff.lib: $(TILE)/views/dwc_tile.lef
+
+# The whole sign-off of the routed tile. It writes build/signoff/dwc_tile.
+tile-signoff: $(TILE)/6_final.gds $(TILE)/1_synth.v
+	@mkdir -p $(TILE)/logs
+	signoff run signoff/dwc_tile.toml > $(TILE)/logs/signoff.log 2>&1; status=$$?; tail -3 $(TILE)/logs/signoff.log; exit $$status
 
 # The last netlist of the flow against the RTL, in functional mode.
 tile-eqcheck: $(TILE)/3_place.v
@@ -112,3 +157,4 @@ clean-tile:
 	rm -rf $(TILE)
 
 -include flow/varna_dwc/varna_dwc.mk
+-include ci.mk

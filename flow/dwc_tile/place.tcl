@@ -6,7 +6,7 @@ flow_set_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every step aims at the slack that sign-off will read, crosstalk included.
-set_signoff_aim
+layout_aim_signoff
 
 # The tied SI net stays whole until the chains are stitched, so that repair
 # gives it no tie cell for each flop.
@@ -15,6 +15,16 @@ set_dont_touch [get_nets scan_si_tie]
 # GLOBAL PLACEMENT
 # Clocks are ideal until the tree is built.
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+unset_dont_touch [get_nets scan_si_tie]
+set chain_lengths [flow_scan_stitch $scan_inputs $scan_outputs]
+puts "scan chains of [join $chain_lengths {, }] flops"
+
+# PORT BUFFERS
+# Both directions are named, so that ports whose outside the constraints give
+# get a buffer too.
+buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -34,6 +44,7 @@ puts $settings "signal_layers $signal_layers"
 puts $settings "clock_layers $clock_layers"
 puts $settings "rf_pattern u_rf.*"
 puts $settings "rf_share_max_pct [expr {100 * $rf_share_max}]"
+puts $settings "scan_chains [join $chain_lengths ,]"
 close $settings
 
 write_db $build_dir/3_place.odb
@@ -41,7 +52,7 @@ write_def $build_dir/3_place.def
 write_verilog $build_dir/3_place.v
 
 # The same placement by the Liberty tables alone, for comparison.
-set_signoff_aim -off
+layout_aim_tables
 estimate_parasitics -placement
 set plain [open $report_dir/3_place.txt a]
 puts $plain "setup_wns_plain_ps [format %.1f [worst_slack -max]]"

@@ -3,13 +3,14 @@ source flow/dwc_tile/setup.tcl
 # Each corner is written in a session of its own, from constraints without
 # the driving cells, so that the model's arcs hold neither the other
 # corner's clock to output nor the top's clock buffer.
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
+set ::clock_tree_built 1
 flow_read_sdc $build_dir/views/$design.views.sdc
 flow_set_rc
+read_spef $build_dir/6_final.spef
 
 # The models hold the Liberty tables alone, as sign-off reads a block.
-set_signoff_aim -off
-estimate_parasitics -placement
+layout_aim_tables
 
 if {$corner eq "SS"} {
     write_abstract_lef $build_dir/views/$design.lef

@@ -1,15 +1,25 @@
 # PLATFORM
 
-proc flow_read_platform {corner} {
+# Reads the kit's LEF and the Liberty files of one corner (SS, TT or FF), or
+# of several, each then under its timing corner (slow, typical or fast).
+proc flow_read_platform {corners} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
+    set names [dict create SS slow TT typical FF fast]
+    if {[llength $corners] > 1} {
+        define_corners {*}[lmap corner $corners {dict get $names $corner}]
+    }
     # The kit ships two versions of some libraries: the first is taken, as in synthesis.
-    foreach vt {RVT LVT SLVT} {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    foreach corner $corners {
+        set options {}
+        if {[llength $corners] > 1} { set options [list -corner [dict get $names $corner]] }
+        foreach vt {RVT LVT SLVT} {
+            foreach group {SEQ INVBUF SIMPLE AO OA} {
+                read_liberty {*}$options [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+            }
         }
     }
 }
@@ -21,12 +31,16 @@ proc flow_set_rc {} {
 # CHECKS
 
 # Reads constraints and fails on any warning of the timer, such as a name
-# that matches nothing.
+# that matches nothing. STA-1122 is left out, since it only tells of arcs of
+# the kit's FF Liberty that its SS Liberty lacks, the first time a session
+# with both corners is timed.
 proc flow_read_sdc {file} {
     with_output_to_variable text { read_sdc $file }
     puts -nonewline $text
-    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $text]} {
-        error "the constraints of $file warn, see above"
+    foreach line [split $text \n] {
+        if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line] && ![string match {*STA-1122*} $line]} {
+            error "the constraints of $file warn, see above"
+        }
     }
 }
 
@@ -56,12 +70,14 @@ proc flow_check_design {} {
 
 # AREA
 
+# Cell area without fill and decap cells (LEF class CORE SPACER).
 proc flow_cell_area {{pattern *}} {
     set block [ord::get_db_block]
     set area 0
     foreach inst [$block getInsts] {
         if {![string match $pattern [$inst getName]]} continue
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
     expr {$area / double([$block getDbUnitsPerMicron]) ** 2}
@@ -164,6 +180,110 @@ proc flow_scan_swap {enable_net input_net {skip {}}} {
     return $count
 }
 
+# Stitches the scan flops into one chain for each pair of ports, by
+# location. The flops are cut into bands of equal count from south to north,
+# one for each chain, and each band is walked from east to west in upright
+# stripes, up one and down the next. Each flop's SI takes the QN of the one
+# before, so the chains invert. The tie cells that held SI and the scan
+# outputs are removed, and each output keeps the buffer that drove it.
+# Returns the length of each chain.
+proc flow_scan_stitch {inputs outputs {pattern SDFH*}} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set chains [llength $inputs]
+    set total [llength $flops]
+    set old_nets {}
+    set lengths {}
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set band [lrange $flops $first $last]
+
+        # STRIPES
+        # About as wide as the step between flops along a stripe.
+        set xs [lmap flop $band {lindex $flop 1}]
+        set ys [lmap flop $band {lindex $flop 2}]
+        set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+        set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        set count [llength $band]
+        set stripes [expr {max(1, round(sqrt($count * double($width) / $height)))}]
+        set east [tcl::mathfunc::max {*}$xs]
+        set order {}
+        for {set stripe 0} {$stripe < $stripes} {incr stripe} { lappend order {} }
+        foreach flop $band {
+            set stripe [expr {min($stripes - 1, int(($east - [lindex $flop 1]) * $stripes / double($width)))}]
+            lset order $stripe [linsert [lindex $order $stripe] end $flop]
+        }
+        set walk {}
+        for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+            set sorted [lsort -integer -index 2 [lindex $order $stripe]]
+            if {$stripe % 2} { set sorted [lreverse $sorted] }
+            lappend walk {*}$sorted
+        }
+
+        # WIRING
+        set input [$block findBTerm [lindex $inputs $chain]]
+        set previous [$input getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$input getName]]
+            $input connect $previous
+        }
+        foreach flop $walk {
+            set inst [lindex $flop 0]
+            set scan_input [$inst findITerm SI]
+            set old [$scan_input getNet]
+            if {$old ne "NULL"} { dict set old_nets [$old getName] $old }
+            $scan_input disconnect
+            $scan_input connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan]
+                $output connect $previous
+            }
+        }
+        set port_net [[$block findBTerm [lindex $outputs $chain]] getNet]
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "[lindex $outputs $chain] is not driven by a buffer"
+        }
+        set buffer_input [$driver findITerm A]
+        set old [$buffer_input getNet]
+        if {$old ne "NULL"} { dict set old_nets [$old getName] $old }
+        $buffer_input disconnect
+        $buffer_input connect $previous
+        lappend lengths [llength $walk]
+    }
+
+    # TIES
+    dict for {name net} $old_nets {
+        set loads 0
+        set ties {}
+        foreach iterm [$net getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                lappend ties [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            foreach tie $ties { odb::dbInst_destroy $tie }
+            odb::dbNet_destroy $net
+        }
+    }
+    return $lengths
+}
+
 # REPORTS
 
 # Area and utilization, and with timed set the setup slack and worst paths.
@@ -172,13 +292,18 @@ proc flow_report {stage file {timed 1}} {
     puts $out "stage $stage"
     puts $out "cell_area_um2 [format %.1f [flow_cell_area]]"
     puts $out "utilization_pct [format %.2f [flow_utilization]]"
-    set instances [[ord::get_db_block] getInsts]
+    set instances [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set inst
+    }]
     set slvt [llength [lsearch -all [lmap inst $instances {[$inst getMaster] getName}] *_SL]]
     puts $out "instances [llength $instances]"
     puts $out "slvt_pct [format %.1f [expr {100.0 * $slvt / [llength $instances]}]]"
     if {$timed} {
         puts $out "setup_wns_ps [format %.1f [worst_slack -max]]"
         puts $out "setup_tns_ps [format %.1f [total_negative_slack -max]]"
+        puts $out "hold_wns_ps [format %.1f [worst_slack -min]]"
+        puts $out "hold_tns_ps [format %.1f [total_negative_slack -min]]"
         puts $out "slew_violations [sta::max_slew_violation_count]"
         puts $out "capacitance_violations [sta::max_capacitance_violation_count]"
         puts $out "fanout_violations [sta::max_fanout_violation_count]"
