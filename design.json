@@ -52,6 +52,8 @@
   "top": "varna_dwc_tb",
   "files": [
    "tb/varna_dwc_ref_pkg.sv",
+   "tb/varna_dwc_tb_if.sv",
+   "tb/varna_dwc_bench_pkg.sv",
    "tb/varna_dwc_tb.sv"
   ],
   "inc": [],
@@ -62,13 +64,16 @@
   "plusargs": [
    "+test=workload",
    "+test=backpressure +seed=1",
-   "+test=apb",
-   "+test=widths",
-   "+test=mode_switch",
-   "+test=reset_core +seed=1",
-   "+test=reset_apb +seed=1",
-   "+test=reset_handshake +seed=1"
-  ]
+   "+test=backpressure +seed=2",
+   "+test=apb +seed=3",
+   "+test=widths +seed=4",
+   "+test=mode_switch +seed=5",
+   "+test=reset_core +seed=6",
+   "+test=reset_apb +seed=7",
+   "+test=reset_start +seed=8",
+   "+test=reset_clear +seed=9"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/varna_dwc.py",

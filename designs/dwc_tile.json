@@ -40,6 +40,8 @@
    "rtl/top/dwc_top_pipe.sv",
    "rtl/top/varna_dwc.sv",
    "tb/varna_dwc_ref_pkg.sv",
+   "tb/varna_dwc_tb_if.sv",
+   "tb/varna_dwc_bench_pkg.sv",
    "tb/varna_dwc_tb.sv"
   ],
   "inc": [],
@@ -50,7 +52,8 @@
   "instance": "dut.u_tile0",
   "plusargs": [
    "+test=workload"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/varna_dwc.py",
