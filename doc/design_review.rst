@@ -7,9 +7,9 @@ reported the faults they could show. A second reading of the plan against the
 requirements added DR-12 to DR-14. Every fix below went into the plan or the
 specification before the RTL was written, and no requirement was eased.
 
-The test column names the testbench run (``+test=NAME``), the tile-level test
-or the flow run that covers the case. Runs are listed in the verification plan
-of the README.
+The last column names the testbench run (``+test=NAME`` in ``design.json``),
+the tile-level test (``tests/tile/run.sh``), the schedule check or the flow run
+that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ of the README.
      - The swap runs in a chain of its own and enters row 0 with the set's
        first wavefront, so row ``r`` loads the new weights at the advance at
        which it loads the set's first pixel.
-     - bench ``workload`` and ``pw_stress`` (three and four sets back to
-       back, every word checked); tile-level pointwise check
+     - bench ``workload`` and ``backpressure`` (three and four sets back
+       to back, every word checked); tile-level pointwise check
    * - DR-2
      - At ``RF_DEPTH`` 12 with the order kj = 0, 1, 2, an output is written
        back in the cycle that the next output on the same entry reads it, and
@@ -46,9 +46,9 @@ of the README.
      - ``res_ready`` drives the hold select of ``res_valid`` and all result
        flops directly; a registered copy stops the drain; the result slices
        cover the drain's round trip.
-     - bench ``pw_stress`` and ``dw_stress`` (random and long ``res_ready``
-       stalls, held word checked on the pins); placed slack of the
-       ``res_ready`` paths
+     - bench ``backpressure`` (random and long ``res_ready`` stalls, every
+       refused word checked on the pins in the next cycle); placed slack of
+       the ``res_ready`` paths
    * - DR-4
      - The words of one depthwise period hold different pixels for different
        tiles, since each tile's words take a different time to leave the
@@ -57,8 +57,8 @@ of the README.
      - Each tile drains at the first slot after completion. The specification
        gives the lag of each tile and lane, the word layout, the flush and the
        bank swaps in whole periods.
-     - bench ``dw_stress`` (``dw_wide`` spans a bank swap and a layer end,
-       against the model's layout)
+     - bench ``backpressure`` and ``widths`` (``dw_wide`` spans bank swaps
+       and a layer end, against the model's layout)
    * - DR-5
      - Each output row spends two idle columns at its start, so a 32-column
        row takes 9.6 cycles an output.
@@ -75,15 +75,17 @@ of the README.
        handshake clear on either reset, the APB side answers core-touching
        accesses with PSLVERR while the core is in reset, and ``rst_n`` lasts
        at least 40 ns.
-     - bench ``reset_sweep`` and ``reset_core`` (each reset alone in every
-       cycle of a start and a clear handshake; APB access during core reset)
+     - bench ``reset_start``, ``reset_clear`` and ``reset_core`` (each reset
+       alone and both, in 0.9 ns steps through a start and a clear
+       handshake; APB access during core reset)
    * - DR-7
      - A one-cycle ``act_valid`` gap leaves an entry unread while the partial
        sums move on, and 31 sums in flight each miss a channel.
      - high
      - The wavefront valid reaches every tile through pipelines of equal
        length and freezes every array register of all tiles in the same cycle.
-     - bench ``pw_stress`` (gaps of 1 to N cycles, output-bank-full stalls)
+     - bench ``backpressure`` (input gaps, output-bank-full stalls in both
+       modes)
    * - DR-8
      - A synchronously cleared ``act_ready`` is still 1 at the first edge of
        reset, so the host counts a beat that the skid then clears.
@@ -112,7 +114,8 @@ of the README.
      - medium
      - A tile of about 64 x 100 um and a top of about 624 x 178 um, derived
        again from measured areas at RTL freeze.
-     - tile and top placed utilization (``scripts/check_floorplan.py``)
+     - tile and top placed utilization (``scripts/check_floorplan.py`` and
+       the top's flow report)
    * - DR-12
      - Weight sets of 16 pixels run back to back: the next set must enter the
        single shadow chain while rows 17 to 31 still hold the previous set
@@ -121,8 +124,8 @@ of the README.
      - A set may enter the chain only after the previous swap has left row
        31. ``PIXELS`` is at least 64, which also hides the 16-word load, and
        a start with fewer is refused with PSLVERR. A host pads a short set.
-     - bench ``workload`` and ``pw_stress`` (64-pixel sets back to back);
-       bench ``apb`` (``PIXELS`` = 63 refused)
+     - bench ``workload`` and ``backpressure`` (64-pixel sets back to back);
+       bench ``apb`` and ``widths`` (``PIXELS`` = 63 refused)
    * - DR-13
      - Depthwise rows of 64 pixels need 129 ring entries at once, so the
        banks fill, ``act_ready`` falls and the sequencer waits for a pixel
@@ -131,7 +134,7 @@ of the README.
      - Each pixel is sent once and kept until its last read; ``W`` is at most
        62, which needs at most 128 entries, and a wider start is refused.
      - ``model/check_schedule.py`` (ring span for ``W`` = 3 to 62, fails at
-       63); bench ``dw_stress`` (``W`` = 62) and ``apb`` (``W`` = 63 refused)
+       63); bench ``widths`` (``W`` = 62 runs, ``W`` = 63 refused)
    * - DR-14
      - The lag of a drained word differs between the lanes of one tile, so a
        single lag per tile gives the host a wrong word layout.
