@@ -1,0 +1,84 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at SS with 5% OCV and
+the specification's uncertainty; hold is at FF. Placement rows have ideal
+clocks. Area is standard-cell area, and utilization follows the
+specification's definition of each level. The commit is the one whose files
+made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - tile-first-synthesis
+     - dwc_tile, RF_DEPTH 16
+     - placement
+     - +18.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,650 (50.8%)
+     - 064392f
+   * - tile-depth-24
+     - dwc_tile, RF_DEPTH 24
+     - placement
+     - +17.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,835 (51.0%)
+     - 8098103
+   * - tile-backend-A
+     - dwc_tile
+     - clock tree
+     - -52.5
+     - -4,010
+     - +0.9
+     - n/a
+     - n/a
+     - 1,987 (55.2%)
+     - not committed
+   * - tile-backend-E
+     - dwc_tile
+     - GDS, full sign-off
+     - +36.5 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 1,931 (53.65%)
+     - 93a0dea
+   * - top-first-placement
+     - varna_dwc, tile views at RF_DEPTH 16
+     - placement
+     - +1.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,431 (51.93%)
+     - 809955b
+   * - top-placement-2
+     - varna_dwc, routed tile views
+     - placement
+     - +27.3
+     - 0
+     - -8.2 (before repair)
+     - n/a
+     - n/a
+     - 3,379 (51.97%)
+     - 9a5914c
+
+Records: ``tile_depth.rst``, ``tile_backend.rst`` and ``top_placement.rst``.

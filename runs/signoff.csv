@@ -1,0 +1,15 @@
+name,figure,value
+dwc_tile,bench_dw_cycles_per_output,8.9288
+dwc_tile,bench_pw_macs_per_cycle,128
+dwc_tile,cell_area_um2,1910.74
+dwc_tile,core_area_um2,3599.28
+dwc_tile,die_area_um2,3733.3
+dwc_tile,excepted_endpoints,0
+dwc_tile,exceptions,2
+dwc_tile,hold_slack_ns,0.01045
+dwc_tile,period_ns,0.941
+dwc_tile,power_mw,4.52795
+dwc_tile,setup_slack_ns,0.036459
+dwc_tile,synth_cells,10523
+dwc_tile,timed_endpoints,12720
+dwc_tile,wire_length_um,63154.2
