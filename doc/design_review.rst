@@ -38,7 +38,7 @@ that covers the case.
      - Order kj = 2, 1, 0, which leaves a drain window of 11 advances at
        ``RF_DEPTH`` 12 and 20 at 16.
      - tile-level depthwise test at ``RF_DEPTH`` 12, 16, 20 and 24;
-       ``model/check_schedule.py`` (fails with the old order); bench at 16
+       ``model/check_schedule.py`` (fails with the old order); bench at 24
    * - DR-3
      - A registered ``res_ready`` reaches the ``res_data`` flops of lane
        group 0 one cycle too late, and the host receives a torn word.
@@ -139,7 +139,7 @@ that covers the case.
      - The lag of a drained word differs between the lanes of one tile, so a
        single lag per tile gives the host a wrong word layout.
      - medium
-     - The specification gives the lag ``L(k, d)`` of each tile and lane and
+     - The interface document gives the lag ``L(k, d)`` of each tile and lane and
        derives the word layout, the flush and the bank swaps from it.
      - tile-level depthwise test (exit advance of every word);
        ``model/check_schedule.py`` (lag table); bench depthwise cases

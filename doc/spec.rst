@@ -10,8 +10,10 @@ APB register block, the sequencer and seven SRAMs. The core clock ``clk`` runs
 at 941 ps at SS, 0.63 V, 100 C. The APB clock ``pclk`` runs at 10 ns and is
 asynchronous to ``clk``.
 
-Arithmetic wraps in two's complement at 32 bits. There is no saturation and no
-rounding, since requantization is done downstream.
+What can be observed at the ports and registers (the streams, the layouts of
+beats, weight words and result words, the registers, the resets and the order
+of requests that meet) is specified in the Varna-DWC interface, whose names
+``T``, ``S``, ``PIXELS``, ``H`` and ``W`` are used here.
 
 Modes and figures
 -----------------
@@ -42,107 +44,8 @@ The workload run of the testbench prints two figures.
        divided by channel 0's outputs less one, over a whole depthwise layer
      - at most 9
 
-Top ports
----------
-
-All data ports are valid/ready on ``clk``. A transfer happens on a rising edge
-of ``clk`` at which valid and ready are both 1.
-
-======================  =====  =====  ========================================
-port                    dir    width  description
-======================  =====  =====  ========================================
-``clk``                 in     1      core clock
-``rst_n``               in     1      core reset, active low, asynchronous assert
-``act_valid``           in     1      activation beat valid
-``act_ready``           out    1      activation beat accepted
-``act_data``            in     256    one input-row bank entry (32 bytes)
-``wgt_valid``           in     1      weight beat valid
-``wgt_ready``           out    1      weight beat accepted
-``wgt_data``            in     64     one kernel-buffer word
-``res_valid``           out    1      result word valid
-``res_ready``           in     1      result word accepted
-``res_data``            out    128    one result word (four int32 lanes)
-``pclk``                in     1      APB clock
-``presetn``             in     1      APB reset, active low, asynchronous assert
-``psel``                in     1      APB select
-``penable``             in     1      APB enable
-``pwrite``              in     1      APB write
-``paddr``               in     12     APB byte address (4 KB window)
-``pwdata``              in     32     APB write data
-``prdata``              out    32     APB read data
-``pready``              out    1      APB ready
-``pslverr``             out    1      APB error response
-``irq``                 out    1      interrupt, level, active high, from a clk flop
-``scan_en``             in     1      scan shift enable
-``scan_in``             in     9      scan chain inputs
-``scan_out``            out    9      scan chain outputs
-======================  =====  =====  ========================================
-
-The host must hold a valid beat and its data until it is accepted. Ready may
-fall without a transfer. The engine follows the same rule on the result port.
-Each of ``act_valid``, ``act_data``, ``wgt_valid`` and ``wgt_data`` is captured
-into a pin flop every cycle, and ``act_ready`` and ``wgt_ready`` are driven
-from flops. ``res_valid`` and ``res_data`` are driven from flops, and the hold
-select of those flops is ``res_ready`` itself, so that a refused word stays on
-the pins in the next cycle.
-
-Scan chains 0 to 3 run through the eight tiles, chains 4 to 7 hold top flops
-on ``clk`` and chain 8 holds flops on ``pclk``. ``scan_en`` is 0 in functional
-mode.
-
-Streams
--------
-
-The activation port fills the four input-row banks. Each accepted beat is
-written into the next entry of all four banks, as a ring of 128 entries that
-is shared by all layers. Byte ``b`` of ``act_data`` (bits ``8b+7:8b``) is
-channel ``b``. Bank ``m`` holds bytes ``8m`` to ``8m+7`` and feeds tiles ``2m``
-and ``2m+1``. A beat is accepted only while the ring has a free entry. Each
-layer consumes a fixed number of beats in order, and the host may send the
-beats of a layer before or after its start.
-
-The weight port fills the kernel buffer, a ring of 256 words of 64 bits that is
-shared by all layers in the same way. Each layer consumes a fixed number of
-words in order.
-
-The result port delivers the words of each layer in order. Words of successive
-layers follow each other, and no word carries a layer boundary. The host
-counts words by the formulas below.
-
-==============  ==============================  =====================  ==============================
-mode            activation beats                weight words           result words
-==============  ==============================  =====================  ==============================
-pointwise       ``SETS * PIXELS + 31``          ``16 * SETS``          ``SETS * PIXELS``
-depthwise       ``H * W``                       40                     ``8 * ((H - 2) * (W - 2) + 4)``
-==============  ==============================  =====================  ==============================
-
-Pointwise layers
-----------------
-
-A pointwise layer applies ``SETS`` weight sets, one after the other, to a
-stream of pixels. Each set is applied to ``PIXELS`` consecutive pixels, so the
-layer has ``T = SETS * PIXELS`` pixels in all. Pixel ``p`` belongs to set
-``p / PIXELS``. Set ``j`` holds a signed int8 weight ``w[j][r][c]`` for each
-array row ``r`` (input channel, 0 to 31) and column ``c`` (output channel, 0
-to 3). Result word ``p`` holds, in lane ``c`` (bits ``32c+31:32c``)::
-
-    y[p][c] = sum over r of a[p][r] * w[p / PIXELS][r][c]     (mod 2**32)
-
-``PIXELS`` is at least 64 and ``SETS`` at least 1. The minimum lets the next
-set travel down the weight chain while the current set is in use, without a
-bubble (see Weight chain). A host with a smaller set pads it with pixels whose
-results it drops.
-
-Pre-skewed activations
-~~~~~~~~~~~~~~~~~~~~~~
-
-The host writes the activations pre-skewed. Beat ``e`` of the layer (``e`` = 0
-to ``T + 30``) holds in byte ``r`` the activation ``a[e - r][r]`` of pixel
-``e - r`` in channel ``r``, and any value where ``e - r`` lies outside 0 to
-``T - 1``. One bank read then yields the wavefront that every array row needs
-in the same cycle. Array row ``r`` multiplies pixel ``e - r`` when it holds
-wavefront ``e``. The first 31 and the last 31 beats of a layer are partly
-padding, and a layer with several sets has no gap between its sets.
+Pointwise array
+---------------
 
 Array timing
 ~~~~~~~~~~~~
@@ -152,12 +55,20 @@ without one (an input gap, a full output bank, a weight set that is not loaded
 yet) freezes every activation, weight, product, partial-sum and token register
 of all eight tiles in the same cycle, and in depthwise mode also the result
 registers, the register-file ports, the drain register and the tile's schedule
-state. The collector holds in the same cycle. We count array time in advances: advance ``n`` is the
-``n``-th edge at which the array moves in this layer, and it loads wavefront
-``n`` into the activation registers. The sequencer adds two advances after
-wavefront ``T + 30`` to drain the product and partial-sum stages.
+state. The collector holds in the same cycle. We count array time in advances.
+Advance ``n`` is the ``n``-th edge at which the array moves in this layer, and
+it loads wavefront ``n`` into the activation registers. The sequencer adds two
+advances after wavefront ``T + 30`` to drain the product and partial-sum
+stages.
 
-For PE ``(r, c)`` the stages are these.
+Each accepted activation beat is written into the next entry of all four
+input-row banks. Bank ``m`` holds bytes ``8m`` to ``8m + 7`` and feeds tiles
+``2m`` and ``2m + 1``. The host writes pointwise activations pre-skewed (the
+Varna-DWC interface, section Pointwise layers), so that one read of the four
+banks yields the wavefront that every array row needs in the same cycle, and
+the engine holds no skew registers. Array row ``r`` multiplies pixel
+``e - r`` when it holds wavefront ``e``. For PE ``(r, c)`` the stages are
+these.
 
 ==========  ===================================================================
 advance     register loaded
@@ -178,10 +89,9 @@ Weight chain
 Weights reach the array through a chain of 64-bit stages that starts at
 ``u_tile0``, fed from the kernel buffer, and runs west through the tiles. In
 pointwise mode each tile has two stages, which are the shadow weights of its
-rows. A set is 16 words, read from the kernel buffer in order. Word ``m``
-(``m`` = 0 to 15) ends in tile ``7 - m / 2`` and holds rows ``30 - 2m`` (bits
-31:0) and ``31 - 2m`` (bits 63:32). Byte ``c`` of each half is the weight of
-column ``c``.
+rows. Stage 0 holds the tile's rows 0 and 1, and stage 1 its rows 2 and 3. A
+set is 16 words, read from the kernel buffer in order, and word ``m`` ends in
+tile ``7 - m / 2``, in stage 1 for even ``m`` and stage 0 for odd ``m``.
 
 The active weight ``wact[r][c]`` is loaded from the shadow by a swap token that
 travels down the rows one row per advance in a chain of its own. The swap of
@@ -193,37 +103,25 @@ set ``j`` and every earlier pixel with set ``j - 1``.
 Set ``j + 1`` may enter the chain only after the swap of set ``j`` has left row
 31, since the shadow of each row holds set ``j`` until its swap. It must be
 complete in the chain before wavefront ``(j + 1) * PIXELS``. A set takes 16
-cycles to read and 7 more to reach ``u_tile7``, so ``PIXELS`` of 64 leaves
-about ten cycles of margin over the sequencer's pipeline. Set 0 is loaded
-before the first wavefront.
+cycles to read and 7 more to reach ``u_tile7``, so the minimum ``PIXELS`` of 64
+leaves about ten cycles of margin over the sequencer's pipeline, and the next
+set travels down the chain without a bubble. Set 0 is loaded before the first
+wavefront. The sequencer reads a kernel-buffer word only after it has been
+written.
 
-Depthwise layers
-----------------
-
-A depthwise layer convolves an ``H`` x ``W`` image of 32 channels with one
-3 x 3 kernel per channel, without padding and at stride 1. ``W`` is 3 to 62
-and ``H`` is 3 to 65535. The layer has ``S = (H - 2) * (W - 2)`` outputs per
-channel, numbered in raster order: output ``s`` is ``o[i][j]`` with ``i = s /
-(W - 2)`` and ``j = s mod (W - 2)``::
-
-    o[i][j][ch] = sum over ki, kj in 0..2 of x[i+ki][j+kj][ch] * w[ch][ki][kj]   (mod 2**32)
-
-The host sends each pixel once, in raster order, with all 32 channels in one
-beat and no skew (byte ``ch`` of the beat is channel ``ch``). Pixel ``x[a][b]``
-is beat ``a * W + b`` of the layer. The host splits a wider image into strips
-that overlap by two columns. A start with ``W`` outside 3 to 62 or ``H`` below
-3 is refused.
+Depthwise schedule
+------------------
 
 Taps
 ~~~~
 
 The 40 kernel-buffer words of a depthwise layer fill a chain of five 64-bit
-stages in each tile. Word ``m`` (``m`` = 0 to 39) ends in tile ``7 - m / 5``,
-stage ``4 - m mod 5``. Stage ``q`` of tile ``k`` holds tap ``t = 2q`` in bits
-31:0 and tap ``2q + 1`` in bits 63:32, and byte ``d`` of each half is the tap
-of channel ``4k + d``. Tap ``t`` is ``w[ki][kj]`` with ``t = 3 ki + kj``. Bits
-63:32 of stage 4 are not used. The taps stay in the chain for the whole layer,
-so the next layer's words enter only after its last update.
+stages in each tile. Word ``m`` ends in tile ``7 - m / 5``, stage
+``4 - m mod 5``, so stage ``q`` of tile ``k`` holds taps ``2q`` and ``2q + 1``
+of channels ``4k`` to ``4k + 3``. The taps stay in the chain for the whole
+layer, so the next layer's words enter only after its last update. The tag
+selects the tap into the multiplier's weight register at the same advance as
+the activation, so no tap multiplexer stands in series with the multiply.
 
 Schedule
 ~~~~~~~~
@@ -236,8 +134,8 @@ advance ``9q + c``. In that cycle every diagonal PE updates output::
     kj = 2 - c / 3
     ki = c mod 3
 
-with ``x[i+ki][j+kj]`` of output ``s = (i, j)`` and tap ``w[ki][kj]``, if ``0
-<= s < S``. Otherwise the cycle is idle: the array still advances, and no
+with ``x[i+ki][j+kj]`` of output ``s = (i, j)`` and tap ``w[ki][kj]``, if
+``0 <= s < S``. Otherwise the cycle is idle. The array still advances, and no
 entry is written. The order kj = 2, 1, 0 outer and ki inner updates each output
 in three runs of three consecutive cycles. Output ``s`` is first updated in
 cycle 6 of period ``s`` and last in cycle 2 of period ``s + 2``. The last
@@ -245,13 +143,17 @@ columns of one output row and the first columns of the next fall into the same
 periods, with complementary cycles, so a layer takes ``S + 2`` periods of reads
 and each channel completes one output per period.
 
-A pixel is kept in the bank until its last read. Before each period ``q`` (``q``
->= 2) every pixel whose raster index lies below ``i * W + j + 2`` of output ``s =
-q - 2`` is freed, since the reads of output ``s`` that remain are of column ``j +
-2`` and every later output reads no pixel before it. From period ``S + 2`` on,
-the whole layer is freed. The reads of a period then span at most ``2W + 3``
-entries from that bound, which fits the 128-entry ring for ``W`` up to 62
-(127 entries). In pointwise mode a beat is freed once it has been read.
+Activation ring
+~~~~~~~~~~~~~~~
+
+A pixel is kept in the bank until its last read. Before each period ``q``
+(``q`` >= 2) every pixel whose raster index lies below ``i * W + j + 2`` of
+output ``s = q - 2`` is freed, since the reads of output ``s`` that remain are
+of column ``j + 2`` and every later output reads no pixel before it. From
+period ``S + 2`` on, the whole layer is freed. The reads of a period then span
+at most ``2W + 3`` entries from that bound, which fits the 128-entry ring for
+``W`` up to 62 (127 entries). This is what limits ``W``. In pointwise mode a
+beat is freed once it has been read.
 
 Accumulation and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,15 +180,16 @@ read one advance later. When the updates read at advances ``n`` and ``n + 1``
 name the same entry, the second takes ``result[d]`` as its operand instead of
 the entry (the write-back bypass). In every other case the operand is the entry,
 which by then holds the earlier write-back, also where idle cycles lie between
-two updates of one output (at the start and the end of a layer).
-An entry is final after the write-back of its last update, at advance ``9s +
-23``.
+two updates of one output (at the start and the end of a layer). An entry is
+final after the write-back of its last update, at advance ``9s + 23``.
 
-Port collisions on one entry in one cycle are resolved as follows. The
+Two port collisions on one entry in one cycle are possible in principle. The
 schedule avoids both, and the register file still defines them.
 
-- Wd and W4: the Wd write is kept and the clear is lost.
-- R4 and Wd: R4 reads the value from before the write.
+- When Wd writes back and W4 clears the same entry, the write is kept and the
+  clear is lost.
+- When R4 drains an entry that Wd writes, R4 reads the value from before the
+  write.
 
 Drain slots
 ~~~~~~~~~~~
@@ -296,169 +199,45 @@ east to west. Every partial-sum register passes its word on unchanged, four
 rows per tile, and a tile puts a drained word into lane ``d`` at its row 3.
 Lane ``d`` carries only the outputs of diagonal PEs ``d``. We number the exit
 phase ``t = X mod 9``, where ``X`` is the advance at which ``u_tile7``'s row-3
-register takes the word. Lane ``l`` in exit phase ``t`` belongs to tile ``(t +
-2l) mod 8`` for ``t`` = 0 to 7, and phase 8 carries no word. No two tiles
-claim one lane in one phase, and a tile drains at most one entry per advance.
+register takes the word. Lane ``l`` in exit phase ``t`` belongs to tile
+``(t + 2l) mod 8`` for ``t`` = 0 to 7, and phase 8 carries no word. No two
+tiles claim one lane in one phase, and a tile drains at most one entry per
+advance.
 
 PE ``d`` of tile ``k`` drains output ``s`` at the first of its slots after the
 entry is final. R4 reads it at advance ``E = 9s + 24 + delta(k, d)`` into the
 drain register, W4 clears it at the same advance, and row 3 of lane ``d`` takes
-the drain register at ``E + 1``. The word reaches the exit at ``X = E + 1 + 4 (7
-- k)``. The offset ``delta`` makes ``X mod 9`` the slot of (k, d)::
+the drain register at ``E + 1``. The word reaches the exit at
+``X = E + 1 + 4 (7 - k)``. The offset ``delta`` makes ``X mod 9`` the slot of
+(k, d)::
 
     t(k, d)     = (k - 2d) mod 8
     delta(k, d) = (t(k, d) + 4k + 1) mod 9
 
-Output ``s`` of tile ``k``, lane ``d`` therefore leaves in exit period ``P = s +
-L(k, d)``, phase ``t(k, d)``, with ``L(k, d) = (53 + delta(k, d) - 4k - t(k,
-d)) / 9``. The lag differs between the lanes of one tile.
+Output ``s`` of tile ``k``, lane ``d`` therefore leaves in exit period
+``P = s + L(k, d)``, phase ``t(k, d)``, with
+``L(k, d) = (53 + delta(k, d) - 4k - t(k, d)) / 9``. The lag differs between
+the lanes of one tile, and does not depend on ``RF_DEPTH``. Its values and the
+resulting word layout are in the Varna-DWC interface, section Depthwise result
+words.
 
-============  ==========  ==========  ==========  ==========
-tile ``k``    ``L(k,0)``  ``L(k,1)``  ``L(k,2)``  ``L(k,3)``
-============  ==========  ==========  ==========  ==========
-0             6           6           6           6
-1             6           5           5           6
-2             5           5           5           5
-3             5           5           4           4
-4             4           4           5           4
-5             4           4           4           3
-6             3           3           3           4
-7             2           3           3           3
-============  ==========  ==========  ==========  ==========
+Layer end and output banks
+--------------------------
 
-Depthwise result words
-~~~~~~~~~~~~~~~~~~~~~~
+At the end of a depthwise layer the sequencer keeps the array advancing with
+idle cycles until exit period ``S + 5`` has left ``u_tile7``. This flush
+empties the chain, so the next layer starts on an empty array. Depthwise words
+fill the output banks in whole periods, since a bank holds 256 words, which is
+32 periods.
 
-The result stream of a depthwise layer is every exit period ``P`` from 2 to
-``S + 5``, eight words each (phases 0 to 7), which is ``8 (S + 4)`` words. Word
-``8 (P - 2) + t`` holds in lane ``l``::
-
-    k  = (t + 2l) mod 8
-    ch = 4k + l
-    s  = P - L(k, l)
-    lane l = o[s][ch] if 0 <= s < S, else 0
-
-At the end of a layer the sequencer keeps the array advancing with idle cycles
-until the last period has left ``u_tile7``. This flush empties the chain, so the
-next layer starts on an empty array. Depthwise words fill the output banks in
-whole periods, since a bank holds 256 words, which is 32 periods.
-
-Output banks
-------------
-
-The result words of a layer fill the two 256-word output banks in ping-pong.
-The collector fills one bank from entry 0 while the other drains to the result
-port. A bank is handed to the drain when it holds 256 words, or at the end of a
-layer with the words it has. The drain reads a bank in order, from entry 0, into the result buffers of the
-lane groups, and returns it as soon as its last word has been read. The
-buffers hold the words that the port has not yet accepted, so a bank swap costs
-no cycle at the port. If the filling
-bank is full while the other is still draining, the array freezes until the
-other bank returns. The sequencer stops issuing wavefronts early enough that
-the words already past ``u_tile7`` fit.
-
-A layer is done when its last result word has been accepted at the port. The
-next layer may start once the previous one is done.
-
-Kernel buffer
--------------
-
-The kernel buffer has one port. When a weight word waits to be written and the
-sequencer reads the buffer into the weight chain in the same cycle, the read
-goes first and the write waits in the weight skid buffer. The host sees this
-only as ``wgt_ready`` timing. The sequencer reads a word only after it has been
-written.
-
-Registers
----------
-
-The APB3 slave decodes ``paddr[11:0]``. Registers are 32 bits wide at word
-offsets, and ``paddr[1:0]`` is ignored. ``pready`` is 1 in every access phase
-outside reset, so no access has wait states. Reserved bits read as 0 and
-ignore writes.
-
-==========  ================  ======  ===========  ===========================================
-offset      name              access  reset        fields
-==========  ================  ======  ===========  ===========================================
-0x000       ``ID``            RO      0x56440001   block identifier
-0x004       ``MODE``          RW      0x00000000   [0] mode: 0 pointwise, 1 depthwise
-0x008       ``PW_SHAPE``      RW      0x00010040   [15:0] ``PIXELS``, [23:16] ``SETS``
-0x00C       ``DW_SHAPE``      RW      0x00030003   [5:0] ``W``, [31:16] ``H``
-0x010       ``IRQ_ENABLE``    RW      0x00000000   [0] layer-done interrupt enable
-0x014       ``START``         WO      0x00000000   [0] write 1 to start a layer; reads as 0
-0x018       ``STATUS``        RO      0x00000000   [0] busy, [1] done pending, [31:16] layers done
-0x01C       ``IRQ_STATUS``    W1C     0x00000000   [0] done pending; write 1 to clear
-0x020       ``WORD_COUNT``    RO      0x00000000   result words accepted at the port in the current or last layer
-==========  ================  ======  ===========  ===========================================
-
-``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT`` read a copy of the core's status
-that is renewed by a request and acknowledge loop, so a read can lag the core by
-up to six ``pclk`` cycles (60 ns). ``STATUS[0]`` reads 1 from the access that
-starts a layer until the copy shows the layer done, so a poll right after a
-start never sees the engine idle. ``irq`` is ``done pending`` AND
-``IRQ_ENABLE[0]``, driven from a core-clock flop.
-
-A write of 1 to ``START[0]`` copies ``MODE``, ``PW_SHAPE`` and ``DW_SHAPE`` into
-a command register and sends it to the core by handshake. The core starts the
-layer with that copy, so the shape registers may be written again at once. A
-write of 0 to ``START[0]`` does nothing.
-
-``pslverr`` is 1 in the access phase, and the access has no effect, in these
-cases:
-
-- an offset above 0x020;
-- a write to ``ID``, ``STATUS`` or ``WORD_COUNT``;
-- a write of 1 to ``START`` while a layer is busy or a start is in flight, or
-  with a shape of the selected mode outside its range (pointwise: ``PIXELS``
-  below 64 or ``SETS`` of 0; depthwise: ``W`` outside 3 to 62 or ``H`` below
-  3); the shape register of the other mode is not checked;
-- while the APB side sees the core in reset: a write to ``START`` or
-  ``IRQ_STATUS``, and a read of ``STATUS``, ``IRQ_STATUS`` or ``WORD_COUNT``.
-
-A write of 1 to ``IRQ_STATUS[0]`` while an earlier clear is still in flight is
-merged with it.
-
-Clocks and resets
------------------
-
-``clk`` and ``pclk`` are asynchronous. Every crossing goes through the CDC
-unit: the start command and the interrupt clear cross from ``pclk`` to ``clk``
-and the status copy crosses back, each by a toggle handshake. The core's
-reset is seen in the ``pclk`` domain through a synchronizer, and the APB reset
-in the ``clk`` domain through another, and both ends of every handshake are
-cleared by either reset.
-
-Both resets assert asynchronously and are released synchronously inside the
-block. Each must be held low for at least 40 ns with both clocks running
-(four ``pclk`` cycles and 42 ``clk`` cycles). That covers the synchronizers of
-both domains, the register-file clear and the handshake ends.
-
-A reset of ``rst_n`` alone:
-
-- drops ``act_ready``, ``wgt_ready`` and ``res_valid`` asynchronously in the
-  cycle it asserts, so no beat is counted on or after the asserting edge, and
-  keeps them low until the release has passed the synchronizer;
-- aborts a running layer and empties the banks, the kernel buffer rings, the
-  skid buffers and the array, and clears done pending, the layer count and
-  ``irq``;
-- clears both ends of every handshake, so a start or clear that was in flight
-  is lost;
-- keeps ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE``; while the APB
-  side sees the core in reset, the core-touching accesses listed above answer
-  ``pslverr``.
-
-A reset of ``presetn`` alone:
-
-- sets every register to its reset value, holds ``pready`` at 0 while it is
-  asserted and until its release has passed the ``pclk`` synchronizer, and
-  drives ``pslverr`` and ``prdata`` to 0;
-- clears both ends of every handshake;
-- leaves the core running: a running layer completes and its result words are
-  delivered; since ``IRQ_ENABLE`` is 0 again, ``irq`` falls.
-
-No port accepts a transfer while the logic behind it is in reset. After the
-release, the first access (an APB access or a data beat) in the first cycle
-that the interface shows ready is served normally.
+The collector fills one 256-word output bank from entry 0 while the drain reads
+the other to the result port. A bank is handed to the drain when it holds 256
+words, or at the end of a layer with the words it has. The drain reads it in
+order into the result buffers of the lane groups and returns it in the cycle of
+its last read. If the filling bank is full while the other is still draining,
+the array freezes until the other bank returns. The sequencer starts a word
+only with a free place for it in the banks or in the collector's eight-word
+queue, so the words already past ``u_tile7`` always fit.
 
 Tile interface
 --------------
@@ -472,10 +251,10 @@ port                   dir    width  edge  description
 =====================  =====  =====  ====  ============================================
 ``clk``                in     1      S     core clock
 ``rst_n``              in     1      S     synchronous reset, active low
-``act_in_valid``       in     1      S     wavefront present: the array advances
+``act_in_valid``       in     1      S     wavefront present, the array advances
 ``act_in_data``        in     32     S     this tile's four bytes of the wavefront
 ``act_in_tag``         in     8      S     schedule tag of the wavefront
-``cfg_mode``           in     1      S     0 pointwise, 1 depthwise; static in a layer
+``cfg_mode``           in     1      S     0 pointwise, 1 depthwise, static in a layer
 ``cfg_tile_id``        in     3      S     place of the tile in the chain, static
 ``scan_en``            in     1      S     scan shift enable
 ``psum_in_data``       in     128    E     partial sums from the east neighbour
@@ -493,48 +272,306 @@ port                   dir    width  edge  description
 ``act_in_valid``, ``act_in_data`` and ``act_in_tag`` are registered at the
 tile's south edge every cycle. At the next edge the array advances if the
 registered valid is 1, and that edge is the advance of the stage tables above.
-The registered valid drives the tile's clock gates, which are also open while
-the tile is in reset.
+The registered valid drives the clock gates of the array, which are also open
+while the tile is in reset.
 
 The tag has these fields.
 
 ======  =======  =============================================================
 bits    name     meaning
 ======  =======  =============================================================
-[0]     swap     pointwise: the swap of a new set enters row 0 with this wavefront
-[1]     pixel    pointwise: pixel ``e`` exists (``e < T``)
-[2]     last     pointwise: pixel ``e`` is the last of the layer
-[3]     update   depthwise: the cycle updates an output
-[7:4]   cycle    depthwise: cycle ``c`` of the period, 0 to 8, also in idle cycles
+[0]     swap     pointwise, the swap of a new set enters row 0 with this wavefront
+[1]     pixel    pointwise, pixel ``e`` exists (``e < T``)
+[2]     last     pointwise, pixel ``e`` is the last of the layer
+[3]     update   depthwise, the cycle updates an output
+[7:4]   cycle    depthwise, cycle ``c`` of the period, 0 to 8, also in idle cycles
 ======  =======  =============================================================
 
-``psum_in_tok`` and ``psum_out_tok`` carry ``[3:0]`` the valid bit of each
-lane, ``[4]`` last (pointwise) and ``[5]`` the swap token leaving row 3. Tile 0
-(``cfg_tile_id`` = 0) takes its row-0 swap and its pointwise tokens from the
-tag instead of ``psum_in_tok``, and the top ties its ``psum_in_data`` and
+``psum_in_tok`` and ``psum_out_tok`` carry in bits [3:0] the valid bit of each
+lane, in bit [4] last (pointwise) and in bit [5] the swap token leaving row 3.
+Tile 0 (``cfg_tile_id`` = 0) takes its row-0 swap and its pointwise tokens from
+the tag instead of ``psum_in_tok``, and the top ties its ``psum_in_data`` and
 ``psum_in_tok`` to 0. In depthwise mode the lane valid bits mark drained words,
 and the collector writes lanes whose valid bit is 0 as zero.
 
-On an edge with ``wgt_in_valid`` = 1 the tile shifts its weight chain: stage 0
+On an edge with ``wgt_in_valid`` = 1 the tile shifts its weight chain. Stage 0
 takes ``wgt_in_data``, every stage takes the one before it, and
 ``wgt_out_data`` takes the last stage (stage 1 in pointwise mode, stage 4 in
 depthwise mode). ``wgt_out_valid`` is ``wgt_in_valid`` one cycle later. The
 chain shifts independently of the array, and the top feeds it only while the
 array does not use the stages (see Weight chain and Taps).
 
-``psum_out_data`` and ``psum_out_tok`` are driven from flops and must reach
-their pins within 200 ps of the mean tile clock arrival. ``psum_in_data`` and
-``psum_in_tok`` arrive 270 ps after it, which leaves about 560 ps for the
-first-row adder.
+``psum_out_data`` and ``psum_out_tok`` are driven from flops. Their budget and
+that of ``psum_in_data`` are derived under Clocking.
+
+Floorplan
+---------
+
+Both outlines are derived from measured areas by the floorplan script of each
+level, which writes its figures to the outline report of the floorplan stage.
+The figures below are those of the current RTL. The tile's utilization counts standard
+cells over its core. The top's counts standard cells, SRAMs and tiles over its
+core.
+
+Tile
+~~~~
+
+The tile's core holds its synthesized cells, the growth of the scan swap and a
+further share for the clock tree, repair and hold buffers, at 54% and the
+plan's aspect of 100 to 64 (height to width).
+
+==========================================  ================
+item                                        value
+==========================================  ================
+synthesized cells at ``RF_DEPTH`` = 24      1,585.8 um2
+scan swap of 2,458 flops                    179.2 um2
+tree, repair and hold buffers, 10%          176.5 um2
+cell area for the outline                   1,941.5 um2
+core at 54%                                 3,595 um2
+core (278 rows)                             47.952 x 75.060 um
+die, with 0.54 um margins                   49.032 x 76.140 um
+==========================================  ================
+
+The routed tile holds 1,931 um2 of cells, which is 53.65% of the core (run
+tile-backend-E).
+
+Array rows are vertical strips with row 0 at the east edge, and the partial-sum
+lanes are horizontal bands with lane 0 at the south, so the chain crosses the
+tile from east to west. The register file is fenced into a box at the centre
+of the core, sized for the file's own cells at 60% density and never more than
+a third of the core. At 24 entries the box is 27.3 x 42.7 um, 32.4% of the
+core, and holds 3,684 cells. The diagonal PEs stand around it.
+
+The pins follow the data. On the east edge, lane band ``c`` holds ``scan_in[c]``,
+the 32 sum bits and the valid bit of lane ``c``, and 16 bits of
+``wgt_in_data``. The last and swap tokens and ``wgt_in_valid`` sit at the middle
+of the edge. Every chain-out pin on the west edge stands at the height of its
+chain-in pin, so a hop between neighbours is a straight wire. On the south
+edge, strip ``r`` counted from the east takes byte ``r`` of ``act_in_data``
+under array row ``r``, the tag and the controls sit in the two middle strips,
+and ``clk`` is at the centre. Edge pins are on M4 (east and west) and M3
+(south). Signals route on M2 to M6, and the M6 straps of the grid are the
+tile's supply pins.
+
+Top
+~~~
+
+The top's core holds its synthesized cells, the scan swap and 30% for the
+tree, repair and the hold buffers at the SRAM pins (about five an input),
+beside the SRAMs and the eight tiles, at 52%.
+
+==========================================  ================
+item                                        value
+==========================================  ================
+synthesized top cells                       2,463.9 um2
+scan swap of 5,282 flops                    385.1 um2
+tree, repair and hold buffers, 30%          854.6 um2
+top cells for the outline                   3,703.6 um2
+seven SRAMs                                 4,634.8 um2
+eight tiles of 49.032 x 76.140 um           29,866.4 um2
+core at 52%                                 73,470.7 um2
+row of column, tiles and gaps               512.256 um
+core (531 rows)                             512.298 x 143.370 um
+die, with 0.54 um margins                   513.378 x 144.450 um
+==========================================  ================
+
+At 3.5 to 1 the area alone would give a core of about 507 x 145 um, but the
+row along the north edge is wider. It holds a west column of 50 um, a gap of
+8 um, eight tiles with seven channels of 8 um and an east gap of 6 um, so the
+row sets the width, the area sets the height, and the aspect comes to 3.57.
+The placed top comes to 51.97% (run top-placement-2). The outline is smaller
+than the plan's 624 x 178 um because the tile is smaller than estimated.
+
+The blocks stand as follows.
+
+- The tiles form one row along the north edge, all R0, since a mirrored tile
+  would swap its chain edges. ``u_tile7`` is at the west end and ``u_tile0``
+  at the east end. The channels between them are 8 um (at most 10 um) and
+  keep soft blockages, which leave room for the hold buffers of the hop.
+- The west column holds the two output banks side by side at the south edge,
+  pins facing each other, with the collector, the result drain and the
+  handshake logic placed around them and the APB block, the crossings and the
+  sequencer above. The partial-sum chain thus ends beside the output banks.
+- A soft blockage of 4.32 um along the pin edge of every SRAM keeps room for
+  the hold buffers of its inputs.
+- The south band under the tiles is 67.2 um high. Input-row bank ``m`` is
+  centred under the channel between tiles ``2m`` and ``2m + 1``, which it
+  feeds, halfway up the band with its pins facing west.
+- The kernel buffer stands under ``u_tile0`` at the east end, pins facing east,
+  next to the weight chain's entry.
+- The skid slice and port registers of lane group ``g`` are fenced under tile
+  ``g``, below the banks and next to its own pins.
+
+The south edge carries every data port in the order of ``doc/pin_order.csv``,
+which ``scripts/gen_pin_order.py`` generates. Positions run from the east end.
+Lane group ``g`` comes ``g``-th from the east and repeats eight times (``i``
+from 0 to 7) the same seven pins:
+
+- ``act_data[32g+4i]`` to ``act_data[32g+4i+3]``
+- ``wgt_data[8g+i]``
+- ``res_data[16g+2i]`` and ``res_data[16g+2i+1]``
+
+The six handshake pins follow west of lane group 7 (``act_valid``,
+``act_ready``, ``wgt_valid``, ``wgt_ready``, ``res_valid``, ``res_ready``), and
+``rst_n`` and ``clk`` close the edge, 456 pins in all. Lane group ``g`` is
+spread under tile ``g``, so activation lanes run straight north to the bank
+that feeds their tile, and the handshakes, clock and reset sit between the
+west column and ``u_tile7``. The south pins are on M5. The west edge carries
+``irq``, ``scan_en``, the scan pins and the APB pins on M4, from the north end
+down to the output banks. Signals route on M2 to M7, and M8 and M9 carry power.
+
+Clocking
+--------
+
+Clocks
+~~~~~~
+
+``clk`` (941 ps) and ``pclk`` (10 ns) are asynchronous, and no clock groups are
+used. In scan shift mode both run at 10 ns.
+
+The tile's tree starts at its ``clk`` pin and reaches the registers through
+eight clock gates (``dwc_clock_gate``, the kit's ICGx1 with its test enable on
+``scan_en``). Four gate the array rows and one the tile's control registers,
+all on the registered wavefront valid. One gates the register file and its
+schedule in depthwise layers, one the weight chain on ``wgt_in_valid``, and one
+the tap stages in depthwise layers. The row, control and register-file gates
+are open while the tile is in reset, so every flop with a reset sees it. The
+tree is built from LVT buffers, with about 200 ps of insertion delay at SS.
+
+The top's tree balances three kinds of leaf:
+
+- the clock pins of the eight tiles, counted with the insertion delay of their
+  timing views
+- the top's registers, with the port registers of the south edge
+- the SRAM clock pins, which are taken off the tree while it is built and
+  joined beside the register leaves that feed them, so that an SRAM is clocked
+  with its own address and data registers
+
+The tree is built to hold the port registers of the whole south edge within
+30 ps of their mean arrival. ``pclk`` has a tree of its own for the APB block
+and the ``pclk`` side of the crossings.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every data and handshake port of the top has a flop at its pin. Input pin
+flops capture every cycle without an enable, and a beat counts when the
+registered ``act_valid`` and ``act_ready`` (or the weight pair) were both 1.
+``res_ready`` is the one exception. A refused word must stay on the pins in
+the next cycle, so ``res_ready`` drives the hold select of ``res_valid`` and of
+all 128 ``res_data`` flops directly, over a repeated route of about 400 um
+to the far end of the south band. A registered copy stops the result drain, and each result slice holds
+enough words to cover the drain's round trip.
+
+Partial-sum hop
+~~~~~~~~~~~~~~~
+
+The 128-bit hop from one tile's row-3 flops through the next tile's first-row
+adder puts setup and hold between neighbouring tiles, with an adder in the
+cycle. Its budget is split at the tile boundary as follows.
+
+- ``psum_out`` must reach its pin within 200 ps of the mean tile clock
+  arrival. This covers the clock to output of a scan flop (85 to 97 ps at SS),
+  the port buffer (35 to 52 ps), 5% OCV and up to 30 ps of spread from the
+  mean.
+- The channel adds up to 70 ps, so ``psum_in`` arrives 270 ps after the mean.
+- Of the 913 ps that the 28 ps of setup uncertainty leave, 643 ps remain after
+  the arrival. The capturing flop's setup time and its spread from the mean
+  take about 80 ps, which leaves about 560 ps for the adder.
+
+Flat timing across both levels checks that the split holds, and hold on the
+hop is judged at FF with the measured skew between neighbouring tile clock
+pins.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Every crossing goes through the CDC unit. The start command and the interrupt
+clear cross from ``pclk`` to ``clk``, and the status copy crosses back, each by
+a toggle handshake into a two-flop synchronizer (``dwc_sync2``), with the
+command or status word held still until its toggle has passed. ``IRQ_ENABLE``
+crosses as a level. The configuration registers live in the ``pclk`` domain
+and are quasi-static, since the core takes a copy when a layer starts. Every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period (941 ps) with ``set_false_path -hold``, so that the far side never
+samples a word more than a cycle late.
+
+Each domain has a reset synchronizer (``dwc_reset_sync``) for its own reset
+and one for the AND of both resets. The second pair clears both ends of every
+handshake on either reset, since a toggle pair whose ends were reset by
+different resets would start or drop a command after a reset of one domain
+alone. The APB side takes its synchronized copy of that AND as the core reset
+it sees. The resets reach the synchronizers under the same one-period bound,
+so that ``act_ready``, ``wgt_ready`` and ``res_valid``, which the core
+synchronizer clears asynchronously, fall in the cycle in which ``rst_n``
+asserts. The minimum reset length, which the Varna-DWC interface gives in its
+section Resets with the behaviour at the ports, covers the synchronizers of
+both domains, the register-file clear, the pipelines that the reset flushes and
+the handshake ends, including the three ``pclk`` cycles in which the APB side
+learns that the core is in reset.
 
 Scan
 ----
 
 The ASAP7 scan flops have no asynchronous reset, so every scanned flop has a
 synchronous reset or none. The flops of the reset synchronizers and of the
-two-flop synchronizers of the crossings, and the three
-asynchronously cleared interface flops (``act_ready``, ``wgt_ready`` and
-``res_valid``) are not on a chain, since their asynchronous clear is what stops
-a transfer on the first edge of a reset. No chain mixes clocks or ends on the
-first stage of a synchronizer. In scan shift mode both clocks run at 10 ns,
-``scan_en`` is 1 and both resets are held inactive.
+two-flop synchronizers of the crossings, and the three asynchronously cleared
+interface flops (``act_ready``, ``wgt_ready`` and ``res_valid``) are not on a
+chain, since their asynchronous clear is what stops a transfer on the first
+edge of a reset. No chain mixes clocks or ends on the first stage of a
+synchronizer.
+
+The tile has four chains of 614 or 615 flops from ``scan_in`` on its east edge
+to ``scan_out`` on its west edge. The top joins them through the eight tiles
+into chains 0 to 3, adds chains 4 to 7 of its own ``clk`` flops and chain 8 of
+its ``pclk`` flops, nine chains in all. Scan flops are swapped in after the
+floorplan and stitched after placement. In scan shift mode both clocks run at
+10 ns, ``scan_en`` is 1 and both resets are held inactive. ``scan_en`` is 0 in
+functional mode.
+
+Sizes and margins
+-----------------
+
+The requirements plan about 26,000 cells a tile and 222,000 in all. The
+measured sizes lie far below that, and no logic was added to reach a size.
+
+===========================================  =========  =========  ==========
+level                                        cells      registers  area (um2)
+===========================================  =========  =========  ==========
+``dwc_tile``, ``RF_DEPTH`` = 12              9,098      2,056      1,357.7
+``dwc_tile``, ``RF_DEPTH`` = 16              9,439      2,189      1,434.8
+``dwc_tile``, ``RF_DEPTH`` = 20              9,960      2,322      1,513.2
+``dwc_tile``, ``RF_DEPTH`` = 24              10,333     2,455      1,584.5
+``dwc_tile``, ``RF_DEPTH`` = 24, final RTL   10,523     2,458      1,585.8
+``varna_dwc``, tiles and SRAMs excluded      15,093     5,303
+whole macro, eight tiles and the top         99,277
+===========================================  =========  =========  ==========
+
+The first four rows are the first synthesis at each accepted depth (run
+tile-first-synthesis), the others the synthesis of the final RTL. The 16
+multipliers, the adders and the register file come to about 10,000 cells in
+this library, where the plan had assumed more logic per PE. ``RF_DEPTH`` is set
+to 24, the accepted depth nearest the planned 26,000 cells. Throughput does not
+depend on the depth, and the tile-level test runs the depthwise schedule at
+every accepted depth. The top lies slightly above its planned 14,000 cells,
+and the whole macro holds about 99,000 synthesized cells instead of 222,000.
+
+The outlines above use these growth factors over the synthesized cells and the
+scan swap:
+
+- 10% in the tile for the clock tree, repair and hold buffers, where the plan
+  had assumed 16%. The routed tile came within 1% of the derived area.
+- 30% at the top, which also holds the hold buffers at the SRAM inputs.
+
+The static IR drop limit of 2% per rail is split between the levels, since
+their drops add. The tile takes 0.5% and the top 1.5%, because the top's
+current crosses the whole die on M7 to M9 and feeds the seven SRAMs, while the
+tile's grid spans only 49 x 76 um. The SRAMs are taken at 4 mW per input-row
+bank, 3 mW for the kernel buffer and 5 mW per output bank, 29 mW in all. These
+are estimates, since the kit's SRAM models are abstract and their Liberty
+files are typical only. For the same reason the SRAMs are timed with a 10%
+derate instead of 5%, and every slack on a path through an SRAM is an
+estimate.
+
+SLVT cells stay at or below 25% at each level. The routed tile holds 8.7%
+(run tile-backend-E) and the placed top 1.6% (run top-placement-2).

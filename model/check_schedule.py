@@ -13,7 +13,7 @@ RING_ENTRIES = 128
 RING_WIDTHS = range(model.MIN_WIDTH, model.MAX_WIDTH + 2)
 RING_HEIGHTS = (3, 4, 6)
 
-# Lag L(k, d) in exit periods, typed from the specification (section Drain slots)
+# Lag L(k, d) in exit periods, typed from the Varna-DWC interface (section Depthwise result words)
 SPEC_LAG = (
     (6, 6, 6, 6),
     (6, 5, 5, 6),

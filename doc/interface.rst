@@ -1,0 +1,313 @@
+Varna-DWC interface
+===================
+
+Varna-DWC is seen from outside as three valid/ready streams on the core clock
+``clk``, an APB3 register slave on ``pclk``, a level interrupt and nine scan
+chains. The host writes the activations and the weights of a layer into their
+streams, starts the layer through the registers and reads its results from the
+result stream. This document gives everything that can be observed at those
+ports. How the engine produces it is in the Varna-DWC specification, and the
+physical views are in the Varna-DWC integration notes.
+
+Ports
+-----
+
+======================  =====  =====  =====  ==========================================
+port                    dir    width  clock  description
+======================  =====  =====  =====  ==========================================
+``clk``                 in     1             core clock, 941 ps
+``rst_n``               in     1             core reset, active low, asynchronous assert
+``act_valid``           in     1      clk    activation beat valid
+``act_ready``           out    1      clk    activation beat accepted
+``act_data``            in     256    clk    one activation beat (32 bytes)
+``wgt_valid``           in     1      clk    weight word valid
+``wgt_ready``           out    1      clk    weight word accepted
+``wgt_data``            in     64     clk    one weight word
+``res_valid``           out    1      clk    result word valid
+``res_ready``           in     1      clk    result word accepted
+``res_data``            out    128    clk    one result word (four int32 lanes)
+``pclk``                in     1             APB clock, 10 ns, asynchronous to ``clk``
+``presetn``             in     1             APB reset, active low, asynchronous assert
+``psel``                in     1      pclk   APB select
+``penable``             in     1      pclk   APB enable
+``pwrite``              in     1      pclk   APB write
+``paddr``               in     12     pclk   APB byte address (4 KB window)
+``pwdata``              in     32     pclk   APB write data
+``prdata``              out    32     pclk   APB read data
+``pready``              out    1      pclk   APB ready
+``pslverr``             out    1      pclk   APB error response
+``irq``                 out    1      clk    layer-done interrupt, level, active high
+``scan_en``             in     1      clk    scan shift enable, 0 in functional mode
+``scan_in``             in     9             scan chain inputs
+``scan_out``            out    9             scan chain outputs
+======================  =====  =====  =====  ==========================================
+
+No output depends combinationally on an input. Scan chains 0 to 7 shift on
+``clk`` and chain 8 on ``pclk``.
+
+Transfers
+---------
+
+A transfer happens on a rising edge of ``clk`` at which valid and ready are
+both 1. The host must hold a valid beat and its data until it is accepted.
+Ready may fall without a transfer. The engine keeps the same rule on the result
+port. A word that ``res_ready`` refused stays on ``res_data`` with ``res_valid``
+high in the next cycle, and ``res_valid`` never falls without a transfer.
+
+The three streams are independent of each other and of the registers, and
+each is consumed strictly in order. The host may send the streams of a layer
+before its start and those of later layers ahead.
+
+Layers
+------
+
+A layer is a pointwise or a depthwise convolution. It consumes a fixed number
+of activation beats and weight words, in order, and produces a fixed number of
+result words.
+
+==============  ==============================  =====================  ==============================
+mode            activation beats                weight words           result words
+==============  ==============================  =====================  ==============================
+pointwise       ``SETS * PIXELS + 31``          ``16 * SETS``          ``SETS * PIXELS``
+depthwise       ``H * W``                       40                     ``8 * ((H - 2) * (W - 2) + 4)``
+==============  ==============================  =====================  ==============================
+
+The shapes come from the registers ``PW_SHAPE`` and ``DW_SHAPE`` and must lie
+in these ranges, or the start is refused:
+
+- ``PIXELS`` from 64 to 65535 and ``SETS`` from 1 to 255
+- ``W`` from 3 to 62 and ``H`` from 3 to 65535
+
+The result words of successive layers follow each other on the result port,
+and no word marks a layer boundary, so the host counts words by the table. A
+layer is done when its last result word has been accepted at the port, and the
+next layer may start once the previous one is done.
+
+Activation beats fill a ring of 128 entries that serves every layer in turn,
+and weight words a ring of 256 words. A beat or word is accepted only while
+its ring has a free entry, and an entry is freed after its last use. If the host refuses
+results, the output banks fill, the array stops, and ``act_ready`` and
+``wgt_ready`` fall once the rings are full. No data is lost.
+
+Arithmetic is signed int8 times int8 into int32 sums, which wrap in two's
+complement. There is no saturation and no rounding.
+
+Pointwise layers
+----------------
+
+A pointwise layer applies ``SETS`` weight sets in turn to a stream of
+``T = SETS * PIXELS`` pixels of 32 input channels. Set ``j`` serves pixels
+``j * PIXELS`` to ``(j + 1) * PIXELS - 1`` and holds a weight ``w[j][r][c]``
+for input channel ``r`` (0 to 31) and output channel ``c`` (0 to 3). A host
+with a shorter set pads it with pixels whose results it drops.
+
+The activations are written pre-skewed. Beat ``e`` of the layer (``e`` from 0
+to ``T + 30``) holds in byte ``r`` (bits ``8r+7:8r``) the activation
+``a[e - r][r]`` of pixel ``e - r`` in channel ``r``. Where ``e - r`` lies
+outside 0 to ``T - 1`` the byte may hold any value. The first and last 31
+beats of a layer are therefore partly padding, and the sets of a layer follow
+each other without a gap.
+
+Set ``j`` is weight words ``16j`` to ``16j + 15`` of the layer. Word ``m`` of a
+set holds input channel ``30 - 2m`` in bits 31:0 and channel ``31 - 2m`` in
+bits 63:32, and byte ``c`` of each half is the weight of output channel ``c``.
+
+Result word ``p`` holds in lane ``c`` (bits ``32c+31:32c``)::
+
+    y[p][c] = sum over r of a[p][r] * w[p / PIXELS][r][c]     (mod 2**32)
+
+Depthwise layers
+----------------
+
+A depthwise layer convolves an ``H`` x ``W`` image of 32 channels with one
+3 x 3 kernel per channel, without padding and at stride 1. It has
+``S = (H - 2) * (W - 2)`` outputs per channel, numbered in raster order, so
+output ``s`` is ``o[i][j]`` with ``i = s / (W - 2)`` and ``j = s mod (W - 2)``::
+
+    o[i][j][ch] = sum over ki, kj in 0..2 of x[i+ki][j+kj][ch] * w[ch][ki][kj]   (mod 2**32)
+
+The host sends each pixel once, in raster order and without skew. Pixel
+``x[a][b]`` is beat ``a * W + b`` of the layer, and byte ``ch`` of the beat is
+channel ``ch``. A wider image is split into strips that overlap by two columns.
+
+The 40 weight words hold the taps. Tap ``t = 3 ki + kj`` is ``w[ch][ki][kj]``.
+Word ``m`` belongs to the channels ``4k`` to ``4k + 3`` with ``k = 7 - m / 5``,
+and with ``q = 4 - m mod 5`` it holds tap ``2q`` in bits 31:0 and tap
+``2q + 1`` in bits 63:32. Byte ``d`` of each half is the tap of channel
+``4k + d``. Bits 63:32 of the words with ``q`` = 4 are not used.
+
+Depthwise result words
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs leave in exit periods ``P`` from 2 to ``S + 5``, eight words a
+period, which is ``8 (S + 4)`` words. Word ``8 (P - 2) + t`` (phase ``t`` from
+0 to 7) holds in lane ``l``::
+
+    k  = (t + 2l) mod 8
+    ch = 4k + l
+    s  = P - L(k, l)
+    lane l = o[s][ch] if 0 <= s < S, else 0
+
+The lag ``L(k, l)`` in periods depends on the channel's tile ``k`` and lane
+``l``. Its derivation is in the Varna-DWC specification, section Drain slots.
+
+============  ==========  ==========  ==========  ==========
+tile ``k``    ``L(k,0)``  ``L(k,1)``  ``L(k,2)``  ``L(k,3)``
+============  ==========  ==========  ==========  ==========
+0             6           6           6           6
+1             6           5           5           6
+2             5           5           5           5
+3             5           5           4           4
+4             4           4           5           4
+5             4           4           4           3
+6             3           3           3           4
+7             2           3           3           3
+============  ==========  ==========  ==========  ==========
+
+For example, words 0 to 6 of a layer are all zero, and word 7 (``P`` = 2,
+``t`` = 7) holds output 0 of channel 28 in lane 0 (tile 7, lag 2) and zeros in
+lanes 1 to 3, whose output numbers would be negative.
+
+Registers
+---------
+
+The APB3 slave decodes ``paddr[11:0]``. Registers are 32 bits wide at word
+offsets, and ``paddr[1:0]`` is ignored. Every access takes exactly two
+``pclk`` cycles outside reset, since ``pready`` is 1 in each access phase.
+Reserved bits read as 0 and ignore writes.
+
+==========  ================  ======  ===========  ===========================================
+offset      name              access  reset        fields
+==========  ================  ======  ===========  ===========================================
+0x000       ``ID``            RO      0x56440001   block identifier
+0x004       ``MODE``          RW      0x00000000   [0] mode, 0 pointwise, 1 depthwise
+0x008       ``PW_SHAPE``      RW      0x00010040   [15:0] ``PIXELS``, [23:16] ``SETS``
+0x00C       ``DW_SHAPE``      RW      0x00030003   [5:0] ``W``, [31:16] ``H``
+0x010       ``IRQ_ENABLE``    RW      0x00000000   [0] layer-done interrupt enable
+0x014       ``START``         WO      0x00000000   [0] write 1 to start a layer, reads as 0
+0x018       ``STATUS``        RO      0x00000000   [0] busy, [1] done pending, [31:16] layers done
+0x01C       ``IRQ_STATUS``    W1C     0x00000000   [0] done pending, write 1 to clear
+0x020       ``WORD_COUNT``    RO      0x00000000   result words accepted in the current or last layer
+==========  ================  ======  ===========  ===========================================
+
+A write of 1 to ``START[0]`` copies ``MODE``, ``PW_SHAPE`` and ``DW_SHAPE``
+into a command register and sends it to the core. The core runs the layer with
+that copy, so the three registers may be written again at once. A write of 0
+to ``START[0]`` or to ``IRQ_STATUS[0]`` does nothing.
+
+``STATUS[31:16]`` counts the layers done since the last core reset and wraps at
+16 bits. ``WORD_COUNT`` is cleared when a layer starts and counts its result
+words as the port accepts them. ``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT``
+read a copy of the core's status that is renewed continuously across the clock
+crossing, so a read can lag the core by up to six ``pclk`` cycles (60 ns).
+``STATUS[0]`` reads 1 from the access that starts a layer until the copy shows
+the layer done, so a poll right after a start never sees the engine idle.
+
+``pslverr`` is 1 in the access phase, and the access has no effect, in these
+cases:
+
+- an offset above 0x020, read or write
+- a write to ``ID``, ``STATUS`` or ``WORD_COUNT``
+- a write of 1 to ``START[0]`` while ``STATUS[0]`` would read 1, which covers a
+  running layer and a start in flight
+- a write of 1 to ``START[0]`` with a shape of the selected mode outside its
+  range (the shape of the other mode is not checked)
+- while the APB side sees the core in reset, any write to ``START`` or
+  ``IRQ_STATUS`` and any read of ``STATUS``, ``IRQ_STATUS`` or ``WORD_COUNT``
+
+``prdata`` has no meaning in an access that answers ``pslverr``.
+
+Interrupt
+---------
+
+``irq`` is done pending AND ``IRQ_ENABLE[0]``, driven from a ``clk`` flop.
+Done pending is set when the last result word of a layer is accepted, and
+``irq`` rises two ``clk`` cycles after the edge of that transfer. A clear or a
+change of ``IRQ_ENABLE`` reaches ``irq`` within six ``clk`` cycles of the
+``pclk`` edge that ends the write. Done pending stays set while further layers
+run, until the host clears it.
+
+Resets
+------
+
+Both resets assert asynchronously and are released synchronously inside the
+block. Each must be held low for at least 40 ns with both clocks running,
+which is four ``pclk`` cycles and 42 ``clk`` cycles. No port accepts a
+transfer while the logic behind it is in reset.
+
+A reset of ``rst_n`` alone does this:
+
+- ``act_ready``, ``wgt_ready`` and ``res_valid`` fall asynchronously in the
+  cycle in which ``rst_n`` asserts, so no beat or word is transferred on or
+  after the first edge of the reset
+- a running layer is aborted, and the rings, the output banks and every word
+  on its way are emptied, so the host resends every layer that was not done
+- done pending, the layer count, the word count and ``irq`` are cleared
+- a start or clear in flight is lost
+- ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE`` keep their values
+- the APB side answers the core accesses listed under Registers with
+  ``pslverr`` until the release has passed its synchronizer, which is at most
+  three ``pclk`` cycles after ``rst_n`` rises
+- ``act_ready`` and ``wgt_ready`` rise within four ``clk`` cycles of the release
+
+A reset of ``presetn`` alone does this:
+
+- ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE`` take their reset
+  values, so ``irq`` falls
+- ``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT`` go on showing the core's
+  status, which ``presetn`` does not touch
+- ``pready``, ``pslverr`` and ``prdata`` are 0 while ``presetn`` is low and
+  until its release has passed the ``pclk`` synchronizer
+- a start or clear in flight is either completed or lost, and a start that
+  answered ``pslverr`` or was cut short never starts a layer
+- the core runs on, so a running layer completes, its result words are
+  delivered and it sets done pending
+
+Both resets together abort the core and reset the registers, with the
+effects of both lists. After any release, the first access or data transfer in
+the first cycle that the interface shows ready is served normally.
+
+Contention and order
+--------------------
+
+Wherever two requests can meet on one address or resource, the outcome is
+fixed, or the order is free, as listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - a weight word written into the kernel buffer and a read into the
+       weight chain in the same cycle
+     - The read goes first and the write waits in the weight skid buffer. The
+       host sees this only as ``wgt_ready`` timing.
+   * - the output banks at a ping-pong swap
+     - The collector fills one bank while the drain reads the other, and a
+       bank returns once its last word has been read. Buffers at the result
+       pins hold the words that the port has not yet accepted, so a swap
+       loses no cycle at the port.
+   * - a read and a write of one entry of an input-row bank
+     - Cannot happen. A beat is read only after its write has landed, and an
+       entry is written again only after its last read.
+   * - a write-back and a clear, or a drain read and a write-back, on one
+       register-file entry
+     - Internal and avoided by the schedule. The outcome is defined in the
+       Varna-DWC specification, section Accumulation and register file.
+   * - an APB access and ``presetn``
+     - The access is held with ``pready`` at 0 and completes in the first
+       cycle after the release, against the reset values.
+   * - an APB access and ``rst_n``
+     - Core accesses answer ``pslverr`` as listed under Registers. Every other
+       access is served.
+   * - a write of 1 to ``START`` while busy or while a start is in flight
+     - ``pslverr``, and no effect.
+   * - a write of 1 to ``IRQ_STATUS`` while an earlier clear is in flight
+     - Merged with the earlier clear, without ``pslverr``.
+   * - a clear and the end of a layer in the same core cycle
+     - Done pending stays set.
+   * - writes to ``MODE``, ``PW_SHAPE`` or ``DW_SHAPE`` while a layer runs
+     - Allowed. The layer runs with the copy taken at its start.
+   * - the activation and weight streams, and the start of their layer
+     - The order is free. Each stream is consumed in order.

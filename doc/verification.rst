@@ -1,0 +1,269 @@
+Varna-DWC verification plan
+===========================
+
+We verify Varna-DWC against the reference model ``model/varna_dwc.py`` and
+against the Varna-DWC specification and the Varna-DWC interface, which came
+before the RTL. The top-level testbench checks every result word
+and every register access at the ports. A tile-level test covers the
+depthwise schedule at every accepted ``RF_DEPTH``, a unit test covers the APB
+block and the clock crossings, and a script checks the schedule itself on the
+model. The sign-off command then judges the RTL, the netlists and the layout
+of each level.
+
+Reference model and cases
+-------------------------
+
+The model computes every layer from its registers and streams, in the
+layouts of the Varna-DWC interface. ``model/gen_cases.py`` writes six layers
+from it into ``tests/cases/`` with fixed seeds, as described in the document
+Testbench cases. They include the two workload layers, three weight sets at the
+shortest set length, and a depthwise layer of ``W`` = 62 whose output spans
+bank swaps and a layer end. The testbench carries its own reference
+(``tb/varna_dwc_ref_pkg.sv``), computes every case again and fails when it
+disagrees with a case file. Random layers are checked against the bench's
+reference alone.
+
+Top-level testbench
+-------------------
+
+The testbench (``tb/``) drives the ports of ``varna_dwc`` at the falling edge
+of ``clk`` and checks at the next falling edge, so that no result depends on
+the order of events at the rising edge. Each run prints ``BENCH PASS`` or
+``BENCH FAIL`` with the first error. These checks hold in every run:
+
+- every result word against the expected stream, lane by lane
+- every refused result word, which must stay on the pins in the next cycle
+- ``act_ready``, ``wgt_ready`` and ``res_valid`` low whenever ``rst_n`` is low
+- ``pready``, ``pslverr`` and ``prdata`` at 0 during ``presetn``
+- no APB wait state outside reset
+- ``STATUS`` and ``WORD_COUNT`` after every layer, and the lag table typed
+  into the bench against the formula of the lag
+
+The runs are the ``plusargs`` of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - The two workload cases back to back without gaps or stalls. Prints
+       ``FIGURE pw_macs_per_cycle`` and ``FIGURE dw_cycles_per_output`` and
+       gives the activity for power.
+   * - ``+test=backpressure +seed=1``, ``+seed=2``
+     - Random input gaps and ``res_ready`` stalls, some of 100 to 600 cycles,
+       over fixed and random layers of both modes. Long input gaps alone. Both
+       output banks full while the port refuses results for 1,200 cycles, and
+       a depthwise layer across bank swaps under a refusal of 900 cycles.
+   * - ``+test=apb +seed=3``
+     - Reset values at every ``paddr[1:0]``, read-write patterns and reserved
+       bits, writes to read-only registers, 24 unmapped offsets, eleven
+       refused shapes, ``IRQ_ENABLE`` and the W1C clear, two merged clears,
+       shape registers written right after START, a second START 0 to 14
+       ``pclk`` cycles after the first, and a START while a layer waits for
+       its beats.
+   * - ``+test=widths +seed=4``
+     - Depthwise 3 x 3, 3 x 62, 5 x 61, 40 x 3 and 4 x 62, pointwise sets of
+       64 and 65 pixels, and starts refused for ``W`` = 63, ``H`` = 2 and
+       ``PIXELS`` = 63.
+   * - ``+test=mode_switch +seed=5``
+     - Three fixed cases, then six layers alternating between the modes, each
+       with its streams sent ahead of its start.
+   * - ``+test=reset_core +seed=6``
+     - ``rst_n`` in a pointwise and a depthwise layer, while a layer waits
+       for beats and with both output banks full. ``rst_n``
+       with each handshake pair high at three phases of the cycle. The first
+       beat and access after the release, core accesses during a 500 ns
+       reset, and four minimum-length resets from random states.
+   * - ``+test=reset_apb +seed=7``
+     - ``presetn`` in layers of both modes, once cutting an access
+       short, and while idle with done pending. A write, a read and a START
+       as the first access after the release. Both resets together from
+       random states and with the next beat and START waiting.
+   * - ``+test=reset_start +seed=8``
+     - Each reset alone and both together, asserted at steps of 0.9 ns over
+       110 ns from the START write through its handshake.
+   * - ``+test=reset_clear +seed=9``
+     - The same sweep through an ``IRQ_STATUS`` clear and its handshake.
+
+Most resets in these runs last exactly the minimum length given in the
+Varna-DWC interface, section Resets, and the others are longer. The bench runs
+at ``RF_DEPTH`` = 24, the depth of the hardened tile. The Design review
+document names the run that covers each of its findings.
+
+Tile-level test
+---------------
+
+``tests/tile/run.sh`` builds ``dwc_tile`` alone at ``RF_DEPTH`` 12, 16, 20 and
+24 and runs ``tests/tile/dwc_tile_dw_tb.sv`` at each. The test plays the
+tile's place in the chain. It drives wavefronts, tags and the east
+neighbour's words, and checks the tile's row-3 words and tokens after every
+advance and its weight chain after every shift. It runs a depthwise layer at
+each of the eight places in the chain, with and without random gaps, each
+followed by a second layer. It also runs a reset in mid-layer followed by a
+layer that needs zero entries, a layer of ``W`` = 62, and pointwise layers
+through the tag (tile 0) and through ``psum_in_tok``.
+
+APB and crossing unit test
+--------------------------
+
+``tests/unit/run_apb_cdc.sh`` lints the register block and the crossing unit
+with every warning fatal, then simulates them with their reset synchronizers
+and a model of the core at three seeds. The test covers reset values and
+access types, ``IRQ_ENABLE`` reaching the core, refused starts, a START at
+the very end of the previous handshake in many phases of the two clocks, the
+lag of the status copy (checked against seven ``pclk`` cycles), merged clears,
+each reset alone with the first access after it, and each reset swept through
+every phase of a start and a clear handshake.
+
+Schedule check
+--------------
+
+``model/check_schedule.py`` runs the depthwise schedule on the model at every
+accepted depth and over five shapes. It checks the entry of every update, the
+write-back bypass, the drain after the last update, the clear before reuse,
+the exit slots of every lane, the lag table of the Varna-DWC interface against
+its formula and against the measured exits, and the span of the activation
+ring for ``W`` from 3 to 63. Run with ``--order 0,1,2`` it fails 18 of its
+43 checks, and its ring check must see ``W`` = 63 overflow.
+
+Sign-off
+--------
+
+The sign-off command judges each level (``signoff/dwc_tile.toml`` and
+``signoff/varna_dwc.toml``) against the specification's locked limits. Its
+checks are these.
+
+==========  ===============================================================
+group       checks
+==========  ===============================================================
+function    ``bench``, ``coverage``, ``mutants``, ``gatesim``
+logic       ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``
+layout      ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``power``, ``ir``
+decks       ``drc``, ``lvs``
+timing      ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``
+project     ``lock``, ``design``, ``rebuilt``, ``levels``, ``goals``, ``faults``, ``record``
+==========  ===============================================================
+
+CI (``make ci``) runs the lock, design, bench and mutant checks of the top,
+the schedule check, the unit test, the tile-level test, the tile's flow
+through placement with its equivalence and floorplan checks, and the early
+sign-off run of both levels. The full sign-off of both levels runs outside CI.
+
+The project's own checks cover what the sign-off command does not measure.
+They are run by ``make signoff`` after the sign-off command, and a check that
+cannot run fails.
+
+- ``scripts/flat_timing.tcl`` times the top with the routed tile netlist and
+  parasitics in every instance, at SS and FF, which checks the split of the
+  partial-sum hop and the other paths across the tile boundary.
+- ``scripts/rf_report.py`` reports, on the routed tile, the worst slack
+  through every register-file port and the placed box of the file's cells
+  against a third of the tile.
+- ``scripts/scan_sim.py`` simulates a shift through every chain of the final
+  netlist at 10 ns.
+- ``scripts/reset_x_sim.sh`` runs a short four-state simulation in which no
+  control output may be unknown after both resets.
+- ``scripts/check_targets.py`` holds each routed level to the targets that the
+  command does not measure (SLVT share, utilization and the channels between
+  tiles).
+
+Results
+-------
+
+These are the figures of the last runs. The tile's sign-off run gave SIGNOFF
+PASS. Its function checks run the top bench with the tile in place in the
+top. The top's full sign-off has not run, since its back end is not done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - check
+     - result
+     - run
+   * - bench, ten runs
+     - all pass
+     - CI sign-off of the top
+   * - ``pw_macs_per_cycle``
+     - 128.0 (goal at least 128)
+     - bench ``workload``
+   * - ``dw_cycles_per_output``
+     - 8.9288 (goal at most 9)
+     - bench ``workload``
+   * - mutants, top
+     - 29 of 30 caught (one more proved equivalent), 19 of 20 in control
+     - CI sign-off of the top
+   * - mutants, tile
+     - 28 of 30 caught, 17 of 20 in control
+     - tile sign-off
+   * - coverage, tile
+     - 100% of 114 lines and of 39 branches
+     - tile sign-off
+   * - gate-level simulation, tile
+     - workload passes on the synthesized and the final netlist from three
+       random starts and from all ones
+     - tile sign-off
+   * - power and IR drop, tile
+     - pass, figures in the Varna-DWC integration notes, section Supplies and
+       power
+     - tile sign-off
+   * - tile-level test
+     - pass at ``RF_DEPTH`` 12, 16, 20 and 24
+     - ``tests/tile/run.sh``
+   * - unit test
+     - about 790,000 checks at each of three seeds, none failed
+     - ``tests/unit/run_apb_cdc.sh``
+   * - schedule check
+     - 43 of 43 pass
+     - ``model/check_schedule.py``
+
+The tile's power and IR drop rest on the kit's cell models only. Figures of
+the top that involve the SRAMs are estimates, since the SRAMs' Liberty files
+are typical only.
+
+Weaknesses
+----------
+
+Mutants that survive:
+
+- Survivor 18 of the top inverts the first flop (``meta_q`` of
+  ``rtl/common/dwc_sync2.sv``) of ``u_cdc.u_status_req_sync``. This only
+  shifts the phase of the status renewal, which the bench cannot tell from the
+  synchronizer's own uncertainty.
+- Survivor 101 of the top holds ``u_apb_regs.start_req`` at 1 in the logic of
+  ``start_width``, so the command register follows ``DW_SHAPE`` at all times.
+  The bench cannot see it, because the core takes the command about 2 ns after
+  START and the next APB write comes 20 ns later. A run with a much slower
+  core clock would catch it.
+- Survivor 3 of the tile holds ``scan_en`` at 1 at the SE pin of a row clock
+  gate, which has no effect in functional mode.
+- Survivors 17, 103, 106 and 109 of the tile remove the synchronous reset in
+  ``u_ctrl`` from ``array_enable``, ``swap_q``, ``last_q`` and
+  ``tag_delay_q``. Stale swap or last tokens after a reset are harmless under
+  the specified sequencing, since every layer starts with a fresh set in the
+  shadow and every token is qualified by its valid bit.
+
+Other gaps:
+
+- int8 operands cannot reach the 32-bit wrap. The largest sum is 524,288 in
+  pointwise mode and 147,456 in depthwise mode, so no test exercises the
+  wrap of the accumulators.
+- The tile-level test accepts either an empty slot or a zero word with its
+  valid bit set where a PE's slot carries no output. The host sees zero in
+  both cases, but the valid bit of such a slot is not pinned down.
+- With Verilator, clocks or resets driven from class code through a virtual
+  interface are not treated as clock or reset events of the design. The bench
+  therefore makes both clocks in its module and copies every input from the
+  interface to the pins in a module process. A new driver must keep to that,
+  or the reset tests pass without testing the resets.
+- The simulations do not model metastability. The two ``pclk`` synchronizers
+  that see ``presetn`` release in the same cycle in every run, but in silicon
+  they can release one cycle apart, and a core access in the first ready cycle
+  after a reset of ``presetn`` alone would then answer ``pslverr``.
+- The top bench runs at one depth only. The other accepted depths rest on the
+  tile-level test and the schedule check.
+- Coverage, gate-level simulation, power and IR drop of the top have not run.
+- The project's own scripts have not yet run as part of ``make signoff``,
+  and none has run on a routed top.

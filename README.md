@@ -50,7 +50,7 @@ Open:
 - The top's clock tree, routing, GDS and sign-off run.
 - The project's own sign-off scripts (flat timing, register-file report, scan
   shift simulation, four-state reset simulation, level targets).
-- Mutant survivors, listed in `doc/verification.rst`.
+- Mutant survivors and other known weaknesses, listed in `doc/verification.rst`.
 - The tile has 10,523 cells against the 26,000 of the plan, and the top about
   15,000 against 14,000. No logic is added to reach a size, so the whole macro
   holds about 110,000 placed cells instead of 222,000, and the top's outline is
@@ -86,7 +86,7 @@ equivalence tools and their command lines are described in `tools/README.rst`.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, design review, pin order |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), verification plan, integration notes, design review, pin order |
 | `model/` | reference model and schedule check |
 | `rtl/` | `common/`, `tile/`, `top/` |
 | `tb/`, `tests/` | testbench, case files, unit and tile tests |
