@@ -19,7 +19,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/varna_dwc.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_top
+	signoff run signoff/varna_dwc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_top
 
 ci-model:
 	python3 model/check_schedule.py
