@@ -232,11 +232,12 @@ Mutants that survive:
   ``rtl/common/dwc_sync2.sv``) of ``u_cdc.u_status_req_sync``. This only
   shifts the phase of the status renewal, which the bench cannot tell from the
   synchronizer's own uncertainty.
-- Survivor 101 of the top holds ``u_apb_regs.start_req`` at 1 in the logic of
-  ``start_width``, so the command register follows ``DW_SHAPE`` at all times.
-  The bench cannot see it, because the core takes the command about 2 ns after
-  START and the next APB write comes 20 ns later. A run with a much slower
-  core clock would catch it.
+- Survivor 101 of the top held ``u_apb_regs.start_req`` at 1 in the logic of
+  ``start_width``, so the command register followed ``DW_SHAPE`` at all times.
+  At 941 ps the core takes the command long before the next APB write, so the
+  bench could not see it. Run ``apb`` now starts one depthwise layer with a
+  200 ns core clock and rewrites ``DW_SHAPE`` at once. The mutant, planted by
+  hand, then fails that run (the layer stalls on a wrong width).
 - Survivor 3 of the tile holds ``scan_en`` at 1 at the SE pin of a row clock
   gate, which has no effect in functional mode.
 - Survivors 17, 103, 106 and 109 of the tile remove the synchronous reset in
