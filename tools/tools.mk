@@ -29,6 +29,10 @@ layout_corner = FLOW_CORNER=$(3) BUILD_DIR=$(2) laypnr -exit $(1) > $(4) 2>&1
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# A gate-level netlist with the cell models' specify blocks left out, so
+# that every cell has zero delay: $(call simulate_netlist,FILE_LIST,TOP,SEED,LOG)
+simulate_netlist = poppy sim -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real folder with every input copied one folder below.
