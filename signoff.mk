@@ -1,0 +1,100 @@
+# SIGN-OFF
+# Every step runs even when one before it failed, and the summary fails if
+# any did. A level passes only with the verdict SIGNOFF PASS, not OPEN.
+CHECKS ?= $(BUILD)/checks
+SIGNOFF_OPTIONS ?=
+OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew
+SIGNOFF_STEPS ?= build-tile build-top signoff-tile signoff-top $(OWN_CHECKS)
+
+.PHONY: signoff build-tile build-top signoff-tile signoff-top $(OWN_CHECKS)
+signoff:
+	@mkdir -p $(CHECKS)
+	@summary=""; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    summary="$$summary$$(printf '%-14s %s' $$step $$verdict)\n"; \
+	done; \
+	printf "== summary\n%b" "$$summary"; \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+build-tile: tile-final tile-views
+build-top: top-final
+
+# $(call signoff_level,NAME): the whole sign-off run of one level, whose own
+# folder is build/signoff/NAME
+define signoff_level
+@mkdir -p $(CHECKS)
+@signoff run signoff/$(1).toml $(SIGNOFF_OPTIONS) > $(CHECKS)/signoff_$(1).log 2>&1; \
+verdict=$$(tail -1 $(CHECKS)/signoff_$(1).log); \
+echo "$${verdict:-no verdict, see $(CHECKS)/signoff_$(1).log}"; \
+case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+endef
+
+signoff-tile:
+	$(call signoff_level,dwc_tile)
+
+signoff-top:
+	$(call signoff_level,varna_dwc)
+
+# FLAT TIMING
+# Both levels' netlists and parasitics in one timer session a corner, the
+# two corners side by side.
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@pids=""; \
+	for corner in SS FF; do \
+	    CHECK_CORNER=$$corner CHECK_SDC=$(TOP_SDC) \
+	    CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
+	    CHECK_TILE_NETLIST=$(TILE)/6_final.v CHECK_TILE_SPEF=$(TILE)/6_final.spef \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in SS FF; do \
+	    log=$(CHECKS)/flat_timing_$$corner.log; \
+	    grep -E '^(PASS|FAIL|clock|skew) ' $$log; \
+	    grep -E "^flat_timing $$corner: " $$log || { echo "FAIL flat_timing $$corner: no summary, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# REGISTER FILE
+rf-report:
+	python3 scripts/rf_report.py --netlist $(TILE)/6_final.v --spef $(TILE)/6_final.spef \
+	    --def $(TILE)/6_final.def --sdc $(TILE_SDC) --out $(CHECKS)/rf_report
+
+# SCAN SHIFT
+# Each chain of the routed tile, and each of the top with the tile's netlist
+# inside it. Resets stay inactive and both clocks run at 10 ns.
+SCAN_SRAMS := fakeregfile_128x64 fakeram_256x64 fakeram_256x128
+scan-sim:
+	@status=0; \
+	python3 scripts/scan_sim.py --top dwc_tile --netlist $(TILE)/6_final.v \
+	    --clock clk --hold scan_en=1 --hold rst_n=1 \
+	    --simulate '$(call simulate_netlist,{files},{top},1,{log})' --out $(CHECKS)/scan_tile || status=1; \
+	python3 scripts/scan_sim.py --top varna_dwc --netlist $(TOP)/6_final.v --netlist $(TILE)/6_final.v \
+	    $(foreach sram,$(SCAN_SRAMS),--model tb/models/$(sram).v --lef $(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
+	    --clock clk --clock pclk --hold scan_en=1 --hold rst_n=1 --hold presetn=1 \
+	    --simulate '$(call simulate_netlist,{files},{top},1,{log})' --out $(CHECKS)/scan_top || status=1; \
+	exit $$status
+
+# RESET IN FOUR STATES
+reset-x-sim:
+	@SIMULATE='$(call simulate,{files},{top},1,{log})' scripts/reset_x_sim.sh $(CHECKS)/reset_x_sim
+
+# TARGETS
+check-targets:
+	@status=0; \
+	python3 scripts/check_targets.py --level dwc_tile --def $(TILE)/6_final.def || status=1; \
+	python3 scripts/check_targets.py --level varna_dwc --def $(TOP)/6_final.def \
+	    --lef $(TILE_VIEWS)/dwc_tile.lef || status=1; \
+	exit $$status
+
+clock-slew:
+	python3 scripts/clock_slew.py \
+	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef \
+	    --varna-dwc-netlist $(TOP)/6_final.v --varna-dwc-spef $(TOP)/6_final.spef \
+	    --out $(CHECKS)/clock_slew
