@@ -82,23 +82,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/varna_dwc/macros.tcl
 source flow/varna_dwc/pins.tcl
 
-# LANE GROUPS
-# The skid slice of lane group g holds its port registers, so it stays under
-# tile g, below the input-row banks, beside its own pins. Its pipelines to
-# the west column and to the kernel buffer are free to spread along the way.
-# Instance names keep the netlist's escaped brackets.
-set bank_bottoms [lmap m {0 1 2 3} {lindex [inst_box [dict get $memories u_act_bank$m]] 1}]
-set lane_top [expr {[tcl::mathfunc::min {*}$bank_bottoms] - $macro_halo}]
-set outline [open $report_dir/2_floorplan.outline a]
-for {set g 0} {$g < 8} {incr g} {
-    lassign [inst_box [dict get $tiles $g]] lx - ux -
-    set cells [flow_fence lane$g [list $lx $core_ly $ux $lane_top] [format {g_lane\\\[%d\\\].u_skid.*} $g]]
-    puts $outline "lane$g [format {%.3f %.3f %.3f %.3f} $lx $core_ly $ux $lane_top] $cells"
-}
-close $outline
-
 # SCAN
-# Every DFFHQN becomes its SDFH twin, SE on scan_en. Until the chains are
+# Every DFFHQN becomes its SDFH twin, SE on scan_en. The swap makes new
+# instances, so it comes ahead of the fences. Until the chains are
 # stitched each SI takes its own flop's D net, which times like D and needs
 # no tie tree across the die.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
@@ -118,6 +104,21 @@ if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
 }
+
+# LANE GROUPS
+# The skid slice of lane group g holds its port registers, so it stays under
+# tile g, below the input-row banks, beside its own pins. Its pipelines to
+# the west column and to the kernel buffer are free to spread along the way.
+# Instance names keep the netlist's escaped brackets.
+set bank_bottoms [lmap m {0 1 2 3} {lindex [inst_box [dict get $memories u_act_bank$m]] 1}]
+set lane_top [expr {[tcl::mathfunc::min {*}$bank_bottoms] - $macro_halo}]
+set outline [open $report_dir/2_floorplan.outline a]
+for {set g 0} {$g < 8} {incr g} {
+    lassign [inst_box [dict get $tiles $g]] lx - ux -
+    set cells [flow_fence lane$g [list $lx $core_ly $ux $lane_top] [format {g_lane\\\[%d\\\].u_skid.*} $g]]
+    puts $outline "lane$g [format {%.3f %.3f %.3f %.3f} $lx $core_ly $ux $lane_top] $cells"
+}
+close $outline
 
 # TAPS AND GRID
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -12,6 +12,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL PLACEMENT
 # Clocks are ideal until the tree is built.
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Each clock has its own chains. The synchronizers and the three
+# asynchronously cleared interface flops have no scan twin, so no chain
+# reaches them.
+set clock_chains [flow_scan_stitch_flops [flow_clock_registers clk SDFH*] $scan_clock_inputs $scan_clock_outputs]
+set apb_chains [flow_scan_stitch_flops [flow_clock_registers pclk SDFH*] $scan_apb_inputs $scan_apb_outputs]
+puts "scan chains of [join [concat $clock_chains $apb_chains] {, }] flops"
+puts "[flow_unfence_others $lane_pattern] buffers taken out of the lane fences"
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, also where its register
+# stands next to the pin. Both directions are named, so that ports whose
+# outside the constraints give get one too.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 flow_report global_place $report_dir/3_1_global_place.txt
 write_db $build_dir/3_1_global_place.odb
@@ -31,6 +47,7 @@ flow_report timing_repair $report_dir/3_3_timing_repair.txt
 write_db $build_dir/3_3_timing_repair.odb
 
 # LEGALIZATION
+flow_unfence_others $lane_pattern
 detailed_placement
 improve_placement
 check_placement
@@ -63,6 +80,11 @@ set out [open $report_dir/3_place.txt a]
 puts $out "clocks ideal"
 dict for {kind area} $areas { puts $out "${kind}_area_um2 [format %.1f $area]" }
 puts $out "core_area_um2 [format %.1f [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]]"
+
+# SCAN
+puts $out "scan_chains [join [concat $clock_chains $apb_chains] ,]"
+lassign [flow_buffer_tree [[$block findBTerm scan_en] getNet]] buffers levels pins
+puts $out "scan_en_tree $buffers buffers, $levels levels, $pins pins"
 close $out
 
 # CONSTRAINTS

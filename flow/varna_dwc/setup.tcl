@@ -1,4 +1,6 @@
 source flow/lib/flow.tcl
+source flow/varna_dwc/procs.tcl
+source tools/hooks/layout.tcl
 
 set design varna_dwc
 set build_dir $::env(BUILD_DIR)
@@ -8,26 +10,42 @@ file mkdir $report_dir
 
 set_thread_count 8
 
+# CORNERS
+# A stage that repairs timing sets its corners before it sources this file.
+# Every other session reads one corner.
 set corner SS
 if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
-flow_read_platform $corner
+if {![info exists corners]} { set corners [list $corner] }
+flow_read_platform $corners
 
 # MACROS
-# The SRAMs have a typical view only. The tile's abstract comes from its own
-# flow, one Liberty view a corner.
+# The SRAMs have a typical view only, which every corner reads. The tile's
+# abstract comes from its own flow, one Liberty view a corner.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set srams {fakeregfile_128x64 fakeram_256x64 fakeram_256x128}
-foreach sram $srams {
-    read_lef $platform/lef/$sram.lef
-    read_liberty $platform/lib/NLDM/$sram.lib
-}
 set tile_views build/dwc_tile/views
 if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
+foreach sram $srams {
+    read_lef $platform/lef/$sram.lef
+}
 read_lef $tile_views/dwc_tile.lef
-read_liberty $tile_views/dwc_tile_[string tolower $corner].lib
+foreach view $corners {
+    set options {}
+    if {[llength $corners] > 1} { set options [list -corner [dict get {SS slow TT typical FF fast} $view]] }
+    foreach sram $srams {
+        read_liberty {*}$options $platform/lib/NLDM/$sram.lib
+    }
+    read_liberty {*}$options $tile_views/dwc_tile_[string tolower $view].lib
+}
 
 # Scan flops and clock gates come only from the scan swap and the RTL.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# From the clock tree on, repair may size the scan flops.
+set sized_from_cts {SDFH*_ASAP7*}
+
+# The register block ignores the two low address bits, so they have no load.
+set unread_inputs {paddr[0] paddr[1]}
 
 # FLOORPLAN
 set utilization 0.52                ;# cells, SRAMs and tiles over the core
@@ -51,3 +69,34 @@ set pin_layer_west M4
 
 # PLACEMENT
 set place_density 0.60
+set lane_pattern {g_lane\\\[*\\\].u_skid.*}  ;# the fenced skid slices, brackets escaped
+
+# SCAN
+# The tiles' chains 0 to 3 are joined in the netlist. The top's own flops
+# form chains 4 to 7 on clk and chain 8 on pclk.
+set scan_clock_inputs {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set scan_clock_outputs {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set scan_apb_inputs {scan_in[8]}
+set scan_apb_outputs {scan_out[8]}
+
+# CLOCK TREE
+# LVT buffers as in the tile. The SRAM clock pins are left out of the tree
+# and joined to its register leaves afterwards.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30               ;# register and tile pins, insertion delays counted
+set clock_max_slew 60               ;# aim at the register clock pins at SS
+set sram_clock_pins {clk wclk rclk}
+
+# REPAIR
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING AND FILL
+set route_adjustment 0.25           ;# share of each layer's tracks kept from global routing
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -16,11 +16,17 @@ TOP_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/dwc_tile_ss.lib
 
 $(TILE_VIEWS)/dwc_tile_ss.lib $(TILE_VIEWS)/dwc_tile_ff.lib: $(TILE_VIEWS)/dwc_tile.lef
 
-.PHONY: top top-synth top-floorplan top-place top-check clean-top
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-signoff top-check clean-top
 top: top-place top-check
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/6_final.odb
+top-final: $(TOP)/6_final.gds
+
+# Every layout stage of the top reads these beside its own script.
+TOP_FLOW_LIB = $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/procs.tcl $(LAYOUT_HOOKS) $(TOP_SDC)
 
 $(TOP)/.stamp/synth: $(TOP_RTL) $(TOP_MACRO_LIBS) tools/synth.tcl tools/varna_dwc.mk $(TOP_SDC) FORCE
 	$(call stamp,$(TOP_RTL))
@@ -29,21 +35,58 @@ $(TOP)/1_synth.v: $(TOP)/.stamp/synth
 	@rm -rf $(TOP)/stages
 	$(call timed,$(TOP)/logs/1_synth.log,$(call synthesize_top,$(TOP_RTL),$(TOP_MACRO_LIBS),$(TOP_SDC),$@,$(TOP)/stages,$(TOP)/reports,$(TOP)/logs/1_synth.log))
 
-$(TOP)/.stamp/floorplan: $(TOP)/1_synth.v $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macros.tcl \
-                         $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(FLOW_LIB) $(TOP_SDC) $(TOP_PINS) \
+$(TOP)/.stamp/floorplan: $(TOP)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/macros.tcl \
+                         $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW_LIB) $(TOP_PINS) \
                          $(TILE_VIEWS)/dwc_tile.lef $(TILE_VIEWS)/dwc_tile_ss.lib FORCE
 	$(call stamp)
 
 $(TOP)/2_floorplan.odb: $(TOP)/.stamp/floorplan
 	$(call timed,$(TOP)/logs/2_floorplan.log,$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP),$(TOP)/logs/2_floorplan.log))
 
-$(TOP)/.stamp/place: $(TOP)/2_floorplan.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(FLOW_LIB) $(TOP_SDC) FORCE
+$(TOP)/.stamp/place: $(TOP)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW_LIB) FORCE
 	$(call stamp)
 
 $(TOP)/3_place.odb: $(TOP)/.stamp/place
 	$(call timed,$(TOP)/logs/3_place.log,$(call layout,$(TOP_FLOW)/place.tcl,$(TOP),$(TOP)/logs/3_place.log))
 
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb
+
+# Clock trees and repair at both corners, which read the fast view of the
+# tile too.
+$(TOP)/.stamp/cts: $(TOP)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW_LIB) $(TILE_VIEWS)/dwc_tile_ff.lib FORCE
+	$(call stamp)
+
+$(TOP)/4_cts.odb: $(TOP)/.stamp/cts
+	$(call timed,$(TOP)/logs/4_cts.log,$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP),$(TOP)/logs/4_cts.log))
+
+# Global and detailed routing, fill and the final database, DEF and netlist.
+$(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW_LIB) $(TILE_VIEWS)/dwc_tile_ff.lib FORCE
+	$(call stamp)
+
+$(TOP)/6_final.odb: $(TOP)/.stamp/route
+	$(call timed,$(TOP)/logs/5_route.log,$(call layout,$(TOP_FLOW)/route.tcl,$(TOP),$(TOP)/logs/5_route.log))
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# The GDS merges the routed DEF with the kit's cell layouts and the tile's
+# own GDS. The SRAMs have no layout in the kit and stay empty cells. A
+# picture of the routed top is drawn beside it.
+$(TOP)/.stamp/gds: $(TOP)/6_final.def $(TOP_FLOW)/stream_gds.py $(TOP_FLOW)/picture.tcl \
+                   $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef FORCE
+	$(call stamp)
+
+$(TOP)/6_final.gds: $(TOP)/.stamp/gds
+	$(call timed,$(TOP)/logs/6_gds.log,klayout -zz -r $(TOP_FLOW)/stream_gds.py -rd def_file=$(TOP)/6_final.def \
+	    -rd gds_file=$@ -rd tile_gds=$(TILE)/6_final.gds -rd tile_views=$(TILE_VIEWS) > $(TOP)/logs/6_gds.log 2>&1)
+	$(call timed,$(TOP)/logs/6_picture.log,DEF_FILE=$(TOP)/6_final.def IMAGE_FILE=$(TOP)/reports/top.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP)/logs/6_picture.log 2>&1)
+
+# The whole sign-off of the routed top. It writes build/signoff/varna_dwc
+# and needs the tile's own run beside it. SIGNOFF_JOBS bounds its cores.
+SIGNOFF_JOBS ?= 8
+top-signoff: $(TOP)/6_final.gds $(TOP)/1_synth.v
+	@mkdir -p $(TOP)/logs
+	signoff run -j $(SIGNOFF_JOBS) signoff/varna_dwc.toml > $(TOP)/logs/signoff.log 2>&1; status=$$?; tail -3 $(TOP)/logs/signoff.log; exit $$status
 
 # The placed south-edge pins against the pin table, one for one.
 top-check: $(TOP)/3_place.def

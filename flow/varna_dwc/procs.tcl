@@ -1,0 +1,341 @@
+# CLOCK DOMAINS
+
+# The placed instances of the registers that a clock reaches, whose masters
+# match the pattern.
+proc flow_clock_registers {clock {pattern *}} {
+    set found {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# SCAN
+
+# Stitches the given scan flops into one chain for each pair of ports. The
+# flops are cut into bands of equal count from south to north, one for each
+# chain. Since the ports stand on the west edge, each chain runs east
+# through the southern half of its band and back west through the northern
+# half. Each flop's SI takes the QN of the one before, and each output
+# keeps the buffer that drove it. The tie cells that held the outputs are
+# removed. Returns the chain lengths.
+proc flow_scan_stitch_flops {flops inputs outputs} {
+    set block [ord::get_db_block]
+    set located {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set located [lsort -integer -index 2 $located]
+    set chains [llength $inputs]
+    set total [llength $located]
+    set old_nets {}
+    set lengths {}
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set band [lrange $located [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set walk [concat [flow_stripe_walk [lrange $band 0 [expr {$half - 1}]] east] \
+                         [flow_stripe_walk [lrange $band $half end] west]]
+
+        # WIRING
+        set input [$block findBTerm [lindex $inputs $chain]]
+        set previous [$input getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$input getName]]
+            $input connect $previous
+        }
+        foreach flop $walk {
+            set inst [lindex $flop 0]
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan]
+                $output connect $previous
+            }
+        }
+        set port_net [[$block findBTerm [lindex $outputs $chain]] getNet]
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            error "[lindex $outputs $chain] is not driven by a buffer"
+        }
+        set buffer_input [$driver findITerm A]
+        set old [$buffer_input getNet]
+        if {$old ne "NULL"} { dict set old_nets [$old getName] $old }
+        $buffer_input disconnect
+        $buffer_input connect $previous
+        lappend lengths [llength $walk]
+    }
+
+    # TIES
+    dict for {name net} $old_nets {
+        set ties [lmap iterm [$net getITerms] {
+            if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} continue
+            $iterm getInst
+        }]
+        if {[llength $ties] == [llength [$net getITerms]]} {
+            foreach tie $ties { odb::dbInst_destroy $tie }
+            odb::dbNet_destroy $net
+        }
+    }
+    return $lengths
+}
+
+# Orders {instance x y} entries in upright stripes, about as wide as the
+# step between flops along a stripe, taken towards the east or the west,
+# up one stripe and down the next.
+proc flow_stripe_walk {flops direction} {
+    if {![llength $flops]} { return {} }
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set ys [lmap flop $flops {lindex $flop 2}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $west)}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set stripes [expr {max(1, round(sqrt([llength $flops] * double($width) / $height)))}]
+    set order [lrepeat $stripes {}]
+    foreach flop $flops {
+        set stripe [expr {min($stripes - 1, int(([lindex $flop 1] - $west) * $stripes / double($width)))}]
+        lset order $stripe [linsert [lindex $order $stripe] end $flop]
+    }
+    if {$direction eq "west"} { set order [lreverse $order] }
+    set walk {}
+    set upward 1
+    foreach stripe $order {
+        if {![llength $stripe]} continue
+        set sorted [lsort -integer -index 2 $stripe]
+        if {!$upward} { set sorted [lreverse $sorted] }
+        set upward [expr {!$upward}]
+        lappend walk {*}$sorted
+    }
+    return $walk
+}
+
+# BUFFER TREES
+
+# Walks a net down through buffers and returns the buffer count, the number
+# of buffer levels and the count of the pins at its leaves.
+proc flow_buffer_tree {net} {
+    set buffers 0
+    set levels 0
+    set leaves 0
+    set level [list $net]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[flow_is_buffer $inst]} {
+                    incr buffers
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    incr leaves
+                }
+            }
+        }
+        if {[llength $next]} { incr levels }
+        set level $next
+    }
+    list $buffers $levels $leaves
+}
+
+# Buffers go by the kit's cell names.
+proc flow_is_buffer {inst} {
+    string match {BUF*} [[$inst getMaster] getName]
+}
+
+# MACRO CLOCK PINS
+
+# Takes the named pins of the instances of the masters off their nets and
+# returns them as {iterm net} pairs, to be joined to a tree later.
+proc flow_detach_pins {masters pins} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            lappend detached [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+# Gives each detached pin a buffer of its own beside the driver of the
+# nearest leaf of the tree under its old net, of the same master and fed
+# from the same net. The pin is then clocked with the leaf's registers, and
+# their leaf keeps its load. A leaf is a net that reaches register clock
+# pins. Returns the new buffers.
+proc flow_attach_beside_leaves {detached} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach pair $detached {
+        lassign $pair iterm root
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set best ""
+        set best_distance 0
+        set level [list $root]
+        while {[llength $level]} {
+            set next {}
+            foreach net $level {
+                set leaf 0
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    if {[flow_is_buffer $inst]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    } elseif {![[$inst getMaster] isBlock]} {
+                        set leaf 1
+                    }
+                }
+                if {!$leaf || $net eq $root} continue
+                lassign [[[$net getFirstOutput] getInst] getLocation] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            set level $next
+        }
+        if {$best eq ""} { error "no leaf of the tree under [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+        set driver [[$best getFirstOutput] getInst]
+        set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
+# CLOCK ARRIVALS
+
+# The early and late arrival of the rising clock edge at a pin in a scene.
+proc flow_clock_arrival {pin clock scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 1 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at $pin in $scene"
+    }
+    list $early $late
+}
+
+# FENCES
+
+# Takes out of every fence the cells whose names do not match the pattern.
+# Buffers that placement and repair put on a fenced net join its group, and
+# legalizing would pull them back from loads outside. Returns their count.
+proc flow_unfence_others {pattern} {
+    set count 0
+    foreach group [[ord::get_db_block] getGroups] {
+        foreach inst [$group getInsts] {
+            if {[string match $pattern [$inst getName]]} continue
+            $group removeInst $inst
+            incr count
+        }
+    }
+    return $count
+}
+
+# CHECKS
+
+# The checks of flow_check_design, where the named input ports may be left
+# unread: the timer counts an input without loads as an unconstrained
+# endpoint.
+proc flow_check_top_design {unread} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+    set findings {}
+    set heading ""
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![string match { *} $line]} {
+            set heading $line
+        } elseif {[string trim $line] ni $unread || ![string match {*unconstrained endpoints*} $heading]} {
+            lappend findings "$heading [string trim $line]"
+        }
+    }
+    if {[llength $findings]} {
+        puts [join $findings \n]
+        error "the timing setup is not clean, see above"
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}
+
+# Appends the clock arrival at each tile's pin to a report, and for each
+# neighbour pair the difference that the partial-sum hop between them sees,
+# in the slow and the fast scene.
+proc flow_report_tile_clocks {file} {
+    set out [open $file a]
+    foreach scene {slow fast} {
+        set middles {}
+        for {set k 0} {$k < 8} {incr k} {
+            lassign [flow_clock_arrival u_tile$k/clk clk $scene] early late
+            lappend middles [expr {($early + $late) / 2}]
+            puts $out "$scene u_tile$k/clk early $early late $late"
+        }
+        for {set k 0} {$k < 7} {incr k} {
+            set skew [expr {[lindex $middles [expr {$k + 1}]] - [lindex $middles $k]}]
+            puts $out "$scene hop u_tile$k to u_tile[expr {$k + 1}] [format %.1f $skew]"
+        }
+    }
+    close $out
+}
+
+# ROUTING
+
+# The signal nets whose wiring extends to within reach (microns) of the
+# markers that a report of the detailed router lists.
+proc flow_nets_near_markers {report reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
+                expr {round($value * $dbu)}
+            }]
+        }
+    }
+    close $in
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set extent [$wire getBBox]
+        if {$extent eq "NULL" || ![llength $extent]} continue
+        lassign [list [$extent xMin] [$extent yMin] [$extent xMax] [$extent yMax]] lx ly ux uy
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$ux >= $bx0 && $lx <= $bx1 && $uy >= $by0 && $ly <= $by1} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
