@@ -81,4 +81,56 @@ made the run.
      - 3,379 (51.97%)
      - 9a5914c
 
-Records: ``tile_depth.rst``, ``tile_backend.rst`` and ``top_placement.rst``.
+   * - top-backend-1
+     - varna_dwc
+     - placement, chains stitched
+     - -102.6
+     - -113
+     - -5.6 (ideal)
+     - n/a
+     - n/a
+     - 51.97%
+     - not committed
+   * - top-backend-3
+     - varna_dwc
+     - clock tree, SRAM clock pins on leaf nets
+     - -10.5
+     - -13.6
+     - +10.0
+     - n/a
+     - n/a
+     - 52.2%
+     - not committed
+   * - top-backend-5
+     - varna_dwc
+     - detailed route, grid on the tiles
+     - +46.0 (global route)
+     - 0
+     - +10.1
+     - 0
+     - 70
+     - 52.3%
+     - not committed
+   * - top-backend-7
+     - varna_dwc
+     - GDS, full sign-off (IR drop 1.81%)
+     - +60.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 52.36%
+     - not committed
+   * - top-backend-8
+     - varna_dwc
+     - GDS, full sign-off PASS
+     - +90.3 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,711 (52.42%)
+     - 15d1b0f
+
+Records: ``tile_depth.rst``, ``tile_backend.rst``, ``top_placement.rst`` and
+``top_backend.rst``.
