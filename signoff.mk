@@ -21,7 +21,7 @@ signoff:
 	test $$failed -eq 0
 
 build-tile: tile-final tile-views
-build-top: top-final
+build-top: top-final top-views
 
 # $(call signoff_level,NAME): the whole sign-off run of one level, whose own
 # folder is build/signoff/NAME

@@ -24,41 +24,38 @@ of them is committed. The constraints are part of the checkout.
      - make target
    * - GDS
      - ``build/dwc_tile/6_final.gds``
-     - not yet (``build/varna_dwc/6_final.gds``)
+     - ``build/varna_dwc/6_final.gds``
      - ``tile-final``, ``top-final``
    * - LEF
      - ``build/dwc_tile/views/dwc_tile.lef``
-     - not yet
-     - ``tile-views``
+     - ``build/varna_dwc/views/varna_dwc.lef``
+     - ``tile-views``, ``top-views``
    * - Liberty, SS
      - ``build/dwc_tile/views/dwc_tile_ss.lib``
-     - not yet
-     - ``tile-views``
+     - ``build/varna_dwc/views/varna_dwc_ss.lib``
+     - ``tile-views``, ``top-views``
    * - Liberty, TT
      - ``build/dwc_tile/views/dwc_tile_tt.lib``
-     - not yet
-     - ``tile-views``
+     - ``build/varna_dwc/views/varna_dwc_tt.lib``
+     - ``tile-views``, ``top-views``
    * - Liberty, FF
      - ``build/dwc_tile/views/dwc_tile_ff.lib``
-     - not yet
-     - ``tile-views``
+     - ``build/varna_dwc/views/varna_dwc_ff.lib``
+     - ``tile-views``, ``top-views``
    * - netlist
      - ``build/dwc_tile/6_final.v``
-     - not yet (``build/varna_dwc/6_final.v``)
+     - ``build/varna_dwc/6_final.v``
      - ``tile-route``, ``top-route``
    * - SPEF
      - ``build/dwc_tile/6_final.spef``
-     - not yet (``build/varna_dwc/6_final.spef``)
+     - ``build/varna_dwc/6_final.spef``
      - ``tile-route``, ``top-route``
    * - SDC
      - ``constraints/dwc_tile.func.sdc`` and ``constraints/dwc_tile.shift.sdc``
      - ``constraints/varna_dwc.func.sdc`` and ``constraints/varna_dwc.shift.sdc``
      - in the checkout
 
-The tile's views come from its signed-off layout. The top's back end is not
-done, so its routed GDS, netlist and SPEF are not delivered yet, and its LEF
-and Liberty models have no make target yet. They are built by ``make`` once the
-top's back end is done. The Liberty models hold the timing tables of the
+Both levels' views come from their signed-off layouts. The Liberty models hold the timing tables of the
 routed layout with its parasitics, one file a corner. The SRAMs in the GDS are
 the kit's abstract macros and carry no layout.
 
@@ -162,8 +159,10 @@ the SRAM power taken for it are derived in the Varna-DWC specification,
 section Sizes and margins. They hold with ideal supplies at the M9 pins, and
 the NPU grid's own drop comes on top of them. The tile's sign-off run
 measured 4.53 mW on the workload at TT, with 0.27% of drop on ``VDD`` and
-0.24% on ``VSS``. The power of the whole macro is not measured until the
-top's back end is done.
+0.24% on ``VSS``. The top's sign-off run measured 112.9 mW for the whole
+macro on the workload, with 1.13% of drop. That figure rests on the SRAMs'
+typical-only views and the specification's SRAM powers, so it is an
+estimate. The M7 and M8 straps stand at 5.4 um and 10.8 um.
 
 Resets and clocks
 -----------------

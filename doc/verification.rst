@@ -172,9 +172,10 @@ cannot run fails.
 Results
 -------
 
-These are the figures of the last runs. The tile's sign-off run gave SIGNOFF
-PASS. Its function checks run the top bench with the tile in place in the
-top. The top's full sign-off has not run, since its back end is not done.
+These are the figures of the last runs. The sign-off runs of both levels
+gave SIGNOFF PASS (run tile-backend-E and run top-backend-8 of the runs table).
+The tile's function checks run the top bench with the tile in place in the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +194,23 @@ top. The top's full sign-off has not run, since its back end is not done.
      - 8.9288 (goal at most 9)
      - bench ``workload``
    * - mutants, top
-     - 29 of 30 caught (one more proved equivalent), 19 of 20 in control
-     - CI sign-off of the top
+     - 30 of 30 caught (one more proved equivalent), 20 of 20 in control
+     - top sign-off
+   * - coverage, top
+     - 99.7% of 598 lines, 99.6% of 282 branches (``rtl/top/dwc_seq.sv``
+       lines 457 and 458 not reached)
+     - top sign-off
+   * - gate-level simulation, top
+     - all ten runs on the synthesized and the final netlist, from three
+       random starts and from all ones
+     - top sign-off
+   * - power and IR drop, top
+     - 112.9 mW (estimate), 1.13% drop
+     - top sign-off
+   * - own scripts
+     - flat timing, register-file report, scan shift, four-state reset,
+       level targets and clock slew all pass; figures in ``runs/top_backend.rst``
+     - ``make signoff`` steps
    * - mutants, tile
      - 28 of 30 caught, 17 of 20 in control
      - tile sign-off
@@ -228,10 +244,11 @@ Weaknesses
 
 Mutants that survive:
 
-- Survivor 18 of the top inverts the first flop (``meta_q`` of
-  ``rtl/common/dwc_sync2.sv``) of ``u_cdc.u_status_req_sync``. This only
-  shifts the phase of the status renewal, which the bench cannot tell from the
-  synchronizer's own uncertainty.
+- Survivor 18 of the top inverted the first flop (``meta_q`` of
+  ``rtl/common/dwc_sync2.sv``) of ``u_cdc.u_status_req_sync``. In the CI run
+  before the slow-clock test it survived; in the top's sign-off run it was
+  caught by run ``apb``, whose slow-clock section makes the status renewal
+  visible. Whether a test catches it at 941 ps alone was not examined.
 - Survivor 101 of the top held ``u_apb_regs.start_req`` at 1 in the logic of
   ``start_width``, so the command register followed ``DW_SHAPE`` at all times.
   At 941 ps the core takes the command long before the next APB write, so the
@@ -265,6 +282,7 @@ Other gaps:
   after a reset of ``presetn`` alone would then answer ``pslverr``.
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
-- Coverage, gate-level simulation, power and IR drop of the top have not run.
-- The project's own scripts have not yet run as part of ``make signoff``,
-  and none has run on a routed top.
+- ``make signoff`` has not run from a clean checkout in one go. Its steps
+  ran one by one on the same files: the builds, the sign-off run of each level
+  and the project's own scripts.
+- Flat hold at FF has 8.5 ps in hand, and each level's hold 10 ps.

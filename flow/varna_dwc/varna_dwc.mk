@@ -81,6 +81,21 @@ $(TOP)/6_final.gds: $(TOP)/.stamp/gds
 	$(call timed,$(TOP)/logs/6_picture.log,DEF_FILE=$(TOP)/6_final.def IMAGE_FILE=$(TOP)/reports/top.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP)/logs/6_picture.log 2>&1)
 
+# Hand-off views of the routed top: the abstract and one timing model for
+# each corner, each corner in a session of its own.
+.PHONY: top-views
+top-views: $(TOP)/views/varna_dwc.lef
+
+$(TOP)/.stamp/views: $(TOP)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.tcl $(TOP_FLOW_LIB) $(TOP_SDC) FORCE
+	$(call stamp)
+
+$(TOP)/views/varna_dwc.lef: $(TOP)/.stamp/views
+	@mkdir -p $(TOP)/views
+	@sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP)/views/varna_dwc.views.sdc
+	$(call timed,$(TOP)/logs/7_views_ss.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),SS,$(TOP)/logs/7_views_ss.log))
+	$(call timed,$(TOP)/logs/7_views_tt.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),TT,$(TOP)/logs/7_views_tt.log))
+	$(call timed,$(TOP)/logs/7_views_ff.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),FF,$(TOP)/logs/7_views_ff.log))
+
 # The whole sign-off of the routed top. It writes build/signoff/varna_dwc
 # and needs the tile's own run beside it. SIGNOFF_JOBS bounds its cores.
 SIGNOFF_JOBS ?= 8

@@ -53,11 +53,10 @@ Closed:
 
 Open:
 
-- No signed-off release of the hand-off views yet: `make signoff` builds the
-  GDS of both levels and the tile's LEF and Liberty, but the top's own LEF and
-  Liberty have no make target.
-- Mutant survivors and other known weaknesses are listed in
-  `doc/verification.rst`. Flat hold at FF has only 8.5 ps in hand, and hold at each level 10 ps.
+- `make signoff` has not yet run from a clean checkout in one go; its steps
+  ran one by one on the same files.
+- Known weaknesses are listed in `doc/verification.rst`. Flat hold at FF
+  has only 8.5 ps in hand, and hold at each level 10 ps.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
   macro 121,759 placed cells against about 222,000. No logic is added to reach a
   size, so the top's outline is 513 x 144 um instead of about 624 x 178 um.
