@@ -282,7 +282,7 @@ Other gaps:
   after a reset of ``presetn`` alone would then answer ``pslverr``.
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
-- ``make signoff`` has not run from a clean checkout in one go. Its steps
-  ran one by one on the same files: the builds, the sign-off run of each level
-  and the project's own scripts.
+- ``make signoff`` ran in one go and passed all ten steps, but on a build
+  folder whose stages it reused by their content hashes, not from a clean
+  checkout.
 - Flat hold at FF has 8.5 ps in hand, and each level's hold 10 ps.

@@ -53,8 +53,10 @@ Closed:
 
 Open:
 
-- `make signoff` has not yet run from a clean checkout in one go; its steps
-  ran one by one on the same files.
+- `make signoff` ran in one go on the files of commit e11a395 and gave
+  SIGNOFF PASS at both levels with every own script passing (10 of 10 steps).
+  It reused the build folder's stages, whose content hashes were unchanged, so
+  it has not yet run from a clean checkout.
 - Known weaknesses are listed in `doc/verification.rst`. Flat hold at FF
   has only 8.5 ps in hand, and hold at each level 10 ps.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
