@@ -42,6 +42,9 @@ the top's sign-off run on the same files.
 
 ## Status
 
+Both levels are signed off: the sign-off command gives SIGNOFF PASS for
+`dwc_tile` and for `varna_dwc` at 941 ps, and the project's own scripts pass.
+
 Closed:
 
 - The specification, interface, reference model, full-size RTL and the
