@@ -307,11 +307,12 @@ that of ``psum_in_data`` are derived under Clocking.
 Floorplan
 ---------
 
-Both outlines are derived from measured areas by the floorplan script of each
-level, which writes its figures to the outline report of the floorplan stage.
-The figures below are those of the current RTL. The tile's utilization counts standard
-cells over its core. The top's counts standard cells, SRAMs and tiles over its
-core.
+Both outlines were derived from measured areas at the RTL freeze and are now
+frozen. Each level's flow setup holds its die size as a value, and the
+floorplan check fails a placed die of any other size. The floorplan stage
+still reports the utilization that the current netlist is expected to reach
+in the frozen outline. The tile's utilization counts standard cells over its
+core. The top's counts standard cells, SRAMs and tiles over its core.
 
 Tile
 ~~~~

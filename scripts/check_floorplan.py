@@ -224,6 +224,15 @@ def main():
             max(r[3] for r in design["rows"]) / design["units"] + row_height]
     core_area = box_area(core)
 
+    # OUTLINE
+    frozen = [float(value) for value in settings["die_um"]]
+    die = [design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]]
+    checks.judge("outline", design["die"][:2] == [0.0, 0.0] and all(abs(a - b) < 0.5 / design["units"] for a, b in zip(die, frozen)),
+                 f"die {die[0]:.3f} x {die[1]:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
+    area_goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    checks.judge("die area", bool(area_goals) and die[0] * die[1] <= min(area_goals),
+                 f"{die[0] * die[1]:.1f} um2, at most {min(area_goals)} um2" if area_goals else "no die_area_um2 goal in the limits")
+
     # UTILIZATION
     unknown = sorted({c["master"] for c in design["components"] if c["master"] not in masters})
     checks.judge("masters known", not unknown, "every master has a LEF size" if not unknown else " ".join(unknown[:8]))

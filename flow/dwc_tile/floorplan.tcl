@@ -5,9 +5,8 @@ link_design $design
 flow_read_sdc $sdc_file
 
 # OUTLINE
-# The core holds the synthesized cells, the growth of the scan swap, and a
-# further share for the tree, repair and hold buffers, at the target
-# utilization and aspect.
+# The outline is frozen. The report gives the utilization that this netlist
+# is expected to reach in it, after the scan swap and the growth.
 set db [ord::get_db]
 set synth_area [flow_cell_area]
 set scan_growth 0.0
@@ -20,21 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr flops
 }
 set final_area [expr {($synth_area + $scan_growth) * (1 + $growth)}]
-set core_area [expr {$final_area / $utilization}]
-
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 set outline [open $report_dir/2_floorplan.outline w]
 puts $outline "synthesized_area_um2 [format %.1f $synth_area]"
 puts $outline "flops $flops"
 puts $outline "scan_growth_um2 [format %.1f $scan_growth]"
 puts $outline "final_area_um2 [format %.1f $final_area]"
+puts $outline "expected_utilization_pct [format %.1f [expr {100 * $final_area / ($core_width * $core_height)}]]"
 puts $outline "core_um [format %.3f $core_width] x [format %.3f $core_height]"
 puts $outline "die_um [format %.3f $die_width] x [format %.3f $die_height]"
 close $outline
@@ -113,7 +106,10 @@ set swapped [flow_scan_swap $scan_en_net $tie_net]
 set rf_area [expr {[flow_cell_area u_rf.*] * (1 + $growth)}]
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set rf_box_area [expr {min($rf_area / $rf_density, $rf_share_max * $core_area)}]
-set rf_width [expr {$site_width * floor(sqrt($rf_box_area / $aspect) / $site_width)}]
+set rf_aspect [expr {100.0 / 64.0}]
+set site_width 0.054
+set row_height 0.27
+set rf_width [expr {$site_width * floor(sqrt($rf_box_area / $rf_aspect) / $site_width)}]
 set rf_height [expr {$row_height * floor($rf_box_area / $rf_width / $row_height)}]
 set rf_lx [expr {$core_lx + $site_width * round(($core_ux - $core_lx - $rf_width) / 2 / $site_width)}]
 set rf_ly [expr {$core_ly + $row_height * round(($core_uy - $core_ly - $rf_height) / 2 / $row_height)}]

@@ -39,6 +39,7 @@ flow_report place $report_dir/3_place.txt
 
 # Settings that the floorplan check holds the placed tile to.
 set settings [open $report_dir/3_place.settings w]
+puts $settings "die_um $die_width $die_height"
 puts $settings "utilization_pct [expr {100 * $utilization}]"
 puts $settings "signal_layers $signal_layers"
 puts $settings "clock_layers $clock_layers"

@@ -26,10 +26,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set sized_from_cts {SDFH*_ASAP7* ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_*}
 
 # FLOORPLAN
+# The outline is frozen. Its derivation from the synthesized area is in the
+# specification, section Floorplan.
+set die_width 49.032
+set die_height 76.140
+set core_margin 0.54                ;# die edge to core, both ways
 set utilization 0.54                ;# standard cells over the core, after growth
 set growth 0.10                     ;# tree, repair and hold buffers over the scan netlist
-set aspect [expr {100.0 / 64.0}]    ;# core height over width
-set core_margin 0.54                ;# die edge to core, both ways
 set rf_density 0.60                 ;# register-file cells over its region
 set rf_share_max [expr {1.0 / 3}]   ;# register-file region over the core
 set tap_distance 25                 ;# the kit's tap rule

@@ -5,17 +5,8 @@ link_design $design
 read_sdc $sdc_file
 
 # OUTLINE
-# Utilization at the top counts standard cells, SRAMs and tiles over the
-# core. The standard cells are taken as synthesized, plus the scan swap, plus
-# a growth share for the tree, repair and the hold buffers at the SRAM pins
-# (about five an input). The core is that sum over the target utilization at
-# the target aspect. It must also hold the floorplan itself: the west column,
-# eight tiles with their channels and the east gap in a row. Where that row
-# is wider, the row sets the width and the area sets the height. With the
-# plan's estimates (tiles 64 x 100 um, 2,200 um2 of top cells grown by 30%,
-# 4,635 um2 of SRAMs) the area alone gives 628 x 180 um and the row 632 um,
-# so the core comes to 632 x 179 um. The outline report holds the measured
-# figures of each run.
+# The outline is frozen. The report gives the utilization that this netlist
+# is expected to reach in it, and the width that the row of tiles needs.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,20 +32,16 @@ foreach inst [$block getInsts] {
     incr flops
 }
 set final_cell_area [expr {($cell_area + $scan_growth) * (1 + $growth)}]
-set core_area [expr {($final_cell_area + $sram_area + $tile_area) / $utilization}]
 
 set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 set row_width [expr {$column_width + $column_gap + 8 * $tile_width + 7 * $tile_channel + $east_gap}]
 
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {max(sqrt($core_area * $aspect), $row_width)}]
-set core_width [expr {$site_width * ceil($core_width / $site_width)}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {$row_width > $core_width} {
+    error "the row of tiles needs [format %.3f $row_width] um, the frozen core is [format %.3f $core_width] um wide"
+}
 
 set outline [open $report_dir/2_floorplan.outline w]
 puts $outline "cell_area_um2 [format %.1f $cell_area]"
@@ -64,7 +51,7 @@ puts $outline "final_cell_area_um2 [format %.1f $final_cell_area]"
 puts $outline "sram_area_um2 [format %.1f $sram_area]"
 puts $outline "tile_area_um2 [format %.1f $tile_area]"
 puts $outline "tile_um [format %.3f $tile_width] x [format %.3f $tile_height]"
-puts $outline "core_area_target_um2 [format %.1f $core_area]"
+puts $outline "expected_utilization_pct [format %.1f [expr {100 * ($final_cell_area + $sram_area + $tile_area) / ($core_width * $core_height)}]]"
 puts $outline "row_width_um [format %.3f $row_width]"
 puts $outline "core_um [format %.3f $core_width] x [format %.3f $core_height]"
 puts $outline "die_um [format %.3f $die_width] x [format %.3f $die_height]"

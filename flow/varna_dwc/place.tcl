@@ -87,6 +87,14 @@ lassign [flow_buffer_tree [[$block findBTerm scan_en] getNet]] buffers levels pi
 puts $out "scan_en_tree $buffers buffers, $levels levels, $pins pins"
 close $out
 
+# Settings that the floorplan check holds the placed top to.
+set settings [open $report_dir/3_place.settings w]
+puts $settings "die_um $die_width $die_height"
+puts $settings "utilization_pct [expr {100 * $utilization}]"
+puts $settings "signal_layers $signal_layers"
+puts $settings "clock_layers $clock_layers"
+close $settings
+
 # CONSTRAINTS
 # Inputs without a delay and endpoints without a check, for the record.
 # The resets have no input delay, since a maximum delay bounds them.

@@ -48,10 +48,13 @@ set sized_from_cts {SDFH*_ASAP7*}
 set unread_inputs {paddr[0] paddr[1]}
 
 # FLOORPLAN
+# The outline is frozen. Its derivation from the measured areas is in the
+# specification, section Floorplan.
+set die_width 513.378
+set die_height 144.450
+set core_margin 0.54                ;# die edge to core, both ways
 set utilization 0.52                ;# cells, SRAMs and tiles over the core
 set growth 0.30                     ;# tree, repair and SRAM hold buffers over the scan netlist
-set aspect 3.5                      ;# core width over height
-set core_margin 0.54                ;# die edge to core, both ways
 set column_width 50.0               ;# west column: output banks, APB, CDC, sequencer
 set tile_channel 8.0                ;# between neighbouring tiles
 set column_gap 8.0                  ;# west column to u_tile7

@@ -104,8 +104,15 @@ top-signoff: $(TOP)/6_final.gds $(TOP)/1_synth.v
 	signoff run -j $(SIGNOFF_JOBS) signoff/varna_dwc.toml > $(TOP)/logs/signoff.log 2>&1; status=$$?; tail -3 $(TOP)/logs/signoff.log; exit $$status
 
 # The placed south-edge pins against the pin table, one for one.
+# The synchronizers and the three asynchronously cleared port flops stay off
+# the chains.
+TOP_OFF_CHAIN := *_sync.* u_skid_ctrl.act_ready* u_skid_ctrl.wgt_ready* u_skid_ctrl.res_valid*
 top-check: $(TOP)/3_place.def
 	python3 scripts/check_pin_order.py $(TOP)/3_place.def
+	python3 scripts/check_floorplan.py --def $(TOP)/3_place.def --settings $(TOP)/reports/3_place.settings \
+	    --limits signoff/varna_dwc.limits.toml --design varna_dwc --macro-orient N,FN \
+	    $(foreach lef,$(TILE_VIEWS)/dwc_tile.lef $(foreach sram,fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef),--lef $(lef)) \
+	    $(foreach pattern,$(TOP_OFF_CHAIN),--off-chain '$(pattern)')
 
 clean-top:
 	rm -rf $(TOP)
