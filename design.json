@@ -12,6 +12,7 @@
   "rtl/top/dwc_cdc.sv",
   "rtl/top/dwc_out_collect.sv",
   "rtl/top/dwc_res_drain.sv",
+  "rtl/top/dwc_reset_ctrl.sv",
   "rtl/top/dwc_seq.sv",
   "rtl/top/dwc_skid.sv",
   "rtl/top/dwc_skid_ctrl.sv",
@@ -61,17 +62,21 @@
    "tests/cases"
   ],
   "seconds": 40,
+  "defines": [
+   "DWC_SYNC_JITTER"
+  ],
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
-   "+test=apb +seed=3",
-   "+test=widths +seed=4",
-   "+test=mode_switch +seed=5",
-   "+test=reset_core +seed=6",
-   "+test=reset_apb +seed=7",
-   "+test=reset_start +seed=8",
-   "+test=reset_clear +seed=9"
+   "+test=workload +verilator+rand+reset+2 +verilator+seed+10",
+   "+test=backpressure +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+   "+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+   "+test=apb +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=widths +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+   "+test=mode_switch +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=reset_core +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+   "+test=reset_apb +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=reset_start +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+   "+test=reset_clear +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+   "+test=reset_tokens +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
   ],
   "timescale": "1ns/1ps"
  },

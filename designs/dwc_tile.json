@@ -29,6 +29,7 @@
    "rtl/top/dwc_cdc.sv",
    "rtl/top/dwc_out_collect.sv",
    "rtl/top/dwc_res_drain.sv",
+   "rtl/top/dwc_reset_ctrl.sv",
    "rtl/top/dwc_seq.sv",
    "rtl/top/dwc_skid.sv",
    "rtl/top/dwc_skid_ctrl.sv",
@@ -51,7 +52,8 @@
   "seconds": 40,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_tokens +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
   ],
   "timescale": "1ns/1ps"
  },

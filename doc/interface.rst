@@ -199,7 +199,11 @@ to ``START[0]`` or to ``IRQ_STATUS[0]`` does nothing.
 16 bits. ``WORD_COUNT`` is cleared when a layer starts and counts its result
 words as the port accepts them. ``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT``
 read a copy of the core's status that is renewed continuously across the clock
-crossing, so a read can lag the core by up to six ``pclk`` cycles (60 ns).
+crossing, so a read can lag the core by up to eight ``pclk`` cycles (80 ns).
+A renewal is a round trip through two synchronizers, each of which can take
+one cycle more than its stages when its input changes near a clock edge, so
+a round trip takes three or four ``pclk`` cycles and a change waits for at
+most two of them.
 ``STATUS[0]`` reads 1 from the access that starts a layer until the copy shows
 the layer done, so a poll right after a start never sees the engine idle.
 
@@ -235,6 +239,11 @@ block. Each must be held low for at least 40 ns with both clocks running,
 which is four ``pclk`` cycles and 42 ``clk`` cycles. No port accepts a
 transfer while the logic behind it is in reset.
 
+Each clock domain synchronizes each reset once, so it sees every release
+exactly once. A release takes effect in a domain on the second or third rising
+edge of its clock after the reset rises, and every outcome below holds for
+either edge.
+
 A reset of ``rst_n`` alone does this:
 
 - ``act_ready``, ``wgt_ready`` and ``res_valid`` fall asynchronously in the
@@ -245,9 +254,9 @@ A reset of ``rst_n`` alone does this:
 - done pending, the layer count, the word count and ``irq`` are cleared
 - a start or clear in flight is lost
 - ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE`` keep their values
-- the APB side answers the core accesses listed under Registers with
-  ``pslverr`` until the release has passed its synchronizer, which is at most
-  three ``pclk`` cycles after ``rst_n`` rises
+- the APB side stays ready and serves every other access, but sees the core
+  in reset and answers the core accesses listed under Registers with
+  ``pslverr``
 - ``act_ready`` and ``wgt_ready`` rise within four ``clk`` cycles of the release
 
 A reset of ``presetn`` alone does this:
@@ -264,8 +273,30 @@ A reset of ``presetn`` alone does this:
   delivered and it sets done pending
 
 Both resets together abort the core and reset the registers, with the
-effects of both lists. After any release, the first access or data transfer in
-the first cycle that the interface shows ready is served normally.
+effects of both lists.
+
+The APB side sees the core in reset from the fall of ``rst_n`` until its
+release has passed the ``pclk`` synchronizer. A core access whose access phase
+begins after ``rst_n`` falls and before the second rising ``pclk`` edge after
+``rst_n`` rises answers ``pslverr``. One that begins on that second edge may
+answer either way, and one that begins on the third edge or later is served
+normally, so the window ends at most three ``pclk`` cycles after ``rst_n``
+rises. An access phase that spans the fall of ``rst_n`` may also answer either
+way, and a start that it completes without ``pslverr`` is lost.
+
+After any release, the first access or data transfer in the first cycle that
+the interface shows ready is served normally:
+
+- after ``presetn`` alone, the APB side already sees the core running, so a
+  core access in the first ready cycle never answers ``pslverr`` because of
+  the reset, and a write of 1 to ``START`` there starts a layer unless
+  ``STATUS[0]`` would read 1 or the shape is out of range
+- after ``rst_n`` alone, a beat or word offered in the first cycle with
+  ``act_ready`` or ``wgt_ready`` high is accepted, and a write of 1 to
+  ``START`` after the window above starts a layer
+- after both, the APB side is ready from the release of ``presetn`` on and
+  core accesses follow the window of ``rst_n``, so when both rise together a
+  core access in the first ready cycle may still answer ``pslverr``
 
 Contention and order
 --------------------
@@ -297,10 +328,12 @@ fixed, or the order is free, as listed here.
        Varna-DWC specification, section Accumulation and register file.
    * - an APB access and ``presetn``
      - The access is held with ``pready`` at 0 and completes in the first
-       cycle after the release, against the reset values.
+       cycle after the release, against the reset values. After ``presetn``
+       alone a core access there is served, a start included, and never
+       answers ``pslverr`` because of the reset.
    * - an APB access and ``rst_n``
-     - Core accesses answer ``pslverr`` as listed under Registers. Every other
-       access is served.
+     - Core accesses answer ``pslverr`` in the window given under Resets.
+       Every other access is served.
    * - a write of 1 to ``START`` while busy or while a start is in flight
      - ``pslverr``, and no effect.
    * - a write of 1 to ``IRQ_STATUS`` while an earlier clear is in flight

@@ -497,12 +497,18 @@ crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
 period (941 ps) with ``set_false_path -hold``, so that the far side never
 samples a word more than a cycle late.
 
-Each domain has a reset synchronizer (``dwc_reset_sync``) for its own reset
-and one for the AND of both resets. The second pair clears both ends of every
-handshake on either reset, since a toggle pair whose ends were reset by
-different resets would start or drop a command after a reset of one domain
-alone. The APB side takes its synchronized copy of that AND as the core reset
-it sees. The resets reach the synchronizers under the same one-period bound,
+Each domain synchronizes each reset once, in the reset unit
+(``dwc_reset_ctrl``), so four reset synchronizers (``dwc_reset_sync``) serve
+the two resets and the two clocks. A domain's own logic takes its copy of its
+own reset. Both ends of every handshake are cleared by either reset, since a
+toggle pair whose ends were reset by different resets would start or drop a
+command after a reset of one domain alone, so each domain's handshake reset is
+the AND of its two copies. A domain therefore sees every release exactly once,
+and when the other reset stayed high its handshake end leaves reset on the
+same edge as its own logic. Two synchronizers of one reset edge could resolve
+a cycle apart, which would make the first access after a reset answer either
+way. The APB side takes its handshake reset as the core reset it sees. The
+resets reach the synchronizers under the same one-period bound,
 so that ``act_ready``, ``wgt_ready`` and ``res_valid``, which the core
 synchronizer clears asynchronously, fall in the cycle in which ``rst_n``
 asserts. The minimum reset length, which the Varna-DWC interface gives in its

@@ -39,7 +39,10 @@ the order of events at the rising edge. Each run prints ``BENCH PASS`` or
 - ``STATUS`` and ``WORD_COUNT`` after every layer, and the lag table typed
   into the bench against the formula of the lag
 
-The runs are the ``plusargs`` of ``design.json``.
+The runs are the ``plusargs`` of ``design.json``. Each run also passes
+``+verilator+rand+reset+2`` and a ``+verilator+seed`` of its own, so that every
+register starts at random, and the bench is built with the define
+``DWC_SYNC_JITTER`` (see Reset release below).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +65,7 @@ The runs are the ``plusargs`` of ``design.json``.
        refused shapes, ``IRQ_ENABLE`` and the W1C clear, two merged clears,
        shape registers written right after START, a second START 0 to 14
        ``pclk`` cycles after the first, and a START while a layer waits for
-       its beats.
+       its beats. Ends with the release rounds of Reset release below.
    * - ``+test=widths +seed=4``
      - Depthwise 3 x 3, 3 x 62, 5 x 61, 40 x 3 and 4 x 62, pointwise sets of
        64 and 65 pixels, and starts refused for ``W`` = 63, ``H`` = 2 and
@@ -75,22 +78,65 @@ The runs are the ``plusargs`` of ``design.json``.
        for beats and with both output banks full. ``rst_n``
        with each handshake pair high at three phases of the cycle. The first
        beat and access after the release, core accesses during a 500 ns
-       reset, and four minimum-length resets from random states.
+       reset, and four minimum-length resets from random states. Ends with
+       the release rounds.
    * - ``+test=reset_apb +seed=7``
      - ``presetn`` in layers of both modes, once cutting an access
        short, and while idle with done pending. A write, a read and a START
        as the first access after the release. Both resets together from
-       random states and with the next beat and START waiting.
+       random states and with the next beat and START waiting. A ``STATUS``
+       read in the first ready cycle after every reset of ``presetn`` alone,
+       and the release rounds.
    * - ``+test=reset_start +seed=8``
      - Each reset alone and both together, asserted at steps of 0.9 ns over
-       110 ns from the START write through its handshake.
+       110 ns from the START write through its handshake, and the release
+       rounds.
    * - ``+test=reset_clear +seed=9``
-     - The same sweep through an ``IRQ_STATUS`` clear and its handshake.
+     - The same sweep through an ``IRQ_STATUS`` clear and its handshake, and
+       the release rounds.
+   * - ``+test=reset_tokens +seed=10``
+     - ``rst_n`` at the minimum length with the swap of set 1 and with the
+       last token halfway down a moving pointwise array, in a frozen array
+       with the swap in its rows, in an array frozen on that swap while the
+       weights of set 1 are held back, before a layer's first wavefront with
+       no weights, and in a depthwise layer with drained words on the chain,
+       moving and frozen. Each time the next layer's streams wait at the
+       release, its START is written from the release on until it is
+       accepted, and every word is checked.
 
 Most resets in these runs last exactly the minimum length given in the
 Varna-DWC interface, section Resets, and the others are longer. The bench runs
 at ``RF_DEPTH`` = 24, the depth of the hardened tile. The Design review
-document names the run that covers each of its findings.
+document names the run that covers each of its findings. The tile's
+sign-off runs ``workload`` and ``reset_tokens`` with the tile in place in the
+top.
+
+Reset release
+-------------
+
+The synchronizers have a simulation model, switched on by the define
+``DWC_SYNC_JITTER`` in the bench and the unit test, that delays a release or a
+change by one cycle at random, as a metastable first stage can in silicon.
+Each instance draws from its own shift register without reset, which the
+simulator starts at random, so two synchronizers of one edge can release a
+cycle apart. Synthesis, the equivalence check and the gate-level runs never
+see the define.
+
+Runs ``apb``, ``reset_core``, ``reset_apb``, ``reset_start`` and
+``reset_clear`` end with 24 release rounds. Each round resets ``presetn``
+alone with a START or a ``STATUS`` read waiting through it, which must be
+served without ``pslverr`` in the first ready cycle, and then ``rst_n`` alone
+with a core access that ends on the second, third or fourth ``pclk`` edge
+after the release, which must be refused, may go either way, or must be
+served. Then 48 ``IRQ_ENABLE`` writes follow, with ``irq`` checked against its
+bound of six ``clk`` cycles. Each run prints how often four synchronizers
+passed a change with and without the extra cycle, and fails unless both
+occurred. A netlist has no model, so there the counts are only printed.
+
+On the RTL before the reset unit (``dwc_reset_ctrl``), in which ``presetn`` and
+``rst_n`` each had two synchronizers in one domain, these runs failed with
+``START in the first ready cycle answered PSLVERR`` and the unit test with
+``core start without an accepted START``.
 
 Tile-level test
 ---------------
@@ -99,7 +145,8 @@ Tile-level test
 24 and runs ``tests/tile/dwc_tile_dw_tb.sv`` at each. The test plays the
 tile's place in the chain. It drives wavefronts, tags and the east
 neighbour's words, and checks the tile's row-3 words and tokens after every
-advance and its weight chain after every shift. It runs a depthwise layer at
+advance, the empty slots of its own PEs included, and its weight chain
+after every shift. It runs a depthwise layer at
 each of the eight places in the chain, with and without random gaps, each
 followed by a second layer. It also runs a reset in mid-layer followed by a
 layer that needs zero entries, a layer of ``W`` = 62, and pointwise layers
@@ -109,13 +156,18 @@ APB and crossing unit test
 --------------------------
 
 ``tests/unit/run_apb_cdc.sh`` lints the register block and the crossing unit
-with every warning fatal, then simulates them with their reset synchronizers
-and a model of the core at three seeds. The test covers reset values and
+with every warning fatal, with and without ``DWC_SYNC_JITTER``, then
+simulates them with the reset unit, the model of the synchronizers and a
+model of the core at three seeds. The test covers reset values and
 access types, ``IRQ_ENABLE`` reaching the core, refused starts, a START at
 the very end of the previous handshake in many phases of the two clocks, the
-lag of the status copy (checked against seven ``pclk`` cycles), merged clears,
+lag of the status copy (checked against eight ``pclk`` cycles), merged clears,
 each reset alone with the first access after it, and each reset swept through
-every phase of a start and a clear handshake.
+every phase of a start and a clear handshake. It counts the draws of all nine
+synchronizers and requires both outcomes of each. After ``rst_n`` alone it
+checks the access on the third ``pclk`` edge exactly against the draw of the
+``rst_n`` synchronizer of ``pclk``, and after ``presetn`` alone it runs 24
+rounds with a START and a ``STATUS`` read waiting through the reset.
 
 Schedule check
 --------------
@@ -244,11 +296,18 @@ Weaknesses
 
 Mutants that survive:
 
-- Survivor 18 of the top inverted the first flop (``meta_q`` of
-  ``rtl/common/dwc_sync2.sv``) of ``u_cdc.u_status_req_sync``. In the CI run
-  before the slow-clock test it survived; in the top's sign-off run it was
-  caught by run ``apb``, whose slow-clock section makes the status renewal
-  visible. Whether a test catches it at 941 ps alone was not examined.
+- Survivor 18 of the top inverts ``meta_q`` of ``u_cdc.u_status_req_sync``.
+  Without the synchronizers' simulation model no run at 941 ps catches it,
+  and none can within the interface. The clk side answers each request within
+  about three core cycles and acknowledges with the inverted level, so the
+  ``pclk`` side completes on two of every three ``pclk`` edges and renews the
+  copy from a snapshot at most two ``pclk`` cycles old. The copy is then
+  fresher than with the intact handshake (in run ``apb``, 1,347 renewals
+  against 702 and a worst lag of 27 ns against 56 ns), and the interface
+  bounds only the lag. Run ``apb``'s section with a 200 ns core clock catches
+  it, since the ``pclk`` side then completes before the snapshot is taken.
+  With ``DWC_SYNC_JITTER`` one extra synchronizer cycle stops the inverted
+  handshake for good, the copy stays at busy, and every run fails at 941 ps.
 - Survivor 101 of the top held ``u_apb_regs.start_req`` at 1 in the logic of
   ``start_width``, so the command register followed ``DW_SHAPE`` at all times.
   At 941 ps the core takes the command long before the next APB write, so the
@@ -257,29 +316,34 @@ Mutants that survive:
   hand, then fails that run (the layer stalls on a wrong width).
 - Survivor 3 of the tile holds ``scan_en`` at 1 at the SE pin of a row clock
   gate, which has no effect in functional mode.
-- Survivors 17, 103, 106 and 109 of the tile remove the synchronous reset in
-  ``u_ctrl`` from ``array_enable``, ``swap_q``, ``last_q`` and
-  ``tag_delay_q``. Stale swap or last tokens after a reset are harmless under
-  the specified sequencing, since every layer starts with a fresh set in the
-  shadow and every token is qualified by its valid bit.
+- Survivors 103 and 106 of the tile remove the synchronous reset of
+  ``swap_q`` and ``last_q`` in ``u_ctrl``. Run ``reset_tokens`` resets the core
+  with a swap or last token in the array and sees no difference. A last bit
+  counts only beside a valid bit of lane 0, when the collector closes a
+  pointwise layer. Both shift down the rows at the same edges, so a stale
+  last bit always travels beside a valid bit that the reset cleared. The
+  array's clock gates are also open in reset, so the last chain shifts in the
+  cleared ``tag_delay_q`` and is empty after 33 edges, within the 42 cycles of
+  the shortest reset. A stale swap bit only loads a row's shadow weights into
+  its active weights. It runs ahead of the first swap of the next pointwise
+  layer, whose set 0 is in every shadow before the first wavefront, and a
+  row's products before that swap belong to no pixel. Depthwise PEs take
+  their taps whatever the swap, and the top does not use the swap bit that
+  leaves ``u_tile7``. Survivors 17 and 109 (the resets of ``array_enable``
+  and ``tag_delay_q``) are caught by run ``reset_tokens``.
 
 Other gaps:
 
 - int8 operands cannot reach the 32-bit wrap. The largest sum is 524,288 in
   pointwise mode and 147,456 in depthwise mode, so no test exercises the
   wrap of the accumulators.
-- The tile-level test accepts either an empty slot or a zero word with its
-  valid bit set where a PE's slot carries no output. The host sees zero in
-  both cases, but the valid bit of such a slot is not pinned down.
 - With Verilator, clocks or resets driven from class code through a virtual
   interface are not treated as clock or reset events of the design. The bench
   therefore makes both clocks in its module and copies every input from the
   interface to the pins in a module process. A new driver must keep to that,
   or the reset tests pass without testing the resets.
-- The simulations do not model metastability. The two ``pclk`` synchronizers
-  that see ``presetn`` release in the same cycle in every run, but in silicon
-  they can release one cycle apart, and a core access in the first ready cycle
-  after a reset of ``presetn`` alone would then answer ``pslverr``.
+- The synchronizers' simulation model adds at most one cycle, with even
+  odds, and exists only in RTL simulation.
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
 - ``make signoff`` ran in one go and passed all ten steps, but on a build

@@ -183,8 +183,9 @@ module dwc_cdc (
   end
 
   // Request and acknowledge are both 0 in reset, so the copy is loaded at
-  // every reset edge. The clk side releases within three core cycles, long
-  // before the last of those edges, so the copy taken there is stable.
+  // every reset edge. The snapshot stops following the core when the clk
+  // end releases, well before the last of those edges, so the copy taken
+  // there is stable.
   always_ff @(posedge pclk) begin
     if (status_complete) begin
       status_busy         <= snapshot_busy_q;
@@ -207,9 +208,10 @@ module dwc_cdc (
     .q     (core_irq_enable)
   );
 
-  // The pclk either-reset synchronizer releases two or three pclk edges
-  // after the raw reset rises, long after the core's own synchronizer, so it
-  // serves as the core reset seen by the APB side.
+  // The APB side sees the core in reset while its own handshake end is held.
+  // The clk end releases at most four core cycles after a reset rises and
+  // this end at least one pclk period after, so the core and the clk end
+  // already run when the first start can be accepted.
   assign core_in_reset = ~pclk_handshake_rst_n;
 
 endmodule

@@ -71,38 +71,21 @@ module varna_dwc (
   localparam int SETTLE        = CHAIN_LATENCY - WAVE_LATENCY + 9;
 
   // RESETS
-  // Both ends of every handshake are cleared by either reset, so each
-  // domain also synchronizes the combination of the two.
+  // Both ends of every handshake are cleared by either reset.
   logic core_rst_n;
-  logic apb_rst_n;
-  logic handshake_rst_n;
   logic core_handshake_rst_n;
+  logic apb_rst_n;
   logic apb_handshake_rst_n;
 
-  assign handshake_rst_n = rst_n & presetn;
-
-  dwc_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .rst_n_out (core_rst_n)
-  );
-
-  dwc_reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .arst_n    (presetn),
-    .rst_n_out (apb_rst_n)
-  );
-
-  dwc_reset_sync u_core_handshake_reset_sync (
-    .clk       (clk),
-    .arst_n    (handshake_rst_n),
-    .rst_n_out (core_handshake_rst_n)
-  );
-
-  dwc_reset_sync u_apb_handshake_reset_sync (
-    .clk       (pclk),
-    .arst_n    (handshake_rst_n),
-    .rst_n_out (apb_handshake_rst_n)
+  dwc_reset_ctrl u_reset_ctrl (
+    .clk                  (clk),
+    .pclk                 (pclk),
+    .rst_n                (rst_n),
+    .presetn              (presetn),
+    .core_rst_n           (core_rst_n),
+    .core_handshake_rst_n (core_handshake_rst_n),
+    .apb_rst_n            (apb_rst_n),
+    .apb_handshake_rst_n  (apb_handshake_rst_n)
   );
 
   // APB AND CLOCK CROSSINGS

@@ -8,7 +8,7 @@ module apb_cdc_tb;
   localparam int LAYER_CYCLES = 300;
   localparam int SWEEP_STEP   = 347;
   localparam int SWEEP_SPAN   = 120000;
-  localparam int COPY_LAG_MAX = 7 * PCLK_PERIOD;
+  localparam int COPY_LAG_MAX = 8 * PCLK_PERIOD;
 
   localparam logic [11:0] ID          = 12'h000;
   localparam logic [11:0] MODE        = 12'h004;
@@ -37,7 +37,7 @@ module apb_cdc_tb;
     end
   end
 
-  // RESET SYNCHRONIZERS AS AT THE TOP
+  // RESETS
   logic presetn = 1'b1;
   logic rst_n   = 1'b1;
   logic pclk_rst_n;
@@ -45,28 +45,15 @@ module apb_cdc_tb;
   logic clk_rst_n;
   logic clk_handshake_rst_n;
 
-  dwc_reset_sync u_pclk_reset_sync (
-    .clk       (pclk),
-    .arst_n    (presetn),
-    .rst_n_out (pclk_rst_n)
-  );
-
-  dwc_reset_sync u_pclk_handshake_reset_sync (
-    .clk       (pclk),
-    .arst_n    (presetn & rst_n),
-    .rst_n_out (pclk_handshake_rst_n)
-  );
-
-  dwc_reset_sync u_clk_reset_sync (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .rst_n_out (clk_rst_n)
-  );
-
-  dwc_reset_sync u_clk_handshake_reset_sync (
-    .clk       (clk),
-    .arst_n    (presetn & rst_n),
-    .rst_n_out (clk_handshake_rst_n)
+  dwc_reset_ctrl u_reset_ctrl (
+    .clk                  (clk),
+    .pclk                 (pclk),
+    .rst_n                (rst_n),
+    .presetn              (presetn),
+    .core_rst_n           (clk_rst_n),
+    .core_handshake_rst_n (clk_handshake_rst_n),
+    .apb_rst_n            (pclk_rst_n),
+    .apb_handshake_rst_n  (pclk_handshake_rst_n)
   );
 
   // DEVICE UNDER TEST
@@ -171,6 +158,59 @@ module apb_cdc_tb;
     .core_word_count      (core_word_count)
   );
 
+  // SYNCHRONIZER DRAWS
+  // In the simulation model each release of a reset synchronizer, and each
+  // change that meets the first stage of a dwc_sync2, draws 0 or 1 extra
+  // cycle. The outcome shows in held_q one edge later. Every draw is counted,
+  // and each synchronizer must show both.
+  localparam int SYNCS          = 9;
+  localparam int PRESETN_PCLK   = 2;   // the synchronizer that holds pready low
+  localparam int RST_PCLK       = 3;   // the synchronizer that holds core accesses off
+  localparam int RELEASE_ROUNDS = 24;  // releases of each reset alone with an access close behind
+
+  logic [SYNCS-1:0] sync_clock;
+  logic [SYNCS-1:0] sync_drawing;
+  logic [SYNCS-1:0] sync_held;
+  bit               sync_drawn[SYNCS];
+  bit               sync_last_late[SYNCS];
+  int               sync_counts[SYNCS][2];
+  string            sync_names[SYNCS] = '{"rst_n into clk", "presetn into clk", "presetn into pclk", "rst_n into pclk",
+                                          "start toggle", "clear toggle", "status request", "status acknowledge",
+                                          "interrupt enable"};
+
+`define DWC_RELEASE_DRAW(index, clock, arst, path) \
+  assign sync_clock[index]   = clock; \
+  assign sync_drawing[index] = (arst) & ~path.stage_q[0] & ~path.held_q; \
+  assign sync_held[index]    = path.held_q;
+
+`define DWC_CHANGE_DRAW(index, clock, path) \
+  assign sync_clock[index]   = clock; \
+  assign sync_drawing[index] = path.rst_n & (path.d != path.meta_q) & ~path.held_q; \
+  assign sync_held[index]    = path.held_q;
+
+  `DWC_RELEASE_DRAW(0, clk, rst_n, u_reset_ctrl.u_rst_clk_sync)
+  `DWC_RELEASE_DRAW(1, clk, presetn, u_reset_ctrl.u_presetn_clk_sync)
+  `DWC_RELEASE_DRAW(2, pclk, presetn, u_reset_ctrl.u_presetn_pclk_sync)
+  `DWC_RELEASE_DRAW(3, pclk, rst_n, u_reset_ctrl.u_rst_pclk_sync)
+  `DWC_CHANGE_DRAW(4, clk, u_cdc.u_start_sync)
+  `DWC_CHANGE_DRAW(5, clk, u_cdc.u_clear_sync)
+  `DWC_CHANGE_DRAW(6, clk, u_cdc.u_status_req_sync)
+  `DWC_CHANGE_DRAW(7, pclk, u_cdc.u_status_ack_sync)
+  `DWC_CHANGE_DRAW(8, clk, u_cdc.u_irq_enable_sync)
+
+`undef DWC_RELEASE_DRAW
+`undef DWC_CHANGE_DRAW
+
+  for (genvar index = 0; index < SYNCS; index++) begin : g_draw
+    always @(posedge sync_clock[index]) begin
+      if (sync_drawn[index]) begin
+        sync_counts[index][sync_held[index]]++;
+        sync_last_late[index] = sync_held[index];
+      end
+      sync_drawn[index] = sync_drawing[index];
+    end
+  end
+
   // RESULT COUNTING
   int    checks = 0;
   int    errors = 0;
@@ -268,7 +308,7 @@ module apb_cdc_tb;
     if (done_seen && pclk_handshake_rst_n) begin
       if ($time - done_rise_time > copy_lag_worst)
         copy_lag_worst = $time - done_rise_time;
-      check($time - done_rise_time <= time'(COPY_LAG_MAX), "status copy lags the core by more than seven pclk cycles");
+      check($time - done_rise_time <= time'(COPY_LAG_MAX), "status copy lags the core by more than eight pclk cycles");
       done_seen = 1'b0;
     end
   end
@@ -301,8 +341,10 @@ module apb_cdc_tb;
   always @(negedge pclk) begin
     if (!presetn)
       check(!pready && !pslverr && prdata == '0, "pready, pslverr or prdata not 0 during presetn");
-    else if (pclk_edges_since_release > 3)
-      check(pready, "pready low outside reset");
+    else if (pclk_edges_since_release < 2)
+      check(!pready, "pready high before the second pclk edge after the release");
+    else if (pclk_edges_since_release >= 3)
+      check(pready, "pready low from the third pclk edge after the release");
   end
 
   always @(negedge presetn) begin
@@ -376,22 +418,23 @@ module apb_cdc_tb;
     starts_allowed++;
   endtask
 
+  // Bookkeeping of a write that the block accepted
+  task automatic note_write(input logic [11:0] address, input logic [31:0] data);
+    shadow_write(address, data);
+    if (address[11:2] == START[11:2] && data[0])
+      accept_start();
+    if (address[11:2] == IRQ_STATUS[11:2] && data[0])
+      clear_allowed = 1'b1;
+  endtask
+
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
                            input logic expect_error, input string what);
     logic [31:0] unused;
     logic        error;
     int          waits;
-    bit          is_start;
-    bit          is_clear;
-    is_start = address[11:2] == START[11:2] && data[0];
-    is_clear = address[11:2] == IRQ_STATUS[11:2] && data[0];
     apb(1'b1, address, data, unused, error, waits);
     if (!error)
-      shadow_write(address, data);
-    if (is_start && !error)
-      accept_start();
-    if (is_clear && !error)
-      clear_allowed = 1'b1;
+      note_write(address, data);
     check(error == expect_error, $sformatf("%s: pslverr %0d, expected %0d", what, error, expect_error));
     check(waits == 0, $sformatf("%s: %0d wait states", what, waits));
   endtask
@@ -413,57 +456,31 @@ module apb_cdc_tb;
     apb(1'b0, address, 32'h0, data, error, unused_waits);
   endtask
 
-  // Polls STATUS until the core is idle with no start in flight.
-  task automatic wait_idle(input string what);
+  // Polls a status register until bit 0 reads as wanted and the handshake is
+  // no longer busy.
+  task automatic poll(input logic [11:0] address, input logic bit0, input bit clear_handshake,
+                      input int limit, input string failure);
     logic [31:0] data;
     logic        error;
-    int          polls;
-    polls = 0;
-    forever begin
-      read_value(STATUS, data, error);
-      if (!error && !data[0] && !start_busy)
-        break;
-      polls++;
-      if (polls > 2 * LAYER_CYCLES) begin
-        check(1'b0, $sformatf("%s: core not idle after %0d polls", what, polls));
-        break;
-      end
+    for (int polls = 0; polls <= limit; polls++) begin
+      read_value(address, data, error);
+      if (!error && data[0] == bit0 && !(clear_handshake ? clear_busy : start_busy))
+        return;
     end
+    check(1'b0, $sformatf("%s after %0d polls", failure, limit));
+  endtask
+
+  task automatic wait_idle(input string what);
+    poll(STATUS, 1'b0, 1'b0, 2 * LAYER_CYCLES, {what, ": core not idle"});
   endtask
 
   task automatic wait_done(input string what);
-    logic [31:0] data;
-    logic        error;
-    int          polls;
-    polls = 0;
-    forever begin
-      read_value(IRQ_STATUS, data, error);
-      if (!error && data[0] && !start_busy)
-        break;
-      polls++;
-      if (polls > 2 * LAYER_CYCLES) begin
-        check(1'b0, $sformatf("%s: no done pending after %0d polls", what, polls));
-        break;
-      end
-    end
+    poll(IRQ_STATUS, 1'b1, 1'b0, 2 * LAYER_CYCLES, {what, ": no done pending"});
   endtask
 
   task automatic clear_done(input string what);
-    logic [31:0] data;
-    logic        error;
-    int          polls;
     write_reg(IRQ_STATUS, 32'h1, 1'b0, {what, ": clear"});
-    polls = 0;
-    forever begin
-      read_value(IRQ_STATUS, data, error);
-      if (!error && !data[0] && !clear_busy)
-        break;
-      polls++;
-      if (polls > 50) begin
-        check(1'b0, $sformatf("%s: done pending not cleared", what));
-        break;
-      end
-    end
+    poll(IRQ_STATUS, 1'b0, 1'b1, 50, {what, ": done pending not cleared"});
   endtask
 
   // A full layer with its start, status and clear checked
@@ -733,46 +750,109 @@ module apb_cdc_tb;
     write_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE off");
   endtask
 
-  task automatic test_apb_reset_alone();
-    logic [31:0] data;
-    logic        error;
-    int          waits;
-    write_reg(MODE, 32'h1, 1'b0, "MODE before presetn");
-    write_reg(IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE before presetn");
-    wait_idle("presetn alone");
-    write_reg(START, 32'h1, 1'b0, "START before presetn");
-    wait (core_busy);
-
-    // A running layer survives, and the first access sees it
-    pulse_reset(1, RESET_LENGTH);
-    apb(1'b0, STATUS, 32'h0, data, error, waits);
-    check(waits >= 1 && waits <= 3, $sformatf("%0d wait states after presetn release", waits));
-    check(!error && data[0], $sformatf("first STATUS after presetn: pslverr %0d, 0x%08x", error, data));
-    read_reg(MODE, 32'h0, 1'b0, "MODE reset by presetn");
-    read_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE reset by presetn");
-    check(!core_irq_enable, "interrupt enable still set after presetn");
-    write_reg(START, 32'h1, 1'b1, "START while the surviving layer runs");
-    wait_done("layer across presetn");
-    check(core_layers_done != 0, "layer lost across presetn");
-    clear_done("layer across presetn");
-
-    // A START stalled by reset completes in the first ready cycle
-    wait_idle("stalled START");
-    write_reg(PW_SHAPE, 32'h0005_0070, 1'b0, "PW_SHAPE before the stalled START");
+  // An access set up in the middle of a presetn of the minimum length, which
+  // waits for pready and so ends in the first ready cycle.
+  task automatic access_through_presetn(input logic write, input logic [11:0] address,
+                                        output logic [31:0] data, output logic error, output int waits);
     fork
       pulse_reset(1, RESET_LENGTH);
       begin
         #(RESET_LENGTH / 2);
         after_edge();
-        apb(1'b1, START, 32'h1, data, error, waits);
-        if (!error)
-          accept_start();
-        check(!error, "START stalled by presetn refused");
-        check(waits >= 1, $sformatf("START stalled by presetn saw only %0d wait states", waits));
+        apb(write, address, 32'h1, data, error, waits);
+        if (write && !error)
+          note_write(address, 32'h1);
       end
     join
-    wait_done("stalled START");
-    clear_done("stalled START");
+  endtask
+
+  // After presetn alone the first access sees the core running: a START
+  // waiting through the reset is taken, and a STATUS read waiting through it
+  // shows the layer that runs on.
+  task automatic test_presetn_release(input int repeats);
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          starts_before;
+    for (int round = 0; round < repeats; round++) begin
+      step = $sformatf("presetn release %0d", round);
+      wait_idle(step);
+      if (status_done_pending)
+        clear_done(step);
+      write_reg(MODE, 32'h1, 1'b0, "MODE before presetn");
+      write_reg(IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE before presetn");
+      wait (core_irq_enable);
+
+      starts_before = start_count;
+      access_through_presetn(1'b1, START, data, error, waits);
+      check(!error && waits >= 1, $sformatf("START waiting through presetn: pslverr %0d after %0d wait states", error, waits));
+      read_value(STATUS, data, error);
+      check(!error && data[0], $sformatf("STATUS after the first START: pslverr %0d, 0x%08x", error, data));
+      for (int cycles = 0; cycles < 100 && !core_busy; cycles++)
+        @(posedge clk);
+      check(start_count == starts_before + 1, "START waiting through presetn did not start the core");
+
+      access_through_presetn(1'b0, STATUS, data, error, waits);
+      check(!error && data[0] && waits >= 1,
+            $sformatf("STATUS waiting through presetn: pslverr %0d, 0x%08x after %0d wait states", error, data, waits));
+      read_reg(MODE, 32'h0, 1'b0, "MODE reset by presetn");
+      read_reg(IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE reset by presetn");
+      check(!core_irq_enable, "interrupt enable still set after presetn");
+      write_reg(START, 32'h1, 1'b1, "START while the surviving layer runs");
+      wait_done(step);
+      check(core_layers_done != 0, "layer lost across presetn");
+      clear_done(step);
+    end
+  endtask
+
+  // After rst_n alone a core access that ends at the second pclk edge is
+  // refused, at the third it follows the synchronizer's draw, and from the
+  // fourth it is served.
+  task automatic test_core_release(input int repeats);
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    int          edge_index;
+    logic        write;
+    logic [11:0] address;
+    logic        refused;
+    for (int round = 0; round < repeats; round++) begin
+      edge_index = (round % 6 == 1) ? 2 : (round % 6 == 4) ? 4 : 3;
+      write      = round % 4 == 3;
+      case (round % 4)
+        0:       address = STATUS;
+        1:       address = IRQ_STATUS;
+        2:       address = WORD_COUNT;
+        default: address = START;
+      endcase
+      step = $sformatf("rst_n release %0d, access to 0x%03x at pclk edge %0d", round, address, edge_index);
+      wait_idle(step);
+      if (status_done_pending)
+        clear_done(step);
+
+      // The release falls early in a pclk cycle.
+      after_edge();
+      pulse_reset(0, RESET_LENGTH + $urandom_range(500, 4000));
+      repeat (edge_index - 2)
+        after_edge();
+      apb(write, address, 32'h1, data, error, waits);
+      if (write && !error)
+        note_write(address, 32'h1);
+      refused = edge_index <= 2 || (edge_index == 3 && sync_last_late[RST_PCLK]);
+      check(error == refused, $sformatf("pslverr %0d, expected %0d", error, refused));
+      if (!write && !error)
+        check(data == 32'h0, $sformatf("read 0x%08x after rst_n, expected 0", data));
+      if (write && !error) begin
+        wait_done(step);
+        clear_done(step);
+      end
+    end
+  endtask
+
+  task automatic test_apb_reset_alone();
+    logic [31:0] data;
+    logic        error;
+    int          waits;
 
     // A layer that ends inside the reset is seen by the first access
     wait_idle("layer ending in presetn");
@@ -787,15 +867,35 @@ module apb_cdc_tb;
     clear_done("START after a layer ended in presetn");
   endtask
 
+  // A write of 1 that a reset of the given kind meets offset ps after it
+  // starts, followed by the settling of both handshakes.
+  task automatic write_under_reset(input int which, input int offset, input logic [11:0] address,
+                                   input string what, output logic error);
+    logic [31:0] data;
+    int          waits;
+    fork
+      begin
+        apb(1'b1, address, 32'h1, data, error, waits);
+        if (!error)
+          note_write(address, 32'h1);
+      end
+      begin
+        #offset;
+        pulse_reset(which, RESET_LENGTH);
+      end
+    join
+    repeat (8) after_edge();
+    wait_idle({what, ": settle"});
+    check(!start_busy && !clear_busy, {what, ": handshake left busy"});
+  endtask
+
   // Each reset in every phase of a start handshake
   int refused_count[3];
   int taken_count[3];
   int lost_count[3];
 
   task automatic sweep_start(input int which);
-    logic [31:0] data;
     logic        error;
-    int          waits;
     int          offset;
     int          starts_before;
     string       what;
@@ -806,20 +906,7 @@ module apb_cdc_tb;
       if (status_done_pending)
         clear_done(what);
       starts_before = start_count;
-      fork
-        begin
-          apb(1'b1, START, 32'h1, data, error, waits);
-          if (!error)
-            accept_start();
-        end
-        begin
-          #offset;
-          pulse_reset(which, RESET_LENGTH);
-        end
-      join
-      repeat (4) after_edge();
-      wait_idle({what, ": settle"});
-      check(!start_busy && !clear_busy, {what, ": handshake left busy"});
+      write_under_reset(which, offset, START, what, error);
       check(start_count - starts_before <= 1, {what, ": more than one core start"});
       if (error)
         refused_count[which]++;
@@ -835,7 +922,6 @@ module apb_cdc_tb;
   task automatic sweep_clear(input int which);
     logic [31:0] data;
     logic        error;
-    int          waits;
     int          offset;
     string       what;
     for (offset = 0; offset < SWEEP_SPAN; offset += 4 * SWEEP_STEP) begin
@@ -846,20 +932,7 @@ module apb_cdc_tb;
         write_reg(START, 32'h1, 1'b0, {what, ": START"});
         wait_done(what);
       end
-      fork
-        begin
-          apb(1'b1, IRQ_STATUS, 32'h1, data, error, waits);
-          if (!error)
-            clear_allowed = 1'b1;
-        end
-        begin
-          #offset;
-          pulse_reset(which, RESET_LENGTH);
-        end
-      join
-      repeat (4) after_edge();
-      wait_idle({what, ": settle"});
-      check(!start_busy && !clear_busy, {what, ": handshake left busy"});
+      write_under_reset(which, offset, IRQ_STATUS, what, error);
       if (which == 1) begin
         read_value(IRQ_STATUS, data, error);
         if (data[0])
@@ -884,9 +957,11 @@ module apb_cdc_tb;
     presetn    = 1'b1;
     powered_up = 1'b1;
 
-    // The first access, stalled by the release, reads the core status
+    // The first access, stalled by the release, reads the core status. Both
+    // resets rise together, so it is refused when pready comes on the second
+    // pclk edge and the core release on the third.
     apb(1'b0, STATUS, 32'h0, data, error, waits);
-    check(!error && data == 32'h0 && waits >= 1,
+    check(waits >= 1 && (error ? sync_last_late[RST_PCLK] && !sync_last_late[PRESETN_PCLK] : data == 32'h0),
           $sformatf("first STATUS after power-up: pslverr %0d, 0x%08x, %0d wait states", error, data, waits));
 
     test_reset_values();
@@ -897,6 +972,8 @@ module apb_cdc_tb;
     test_status_copy();
     test_clear_merge();
     test_core_reset_alone();
+    test_core_release(RELEASE_ROUNDS);
+    test_presetn_release(RELEASE_ROUNDS);
     test_apb_reset_alone();
     for (which = 0; which < 3; which++) begin
       sweep_start(which);
@@ -907,6 +984,13 @@ module apb_cdc_tb;
       $display("START under %s: %0d refused, %0d taken by the core, %0d lost",
                reset_name(which), refused_count[which], taken_count[which], lost_count[which]);
     $display("status copy lag, worst seen: %0d ps", copy_lag_worst);
+    step = "synchronizer draws";
+    for (which = 0; which < SYNCS; which++) begin
+      $display("%s: %0d draws without the extra cycle, %0d with it",
+               sync_names[which], sync_counts[which][0], sync_counts[which][1]);
+      check(sync_counts[which][0] != 0 && sync_counts[which][1] != 0,
+            $sformatf("%s did not draw both outcomes", sync_names[which]));
+    end
     $display("core starts: %0d, core clears: %0d", start_count, clear_count);
     $display("apb_cdc: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)

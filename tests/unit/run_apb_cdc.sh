@@ -9,19 +9,25 @@ mkdir -p "$build"
 rtl=(
   "$root/rtl/common/dwc_sync2.sv"
   "$root/rtl/common/dwc_reset_sync.sv"
+  "$root/rtl/top/dwc_reset_ctrl.sv"
   "$root/rtl/top/dwc_apb_regs.sv"
   "$root/rtl/top/dwc_cdc.sv"
 )
 
-# RTL lint, every warning fatal
+# RTL lint, every warning fatal, with and without the synchronizers'
+# simulation model
 # The handshake resets clear the synchronizers asynchronously and the
 # handshake ends synchronously, as the reset scheme requires.
-verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module dwc_cdc \
-  "${rtl[@]}" > "$build/lint_cdc.log" 2>&1 || {
-  cat "$build/lint_cdc.log"
-  echo "apb_cdc: lint failed"
-  exit 1
-}
+for define in "" "-DDWC_SYNC_JITTER"; do
+  for top in dwc_cdc dwc_reset_ctrl; do
+    verilator --lint-only -Wall -Wno-SYNCASYNCNET $define --top-module $top \
+      "${rtl[@]}" > "$build/lint_$top.log" 2>&1 || {
+      cat "$build/lint_$top.log"
+      echo "apb_cdc: lint failed"
+      exit 1
+    }
+  done
+done
 verilator --lint-only -Wall --top-module dwc_apb_regs \
   "$root/rtl/top/dwc_apb_regs.sv" > "$build/lint_regs.log" 2>&1 || {
   cat "$build/lint_regs.log"
@@ -30,7 +36,7 @@ verilator --lint-only -Wall --top-module dwc_apb_regs \
 }
 
 # Testbench build
-verilator --binary --timing -Wno-fatal --sched-zero-delay \
+verilator --binary --timing -Wno-fatal --sched-zero-delay -DDWC_SYNC_JITTER \
   --timescale 1ps/100fs --x-assign unique --x-initial unique \
   -j 2 --Mdir "$build/obj" --top-module apb_cdc_tb -o apb_cdc_tb \
   "${rtl[@]}" "$root/tests/unit/apb_cdc_tb.sv" > "$build/build.log" 2>&1 || {
