@@ -221,6 +221,12 @@ the lanes of one tile, and does not depend on ``RF_DEPTH``. Its values and the
 resulting word layout are in the Varna-DWC interface, section Depthwise result
 words.
 
+Row 3 takes the drain register only in a slot in which its PE drains an
+output. In the PE's other slots, before the layer's first output and after its
+last, the lane passes on the word and the valid bit that arrive from the east
+neighbour. No other tile owns such a slot, so its valid bit leaves the tile
+at 0.
+
 Layer end and output banks
 --------------------------
 

@@ -77,7 +77,6 @@ module dwc_tile_dw_tb #(
   logic [5:0]   neighbour_tok[$];
   logic [127:0] want_data[$];
   logic [5:0]   want_tok[$];
-  logic [3:0]   want_free[$];   // own slot with no output: an empty or a zero word
   logic [3:0]   want_lanes[$];
   int           release_advance[$];
   logic [63:0]  chain_words[$];
@@ -132,6 +131,18 @@ module dwc_tile_dw_tb #(
     end
   endtask
 
+  // Tile 0 sees zero on psum_in, as in the top.
+  function automatic void push_neighbour(input int k, input logic [127:0] data, input logic [5:0] tokens);
+    neighbour_data.push_back((k == 0) ? 128'd0 : data);
+    neighbour_tok.push_back(tokens);
+  endfunction
+
+  function automatic void push_want(input logic [127:0] data, input logic [5:0] tokens, input logic [3:0] lanes);
+    want_data.push_back(data);
+    want_tok.push_back(tokens);
+    want_lanes.push_back(lanes);
+  endfunction
+
   function automatic void clear_plan();
     wave_data.delete();
     wave_tag.delete();
@@ -139,7 +150,6 @@ module dwc_tile_dw_tb #(
     neighbour_tok.delete();
     want_data.delete();
     want_tok.delete();
-    want_free.delete();
     want_lanes.delete();
     release_advance.delete();
     chain_words.delete();
@@ -155,6 +165,7 @@ module dwc_tile_dw_tb #(
     int total;
     int gap;
     int checked_words;
+    int empty_slots;
     total = wave_data.size();
     advances = 0;
     next_wave = 0;
@@ -162,6 +173,7 @@ module dwc_tile_dw_tb #(
     valid_two_ago = 0;
     gap = 0;
     checked_words = 0;
+    empty_slots = 0;
     forever begin
       @(negedge clk);
       check_chain();
@@ -178,20 +190,13 @@ module dwc_tile_dw_tb #(
       if (advances > 0) begin
         int m;
         m = advances - 1;
-        if (psum_out_tok !== want_tok[m]) begin
-          bit excused;
-          excused = 1;
-          for (int l = 0; l < 4; l++) begin
-            if (psum_out_tok[l] !== want_tok[m][l] && !(want_free[m][l] && psum_out_data[32 * l +: 32] == 32'd0)) excused = 0;
-          end
-          if (psum_out_tok[5:4] !== want_tok[m][5:4]) excused = 0;
-          if (!excused) report_error($sformatf("psum_out_tok %b after advance %0d, expected %b", psum_out_tok, m, want_tok[m]));
-        end
+        if (psum_out_tok !== want_tok[m]) report_error($sformatf("psum_out_tok %b after advance %0d, expected %b", psum_out_tok, m, want_tok[m]));
         for (int l = 0; l < 4; l++) begin
           if (want_lanes[m][l] && psum_out_data[32 * l +: 32] !== want_data[m][32 * l +: 32]) begin
             report_error($sformatf("lane %0d after advance %0d: %0d, expected %0d", l, m, $signed(psum_out_data[32 * l +: 32]), $signed(want_data[m][32 * l +: 32])));
           end
           if (want_lanes[m][l] && psum_out_tok[l]) checked_words++;
+          if (want_lanes[m][l] && !want_tok[m][l]) empty_slots++;
         end
       end
       if (advances == total || advances == abort_advance) break;
@@ -231,7 +236,7 @@ module dwc_tile_dw_tb #(
     act_in_valid = 1'b0;
     wgt_in_valid = 1'b0;
     if (abort_advance < 0 && checked_words == 0) report_error("no word was checked");
-    if (abort_advance < 0) $display("  %s: %0d advances, %0d lane checks", run_name, total, checked_words);
+    if (abort_advance < 0) $display("  %s: %0d advances, %0d lane checks, %0d empty slots", run_name, total, checked_words, empty_slots);
   endtask
 
   // DEPTHWISE PLAN
@@ -312,46 +317,37 @@ module dwc_tile_dw_tb #(
           if (phase < 8 && (phase + 2 * l) % 8 < k) tokens[l] = 1'b1;
         end
       end
-      if (k == 0) data = '0;
-      neighbour_data.push_back(data);
-      neighbour_tok.push_back(tokens);
+      push_neighbour(k, data, tokens);
     end
 
     // Own row 3 after each advance
+    // A slot of PE d with no output passes the neighbour's word and valid bit on like any other.
     for (int m = 0; m < total; m++) begin
       logic [127:0] data;
       logic [5:0] tokens;
       logic [3:0] lanes;
-      logic [3:0] free;
       data = '0;
       tokens = '0;
       lanes = '0;
-      free = '0;
       for (int d = 0; d < 4; d++) begin
         int slot;
+        int s;
+        bit own;
         slot = m - 25 - drain_offset(k, d);
-        if (((slot % 9) + 9) % 9 == 0) begin
-          int s;
-          s = (slot >= 0) ? slot / 9 : -((-slot) / 9);
-          if (s >= 0 && s < outputs) begin
-            data[32 * d +: 32] = 32'(output_value[s * 4 + d]);
-            tokens[d] = 1'b1;
-            lanes[d] = 1'b1;
-          end
-          else begin
-            free[d] = 1'b1;
-          end
+        s = (slot >= 0) ? slot / 9 : -((-slot) / 9);
+        own = ((slot % 9) + 9) % 9 == 0;
+        if (own && s >= 0 && s < outputs) begin
+          data[32 * d +: 32] = 32'(output_value[s * 4 + d]);
+          tokens[d] = 1'b1;
+          lanes[d] = 1'b1;
         end
         else if (m >= 4) begin
           data[32 * d +: 32] = neighbour_data[m - 4][32 * d +: 32];
           tokens[d] = neighbour_tok[m - 4][d];
-          lanes[d] = neighbour_tok[m - 4][d];
+          lanes[d] = neighbour_tok[m - 4][d] | own;
         end
       end
-      want_data.push_back(data);
-      want_tok.push_back(tokens);
-      want_lanes.push_back(lanes);
-      want_free.push_back(free);
+      push_want(data, tokens, lanes);
     end
   endtask
 
@@ -372,6 +368,16 @@ module dwc_tile_dw_tb #(
   endtask
 
   // POINTWISE PLAN
+  // Tokens beside the partial sums of pixel p. The swap of a set leaves row 3 two advances ahead of
+  // the set's first pixel.
+  function automatic logic [5:0] pointwise_tokens(input int p, input int sets, input int pixels);
+    logic [5:0] tokens;
+    tokens = '0;
+    if (p >= 0 && p < sets * pixels) tokens[4:0] = {p == sets * pixels - 1, 4'hF};
+    if (p + 2 >= 0 && (p + 2) % pixels == 0 && (p + 2) / pixels < sets) tokens[5] = 1'b1;
+    return tokens;
+  endfunction
+
   task automatic pointwise_run(input int k, input int sets, input int pixels, input int gap_percent);
     byte act[];
     byte weight[];
@@ -421,33 +427,25 @@ module dwc_tile_dw_tb #(
       wave_tag.push_back({5'b00000, e == total_pixels - 1, e < total_pixels, e % pixels == 0 && e / pixels < sets});
     end
 
+    // Pixel p reaches row 3 of the east neighbour at advance 4 k + p + 1 and the tile's own four
+    // advances later
     for (int m = 0; m < total; m++) begin
       logic [127:0] data;
-      logic [5:0] tokens;
       int p;
-      int q;
       p = m - 4 * k - 1;
       data = {rand32(), rand32(), rand32(), rand32()};
-      tokens = '0;
       if (p >= 0 && p < total_pixels) begin
         for (int c = 0; c < 4; c++) data[32 * c +: 32] = 32'(partial[p * 4 + c]);
-        if (k > 0) tokens[4:0] = {p == total_pixels - 1, 4'hF};
       end
-      q = m - 4 * k + 1;
-      if (k > 0 && q >= 0 && q % pixels == 0 && q / pixels < sets) tokens[5] = 1'b1;
-      if (k == 0) data = '0;
-      neighbour_data.push_back(data);
-      neighbour_tok.push_back(tokens);
+      push_neighbour(k, data, (k > 0) ? pointwise_tokens(p, sets, pixels) : 6'd0);
     end
 
     for (int m = 0; m < total; m++) begin
       logic [127:0] data;
       logic [5:0] tokens;
       int p;
-      int q;
       p = m - 4 * k - 5;
       data = '0;
-      tokens = '0;
       if (p >= 0 && p < total_pixels) begin
         for (int c = 0; c < 4; c++) begin
           int sum;
@@ -455,14 +453,9 @@ module dwc_tile_dw_tb #(
           for (int i = 0; i < 4; i++) sum += int'(act[p * 4 + i]) * int'(weight[((p / pixels) * 4 + i) * 4 + c]);
           data[32 * c +: 32] = 32'(sum);
         end
-        tokens[4:0] = {p == total_pixels - 1, 4'hF};
       end
-      q = m - 4 * k - 3;
-      if (q >= 0 && q % pixels == 0 && q / pixels < sets) tokens[5] = 1'b1;
-      want_data.push_back(data);
-      want_tok.push_back(tokens);
-      want_lanes.push_back(tokens[3:0]);
-      want_free.push_back(4'b0000);
+      tokens = pointwise_tokens(p, sets, pixels);
+      push_want(data, tokens, tokens[3:0]);
     end
 
     repeat (rand_range(0, 2)) load.push_front(rand_word());
