@@ -1,4 +1,4 @@
-// Output bank of 256 x 128 bits with a registered read port.
+// Output bank of 256 x 128 bits, a module of its own since a parameter could pick its macro only by renaming u_mem.
 module dwc_sram_out_bank (
   input  logic         clk,
   input  logic         read_enable,
