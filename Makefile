@@ -159,3 +159,4 @@ clean-tile:
 -include flow/varna_dwc/varna_dwc.mk
 -include ci.mk
 include signoff.mk
+include handoff.mk

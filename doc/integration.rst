@@ -1,98 +1,121 @@
 Varna-DWC integration notes
 ===========================
 
-We deliver Varna-DWC as the hard macro ``varna_dwc``, which holds eight
-instances of the hardened tile ``dwc_tile`` and seven SRAMs. It abuts the
-NPU's scratchpad along its south edge and takes its APB, interrupt and
-scan connections on its west edge. What the ports do is specified in the
-Varna-DWC interface, and the floorplan and clocking behind them in the
-Varna-DWC specification.
+Varna-DWC reaches the NPU as one hard macro, ``varna_dwc``, on ASAP7. It holds
+eight instances of the hardened tile ``dwc_tile`` in a row along its north
+edge and seven SRAMs along its south edge. The macro abuts the scratchpad on
+its south edge, which carries every data port, and takes APB, the interrupt
+and scan on its west edge. What the ports do is specified in the Varna-DWC
+interface, and the floorplan and clocking behind them in the Varna-DWC
+specification.
+
+Every figure below names the run that made it, as listed in the Runs table.
+The top's figures come from run top-backend-8 and the tile's from run
+tile-backend-E. Both levels gave SIGNOFF PASS in those runs.
 
 Views
 -----
 
-``make`` builds every layout view from the checkout into ``build/``, and none
-of them is committed. The constraints are part of the checkout.
+``make handoff`` builds both levels to their final stages and copies their
+views into ``build/handoff/<level>/`` (``HANDOFF`` moves the folder). Nothing
+of that folder is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 32 20
+   :widths: 18 32 50
 
    * - view
-     - tile
-     - top
-     - make target
+     - file
+     - notes
    * - GDS
-     - ``build/dwc_tile/6_final.gds``
-     - ``build/varna_dwc/6_final.gds``
-     - ``tile-final``, ``top-final``
-   * - LEF
-     - ``build/dwc_tile/views/dwc_tile.lef``
-     - ``build/varna_dwc/views/varna_dwc.lef``
-     - ``tile-views``, ``top-views``
-   * - Liberty, SS
-     - ``build/dwc_tile/views/dwc_tile_ss.lib``
-     - ``build/varna_dwc/views/varna_dwc_ss.lib``
-     - ``tile-views``, ``top-views``
-   * - Liberty, TT
-     - ``build/dwc_tile/views/dwc_tile_tt.lib``
-     - ``build/varna_dwc/views/varna_dwc_tt.lib``
-     - ``tile-views``, ``top-views``
-   * - Liberty, FF
-     - ``build/dwc_tile/views/dwc_tile_ff.lib``
-     - ``build/varna_dwc/views/varna_dwc_ff.lib``
-     - ``tile-views``, ``top-views``
+     - ``<level>.gds``
+     - The SRAMs are the kit's abstract macros and carry no layout.
+   * - LEF abstract
+     - ``<level>.lef``
+     - Pins, supply pins and obstructions, see Layers.
+   * - Liberty
+     - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - One timing model a corner, each written in a session of its own from
+       the routed layout and its parasitics.
    * - netlist
-     - ``build/dwc_tile/6_final.v``
-     - ``build/varna_dwc/6_final.v``
-     - ``tile-route``, ``top-route``
+     - ``<level>.v``
+     - Routed netlist, fill, decap and tap cells included.
    * - SPEF
-     - ``build/dwc_tile/6_final.spef``
-     - ``build/varna_dwc/6_final.spef``
-     - ``tile-route``, ``top-route``
+     - ``<level>.spef``
+     - One extraction, which serves all three corners because the kit has a
+       single set of extraction rules.
    * - SDC
-     - ``constraints/dwc_tile.func.sdc`` and ``constraints/dwc_tile.shift.sdc``
-     - ``constraints/varna_dwc.func.sdc`` and ``constraints/varna_dwc.shift.sdc``
-     - in the checkout
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - The constraints of each mode as signed off.
 
-Both levels' views come from their signed-off layouts. The Liberty models hold the timing tables of the
-routed layout with its parasitics, one file a corner. The SRAMs in the GDS are
-the kit's abstract macros and carry no layout.
+``manifest.json`` lists every file with its level, corner or mode, size and
+SHA-256, and the commit of the checkout with a flag for uncommitted changes.
+Packing fails on a missing or empty view.
+
+We then read the views as the NPU would, in one OpenROAD session with the
+kit's technology and cell libraries. The session reads both levels' LEF and
+their Liberty at SS and FF, and links the top as a black box in a netlist of
+one instance. It fails on any of these, and names the pin:
+
+- an input without setup and hold against its clock (``clk``, or ``pclk`` as
+  the interface lists it)
+- an output without a clock-to-output arc
+- a clock pin without its insertion delay
+- a reset without both sides of its window
+- an arc from an input straight to an output
+- a pin of the LEF that the model lacks, or the reverse
+
+Only ``paddr[1:0]`` has no arc, since the registers sit at word offsets. The
+verdict, the files read and the figures of the read go into the manifest
+under ``read``, and the session's log and the wrapper netlist stay in the
+folder ``read/``.
 
 Outline and pins
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 25 65
+   :widths: 22 26 52
 
-   * - level
-     - die
-     - pins
-   * - top
+   * - item
+     - value
+     - run
+   * - top outline
      - 513.378 x 144.450 um
-     - Data ports, ``clk`` and ``rst_n`` on the south edge (M5). APB,
-       ``irq`` and scan on the west edge (M4). None on the north and east
-       edges.
-   * - tile
+     - top-backend-8
+   * - tile outline
      - 49.032 x 76.140 um
-     - Chain in on the east edge and chain out on the west edge (M4). Ports
-       from the top on the south edge (M3).
+     - tile-backend-E
+   * - south edge
+     - 456 pins on M5, 24 x 84 nm
+     - top-backend-8
+   * - west edge
+     - 103 pins on M4, 84 x 24 nm
+     - top-backend-8
+   * - north and east edges
+     - no pins
+     -
 
-The top's outline is that of its current floorplan, derived in the Varna-DWC
-specification, section Floorplan.
+The south edge runs from ``act_data[0]`` at x = 506.364 um, its east end, to
+``clk`` at x = 51.036 um. It follows ``doc/pin_order.csv``, which
+``scripts/gen_pin_order.py`` writes from the rule in the Varna-DWC
+specification, section Top. Lane group ``g`` comes ``g``-th from the east,
+spans about 48 um under tile ``g`` (group 0 from 458.2 to 506.4 um, group 7
+from 59.0 to 107.1 um) and repeats eight times the same seven pins:
 
-The south edge follows ``doc/pin_order.csv``, which lists the 456 pins from
-the east end (position 0) to the west end, with the lane group (0 to 7, ``hs``
-for the handshakes or ``clock`` for ``rst_n`` and ``clk``) of each. The rule
-that generates it is in the Varna-DWC specification, section Floorplan. The
-placed pins match the table one for one, which ``scripts/check_pin_order.py``
-checks on the placed DEF (``make top-check``, 456 of 456 in run
-top-placement-2). Lane group ``g`` lies under
-tile ``g``, so the scratchpad's own lane groups must sit in the same order.
+- ``act_data[32g+4i]`` to ``act_data[32g+4i+3]``
+- ``wgt_data[8g+i]``
+- ``res_data[16g+2i]`` and ``res_data[16g+2i+1]``
 
-The west edge carries these pins, from the north end down to the top of the
-output banks:
+West of lane group 7 follow ``act_valid``, ``act_ready``, ``wgt_valid``,
+``wgt_ready``, ``res_valid``, ``res_ready``, ``rst_n`` and ``clk``. The pin
+pitch is 0.864 um inside a group. ``scripts/check_pin_order.py`` matches the
+routed DEF of run top-backend-8 against the table, 456 of 456 pins in order.
+The scratchpad's own lane groups must stand in the same order, so that lane
+group ``g`` of both sides abut.
+
+The west edge runs from ``irq`` at y = 142.572 um down to ``paddr[0]`` at
+y = 86.988 um, above the output banks:
 
 - ``irq`` and ``scan_en``
 - ``scan_out[c]`` and ``scan_in[c]`` for ``c`` from 0 to 8
@@ -101,31 +124,248 @@ output banks:
 - ``prdata[b]`` and ``pwdata[b]`` for ``b`` from 31 down to 0
 - ``paddr[11]`` down to ``paddr[0]``
 
-Port budgets
-------------
+Layers
+------
 
-Every budget counts from the mean clock arrival at the port registers, whose
-spread the top's tree bounds (the Varna-DWC specification, section Clocks).
-Each data and handshake port has a flop at its pin, except ``res_ready``
-(the Varna-DWC specification, section Port registers).
+Signals route on M2 to M7 inside the macro, and M8 and M9 carry its power
+grid. The abstract does not block whole layers. Its obstructions follow the
+macro's metal, so a router sees gaps over the macro on M3 to M7.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 12 20 68
+
+   * - layer
+     - obstructed share of the outline
+     - content
+   * - M1, M2
+     - 93.9%, 94.9%
+     - cell rails and local wiring, nearly the whole core
+   * - M3 to M6
+     - 55.8%, 65.7%, 41.9%, 49.6%
+     - signal wiring, tile obstructions and the M5 and M6 macro grids
+   * - M7
+     - 23.1%
+     - signal wiring and the vertical straps onto the tiles
+   * - M8
+     - 28.4%
+     - 26 horizontal straps, 1.6 um wide at a pitch of 10.8 um
+   * - M9
+     - 14.5%
+     - the 47 supply pin straps, nothing else
+
+The figures are of run top-backend-8's abstract. The macro was signed off
+with nothing of the NPU above it, so the NPU must put a routing blockage over
+the whole outline on M1 to M8 and route no signal over it on M9. The
+obstructions also list the threshold-voltage implant layers.
+
+Supplies and power
+------------------
+
+Supply pins
+~~~~~~~~~~~
+
+The macro has one supply pair. Its pins are vertical M9 straps over the full
+height of the outline (y = 0.531 to 143.919 um), 1.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - net
+     - straps
+     - strap left edges
+     - run
+   * - ``VSS``
+     - 24
+     - x = 4.74 + 21.6 k um, k = 0 to 23
+     - top-backend-8
+   * - ``VDD``
+     - 23
+     - x = 15.54 + 21.6 k um, k = 0 to 22
+     - top-backend-8
+
+The NPU's M9 straps must run across the macro exactly on these pins and be
+fed from the NPU's M8 outside the outline, since the macro's own M8 mesh
+fills the inside. Inside the macro the M8 straps feed M7 straps, which land
+on the tiles' M6 supply pins, and M5 macro grids reach the SRAMs' M4 pins.
+
+IR drop
+~~~~~~~
+
+The static IR drop limit of the requirements is 2% per rail, split by the
+Varna-DWC specification, section Sizes and margins, into 0.5% in the tile and
+1.5% at the top, so the split leaves none of it to the NPU. Both levels were
+measured with ideal supplies on their own pins, and their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 34
+
+   * - rail
+     - tile (tile-backend-E)
+     - top (top-backend-8)
+     - sum
+     - unused of 2%
+   * - ``VDD``
+     - 0.269%
+     - 1.058%
+     - 1.33%
+     - 0.67% (4.2 mV at 0.63 V)
+   * - ``VSS``
+     - 0.239%
+     - 1.133%
+     - 1.37%
+     - 0.63% (4.0 mV at 0.63 V)
+
+If the NPU holds the whole stack to 2% at the cells, its grid down to the M9
+pins may drop at most 4.0 mV on either rail. The worst points of the top lie
+on the input-row banks (``u_act_bank1`` and ``u_act_bank2``), whose current
+rests on the SRAM estimates below.
+
+Power
+~~~~~
+
+Sign-off measured the macro on the workload run of the testbench at TT,
+which keeps both clocks at their functional periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - part
+     - power
+     - run
+   * - top's own cells
+     - 15.2 mW
+     - top-backend-8
+   * - eight tiles, 4.53 mW each
+     - 36.2 mW
+     - tile-backend-E
+   * - seven SRAMs, from their Liberty files
+     - 32.5 mW
+     - top-backend-8, estimate
+   * - seven SRAMs, the specification's power for the drop
+     - 29.0 mW
+     - top-backend-8, estimate
+   * - whole macro
+     - 112.9 mW
+     - top-backend-8, estimate
+
+The Liberty models carry no power, so the NPU must take these figures from
+this table. Activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+Clocks
+------
+
+``clk`` runs at 941 ps and ``pclk`` at 10 ns, with no phase relation. In
+scan shift both run at 10 ns. The constraints take 28 ps of setup and 8 ps
+of hold uncertainty on both clocks, and 5% OCV on every cell and net, early
+and late, with 10% on the SRAMs (Varna-DWC specification, section Sizes and
+margins). The NPU's tree must balance its flops at the south edge against
+the macro's port registers, whose mean arrival is given below, and the
+insertion delay of the macro's clock pins is in the models as clock tree
+paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 22 18
+
+   * - clock pin
+     - corner
+     - earliest to latest register, model at 20 ps slew
+     - mean at port registers
+     - run
+   * - ``clk``
+     - SS
+     - 355.6 to 417.7 ps
+     - 391.4 ps
+     - top-backend-8
+   * - ``clk``
+     - TT
+     - 270.7 to 319.1 ps
+     - 293.5 ps
+     - top-backend-8
+   * - ``clk``
+     - FF
+     - 219.9 to 263.0 ps
+     - 237.5 ps
+     - top-backend-8
+   * - ``pclk``
+     - SS
+     - 65.7 to 71.0 ps
+     - 81.5 ps
+     - top-backend-8
+   * - ``pclk``
+     - TT
+     - 50.6 to 54.9 ps
+     - 58.9 ps
+     - top-backend-8
+   * - ``pclk``
+     - FF
+     - 41.4 to 45.1 ps
+     - 46.6 ps
+     - top-backend-8
+
+The mean arrivals are those of the sign-off run, with the constraints'
+drivers and OCV. The model's range covers every register, those inside the
+tiles included. Sign-off measured a spread of the ``clk`` port registers of
+16.3 ps from their mean at SS (limit 47 ps), a skew of 27.1 ps between
+related registers and a clock-pin slew of 43.1 ps at TT (limit 60 ps).
+
+A timer keeps the models' insertion delay only with propagated clocks. With
+ideal clocks it takes the insertion out of every arc, as for a register at
+the pin, which moves every window of the table under Port budgets about
+400 ps earlier at SS. The NPU must time the macro with propagated clocks, or
+with a clock latency at the pins that stands for its own tree.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+a synchronizer in each clock domain inside the macro, so the NPU needs no
+synchronizer of its own for them. Each reset's minimum length, and what a
+reset of one domain alone does at the ports, are given in the Varna-DWC
+interface, section Resets. The reset must be free of glitches, and both
+clocks must run while it is asserted.
+
+The models give each reset the recovery and removal window of the first
+synchronizer stage, as setup and hold against its clock (table under Port
+budgets). An NPU that releases a reset from a flop of the same clock can time
+it there. A release that misses the window can only move the end of the
+reset in that domain by one cycle, because the second stage resamples the
+first, so an NPU that releases asynchronously may set those two checks
+false. The assertion has no arc, and neither has the asynchronous fall of
+``act_ready``, ``wgt_ready`` and ``res_valid`` on the assertion of
+``rst_n``.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the port registers (table
+under Clocks) and is the time that the NPU's side may take. The minimum is 0
+on every port, so the NPU must not change an input before that mean arrival.
+Each data and handshake port has a flop at its pin, except ``res_ready``
+(Varna-DWC specification, section Port registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
 
    * - ports
      - clock
-     - outside the macro
+     - outside the macro, inputs and outputs
    * - ``act_*``, ``wgt_*``, ``res_*``
      - ``clk``
-     - 380 ps, inputs and outputs
+     - 380 ps
    * - ``irq``
      - ``clk``
      - 470 ps
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
        ``pready``, ``pslverr``
      - ``pclk``
-     - 5.5 ns, inputs and outputs
+     - 5.5 ns
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
      - 380 ps
@@ -137,49 +377,182 @@ Each data and handshake port has a flop at its pin, except ``res_ready``
      - 100 ps
    * - ``rst_n``, ``presetn``
      - none
-     - asynchronous
+     - asynchronous assertion
 
-``res_ready`` goes without a pin flop straight to the hold select of the
-result flops in every lane group. Its 380 ps budget leaves 533 ps inside the
-macro for that route, the hold multiplexer and setup, so the scratchpad must
-not take more than its 380 ps on it. ``scan_en`` reaches every flop of the die
-and of the tiles, so the test controller must drive it from a flop beside the
-west edge.
+The scratchpad must do the following.
 
-Supplies and power
-------------------
+- Launch every data input and ``res_ready`` from a flop whose clock is
+  balanced with the macro's port registers, and have it at the pin within
+  380 ps of their mean arrival.
+- Capture ``act_ready``, ``wgt_ready``, ``res_valid`` and ``res_data`` with
+  380 ps for its own wire and setup.
+- Keep ``res_ready`` to its 380 ps. It drives the hold select of the result
+  flops of all eight lane groups without a pin flop, over a route of about
+  400 um. That route, the multiplexer and setup share the 533 ps that the
+  budget and the setup uncertainty leave of the cycle.
+- Keep the valid/ready rules of the Varna-DWC interface, section Transfers.
 
-The macro has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-vertical M9 straps, 1.6 um wide at a pitch of 21.6 um over the whole die, and
-the NPU grid lands on them. M8 and M9 carry only power. Inside, M7 straps land
-on the tiles' M6 supply pins, and M5 straps reach the SRAMs' M4 supply pins.
+The host drives APB from ``pclk`` flops within 5.5 ns, and its path from
+``irq`` has 470 ps. The test controller drives ``scan_en``
+from a flop beside the west edge, because it reaches every flop of the die
+and of the tiles within the cycle.
 
-The static IR drop limit of 2% per rail, its split between tile and top and
-the SRAM power taken for it are derived in the Varna-DWC specification,
-section Sizes and margins. They hold with ideal supplies at the M9 pins, and
-the NPU grid's own drop comes on top of them. The tile's sign-off run
-measured 4.53 mW on the workload at TT, with 0.27% of drop on ``VDD`` and
-0.24% on ``VSS``. The top's sign-off run measured 112.9 mW for the whole
-macro on the workload, with 1.13% of drop. That figure rests on the SRAMs'
-typical-only views and the specification's SRAM powers, so it is an
-estimate. The M7 and M8 straps stand at 5.4 um and 10.8 um.
+The read also gives the models' windows as times at the pins. They count
+from the clock edge at the macro's own clock pin, with the models' insertion
+delay, a BUFx2 driver on each input and 4 fF on each output, and without
+uncertainty or OCV. An input must arrive by its latest time after the
+launching edge and must not change before its earliest time after the
+capturing edge. An output may start to change at its early time after the
+edge and is stable from its late time on.
 
-Resets and clocks
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 27 27
 
-``clk`` runs at 941 ps and ``pclk`` at 10 ns, with no phase relation between
-them. ``rst_n`` and ``presetn`` may be asserted at any time, and each is
-synchronized inside the macro, so the NPU needs no reset synchronizer of its
-own for them. Each reset must meet the minimum length of the Varna-DWC
-interface, section Resets, with both clocks running, and must be free of
-glitches.
+   * - ports
+     - clock
+     - SS, latest / earliest or late / early
+     - FF, latest / earliest or late / early
+   * - data inputs and ``res_ready``
+     - ``clk``
+     - 908.2 / 282.6 ps
+     - 920.7 / 192.6 ps
+   * - data outputs
+     - ``clk``
+     - 707.7 / 531.0 ps
+     - 382.0 / 299.0 ps
+   * - ``irq``
+     - ``clk``
+     - 607.6 / 576.0 ps
+     - 340.1 / 328.1 ps
+   * - ``scan_en``
+     - ``clk``
+     - 654.2 / 287.8 ps
+     - 791.9 / 176.3 ps
+   * - ``scan_in[7:0]``
+     - ``clk``
+     - 948.9 / 288.4 ps
+     - 956.3 / 191.1 ps
+   * - ``scan_out[7:0]``
+     - ``clk``
+     - 704.9 / 547.9 ps
+     - 393.4 / 316.2 ps
+   * - ``rst_n``
+     - ``clk``
+     - 1,081.7 / 273.5 ps
+     - 1,052.8 / 181.7 ps
+   * - APB inputs and ``scan_in[8]``
+     - ``pclk``
+     - 9,939.0 / 29.6 ps
+     - 9,977.1 / 24.6 ps
+   * - APB outputs and ``scan_out[8]``
+     - ``pclk``
+     - 726.8 / 236.0 ps
+     - 356.1 / 120.3 ps
+   * - ``presetn``
+     - ``pclk``
+     - 9,979.8 / 77.3 ps
+     - 9,994.4 / 48.2 ps
+
+These come from the models of run top-backend-8. Hold at the inputs has
+little room. Sign-off left 10.0 ps at FF on ``pwdata[23]`` and flat timing
+8.5 ps on ``wgt_data[58]``, so the NPU's minimum delay must meet the minimum
+of 0 exactly as budgeted.
 
 Scan
 ----
 
-The nine scan chains, their common ``scan_en`` and the shift mode at 10 ns
-are described in the Varna-DWC specification, section Scan. Chains 0 to 3 run
-through the eight tiles and hold 4,912 or 4,920 flops each. Chains 4 to 7
-hold about 1,280 flops each and chain 8 about 160, as stitched at placement,
-so one load of the longest chain takes about 49 us. The test controller holds
-``scan_en`` at 0 in functional mode.
+The macro has nine chains. Chains 0 to 3 run through the eight tiles, chains
+4 to 7 through the top's own ``clk`` flops and chain 8 through its ``pclk``
+flops. The flops of the reset and clock-crossing synchronizers and the three
+asynchronously cleared interface flops are on no chain (Varna-DWC
+specification, section Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 18 36
+
+   * - chain
+     - clock
+     - flops
+     - data out
+     - run
+   * - 0, 2
+     - ``clk``
+     - 4,912 each
+     - true
+     - top-backend-8, scan shift simulation
+   * - 1, 3
+     - ``clk``
+     - 4,920 each
+     - true
+     - top-backend-8, scan shift simulation
+   * - 4
+     - ``clk``
+     - 1,279
+     - inverted
+     - top-backend-8, scan shift simulation
+   * - 5, 6, 7
+     - ``clk``
+     - 1,280 each
+     - true
+     - top-backend-8, scan shift simulation
+   * - 8
+     - ``pclk``
+     - 163
+     - inverted
+     - top-backend-8, scan shift simulation
+
+A chain marked inverted delivers the complement of what was shifted in,
+because the kit's scan flops have only an inverting output. Shift runs both
+clocks at 10 ns with ``scan_en`` at 1 and both resets held high, so a load of
+the longest chain takes 49.2 us. ``scan_en`` also opens every clock gate. It
+must be held at 0 in functional mode, and it switches within one ``clk``
+cycle for capture, which the 100 ps budget covers.
+
+SRAM views
+----------
+
+The kit's SRAM models are abstract, and their Liberty files are typical only.
+They are read at every corner with a 10% derate, and every figure that
+depends on them is an estimate. No timing arc of the top's models passes
+through an SRAM, because a flop stands between every port and every SRAM. In
+a timer session on the layout of run top-backend-8, no path from an input or
+to an output passed through an SRAM. The clock minimum period of the SS model
+(813.5 ps) comes from a path inside the sequencer. These figures rest on the
+typical-only views:
+
+- the SRAMs' 61.5 mW of the power table and the drop at the input-row banks
+- every slack into or out of an SRAM, at sign-off of run top-backend-8 at
+  least +194.8 ps of setup at SS into the write data of ``u_out_bank0``,
+  +568.7 ps of setup at SS out of ``u_act_bank1`` and +12.8 ps of hold at FF
+  into the write data of ``u_act_bank3``
+- the input capacitance of the SRAM clock pins, which enters the insertion
+  delay of ``clk`` slightly
+
+Open items and known weaknesses
+-------------------------------
+
+- The figures are from runs top-backend-8 and tile-backend-E. They will be
+  taken again from a build of a clean checkout.
+- The SDC files source the sign-off command's SDC procedures for budgets at
+  the mean clock arrival. Outside this project the NPU must replace those
+  lines with its own reference to the port registers' mean arrival.
+- The abstract leaves gaps on M3 to M7 (see Layers), so the NPU's blockage is
+  what keeps its routes off the macro.
+- The models come from the functional constraints only. They leave out the
+  exceptions with ``-through`` or ``-to``, such as the bounds between ``clk``
+  and ``pclk``, so the ``scan_en`` arcs against ``pclk`` are tighter than the
+  macro's own constraints.
+- The models hold each output's early times in a second arc marked with an
+  SDF condition. OpenROAD and OpenSTA use both arcs. A tool that honours the
+  condition alone may see no early time.
+- The top model's area attribute (23,538 um2) is about the area of its
+  cells, SRAMs and the tiles' cells, not the outline. The outline is the
+  LEF's size.
+- The SRAM power counts both the Liberty files and the specification's
+  figures, which may count the same power twice, so the total is an upper
+  estimate.
+- Hold at the ports has about 10 ps in hand at FF (see Port budgets).
+- The asynchronous fall of ``act_ready``, ``wgt_ready`` and ``res_valid`` at
+  the assertion of ``rst_n`` is in no model, so the NPU cannot time it.

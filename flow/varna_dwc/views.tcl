@@ -10,6 +10,13 @@ set ::clock_tree_built 1
 # are constant by design, so the constraints are read without the strict
 # check of the other stages.
 read_sdc $build_dir/views/$design.views.sdc
+
+# The constraints cut hold from both resets, because their release passes a
+# synchronizer. The model takes that cut back, so that rst_n and presetn
+# carry the removal of the first synchronizer stage beside its recovery and
+# the NPU sees both sides of the window.
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+
 flow_set_rc
 read_spef $build_dir/6_final.spef
 
