@@ -3,7 +3,7 @@
 # any did. A level passes only with the verdict SIGNOFF PASS, not OPEN.
 CHECKS ?= $(BUILD)/checks
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew
+OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew clock-tree
 SIGNOFF_STEPS ?= build-tile build-top signoff-tile signoff-top $(OWN_CHECKS)
 
 .PHONY: signoff build-tile build-top signoff-tile signoff-top $(OWN_CHECKS)
@@ -93,8 +93,16 @@ check-targets:
 	    --lef $(TILE_VIEWS)/dwc_tile.lef || status=1; \
 	exit $$status
 
+# CLOCK TREES
+# Slew at every tree pin against the SDC's limit, and the trees' bounds.
 clock-slew:
 	python3 scripts/clock_slew.py \
 	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef \
 	    --varna-dwc-netlist $(TOP)/6_final.v --varna-dwc-spef $(TOP)/6_final.spef \
 	    --out $(CHECKS)/clock_slew
+
+clock-tree:
+	python3 scripts/clock_tree.py \
+	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef --dwc-tile-sdc $(TILE_SDC) \
+	    --varna-dwc-netlist $(TOP)/6_final.v --varna-dwc-spef $(TOP)/6_final.spef --varna-dwc-sdc $(TOP_SDC) \
+	    --out $(CHECKS)/clock_tree

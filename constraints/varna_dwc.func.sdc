@@ -3,6 +3,7 @@ create_clock -name clk -period 941 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+set_max_transition -clock_path 60 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk pclk}]
 }
@@ -70,7 +71,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
 # Both resets are asynchronous and enter only the four reset synchronizers,
-# alone and through their AND. The bound of one core period lets an
+# one for each reset in each domain. The bound of one core period lets an
 # assertion reach every synchronizer in the cycle in which it arrives, so
 # that act_ready, wgt_ready and res_valid fall in that cycle. Release is
 # synchronous inside the block, so no hold check applies.

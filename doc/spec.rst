@@ -443,7 +443,8 @@ all on the registered wavefront valid. One gates the register file and its
 schedule in depthwise layers, one the weight chain on ``wgt_in_valid``, and one
 the tap stages in depthwise layers. The row, control and register-file gates
 are open while the tile is in reset, so every flop with a reset sees it. The
-tree is built from LVT buffers, with about 200 ps of insertion delay at SS.
+tree is built from LVT buffers, and a leaf buffer drives at most 40 register
+clock pins. Its insertion delay from the clock pin is about 170 ps at SS.
 
 The top's tree balances three kinds of leaf:
 
@@ -457,6 +458,87 @@ The top's tree balances three kinds of leaf:
 The tree is built to hold the port registers of the whole south edge within
 30 ps of their mean arrival. ``pclk`` has a tree of its own for the APB block
 and the ``pclk`` side of the crossings.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The constraints of both levels, in both modes, limit the slew on the clock
+paths of every clock to 60 ps (``set_max_transition -clock_path``). The limit
+holds at every pin of the clock network: the clock ports, the tree's buffers,
+the clock gates, the register and SRAM clock pins and the tiles' clock pins.
+It comes from the characterization of the scan flop at SS, where slews are
+largest. The figures below are for SDFHx1 (RVT) with 1.44 fF of load and
+falling data at 20 ps of slew.
+
+=====================  ======  ======  ======  ======
+clock slew             20 ps   40 ps   60 ps   80 ps
+=====================  ======  ======  ======  ======
+clock to output        86 ps   93 ps   98 ps   103 ps
+setup time             24 ps   16 ps   9 ps    2 ps
+hold time              1 ps    8 ps    14 ps   19 ps
+hold time at FF        1 ps    5 ps    7 ps    8 ps
+=====================  ======  ======  ======  ======
+
+- The ``psum_out`` budget counts at most 97 ps of clock to output, which the
+  flop reaches at 60 ps of clock slew. Each further 10 ps adds about 2.7 ps to
+  every path that starts at a register.
+- Setup time falls as the clock edge slows, so setup does not bind the limit.
+  Hold time grows by about 3 ps for each 10 ps at SS, but hold is checked at
+  FF, where it grows by less than 1 ps and the tree's slews are about a third
+  lower than at SS.
+
+The flop's tables do not depend on the period, so the limit is the same in
+scan shift mode. The trees are built to meet it at SS, and TT and FF then lie
+below it. The tree builder aims at 54 ps at the register clock pins, nine
+tenths of the limit, and leaves the rest to routing.
+
+Clock-tree bounds
+~~~~~~~~~~~~~~~~~
+
+Skew is the spread of the arrival of the rising edge of ``clk`` over its sinks
+(the register and SRAM clock pins), read without the OCV derates, which the
+timing checks apply on their own. SS is read on the late arrivals, since
+setup is judged there, and FF on the early ones, for hold. The tile's
+insertion delay runs from its clock pin to the mean arrival at its registers.
+The skew at the top is read flat over its own sinks and the registers of the
+eight tiles.
+
+=====================================  ======  ======
+bound                                  SS      FF
+=====================================  ======  ======
+skew of the tile, all registers        25 ps   25 ps
+insertion delay of the tile            200 ps  120 ps
+skew of the top, all sinks             40 ps   35 ps
+skew between neighbouring tile pins    30 ps   15 ps
+=====================================  ======  ======
+
+We derive them as follows.
+
+- The budgets of the tile's ports count a register up to 30 ps from the mean
+  arrival (``psum_out`` and the south inputs). A tile skew of 25 ps keeps every
+  register inside that, gated branches included, with 5 ps for what routing
+  changes after the tree is built. At FF the same bound keeps the hold
+  buffers of the short register-to-register paths (the scan and weight
+  chains) few.
+- The top's tree reaches its own registers about 440 ps after its clock port
+  at SS, and a tile's pin about 270 ps after it, so the tile takes the rest.
+  The planned 200 ps leaves the top's tree 30 ps of room before it has to be
+  made longer for the tiles. At FF the same tree runs at 0.55 to 0.6 times its
+  SS delay, so the bound there is 120 ps.
+- The south inputs of the tiles are budgeted at 400 ps with the launching top
+  register up to 30 ps from the tile's mean arrival, and a tile's registers lie
+  within about 10 ps of that mean. Over all the top's sinks this gives 40 ps at
+  SS. At FF the same inputs have a minimum delay of 20 ps against at least
+  45 ps of clock to output and wire from the top's flop, so a top register may
+  be up to 25 ps early, which gives 35 ps.
+- At FF the fastest partial-sum hop leaves the row-3 flop 39 ps after its
+  clock (41 ps less 5%) and needs at least 10 ps more through the port buffer
+  and the channel, while the capturing tile counts on it no sooner than 20 ps
+  after its own mean arrival. Of the 29 ps between, we give 15 ps to the skew
+  between the neighbouring tiles' clock pins, and keep 14 ps for the launching
+  register's distance from its tile's mean and the OCV on the clock paths that
+  the two tiles do not share. At SS the hop has the 30 ps of the ``psum_out``
+  budget. Flat timing checks the hop itself.
 
 Port registers
 ~~~~~~~~~~~~~~

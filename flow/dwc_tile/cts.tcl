@@ -17,6 +17,7 @@ set_wire_rc -clock -layer M5
 # One tree from clk through the eight clock gates. The gated branches are
 # balanced against each other and against the free flops of the control.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_leaf_pins \
     {*}[layout_clock_tree_bounds $clock_max_skew $clock_max_slew]
 estimate_parasitics -placement
 repair_clock_nets

@@ -54,7 +54,10 @@ set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25               ;# whole tree, gated branches included
-set clock_max_slew 60               ;# aim at the register clock pins at SS
+set clock_max_slew 54               ;# at the register clock pins at SS, nine tenths of the SDC's limit
+# Leaves of up to 64 pins in the register file's dense fence arrived 20 ps
+# after the rest of the tree with slews up to 76 ps, so a leaf drives fewer.
+set clock_leaf_pins 40
 
 # REPAIR
 # Flat timing at the top reads hold inside a block a few ps worse than the

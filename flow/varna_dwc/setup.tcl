@@ -88,7 +88,7 @@ set scan_apb_outputs {scan_out[8]}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30               ;# register and tile pins, insertion delays counted
-set clock_max_slew 60               ;# aim at the register clock pins at SS
+set clock_max_slew 54               ;# at the register clock pins at SS, nine tenths of the SDC's limit
 set sram_clock_pins {clk wclk rclk}
 
 # REPAIR
