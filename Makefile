@@ -6,7 +6,7 @@ BUILD := build
 BUILD_REAL = $(realpath $(BUILD))
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-signoff \
-        tile-eqcheck tile-check tile-early tile-depths clean-tile FORCE
+        tile-equivalence tile-check tile-early tile-depths clean-tile FORCE
 all: tile
 
 # CONTENT HASHES
@@ -32,12 +32,14 @@ else status=$$?; tail -40 $(1); exit $$status; fi
 endef
 
 # GDS AND PICTURES
-# Both use the open tools: KLayout merges the kit's cell layouts into the
-# routed DEF, and OpenROAD draws the layout.
-# $(call stream_gds,DEF,GDS,LOG)
-stream_gds = klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1
-# $(call picture,DEF,PNG,LOG)
-picture = DEF_FILE=$(1) IMAGE_FILE=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(3) 2>&1
+# KLayout merges the kit's cell layouts into the routed DEF and draws the
+# floorplan pictures.
+# $(call stream_gds,DEF,GDS,MACRO_LEFS,BLOCKS,LOG), BLOCKS as CELL:GDS pairs
+stream_gds = klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(1) -rd gds_file=$(2) \
+    -rd macro_lefs="$(3)" -rd block_gds="$(4)" > $(5) 2>&1
+# $(call picture,DEF,PNG,WIDTH,MACRO_LEFS,WIRE_LAYERS,LOG), the width in pixels
+picture = klayout -zz -r flow/lib/picture.py -rd def_file=$(1) -rd image_file=$(2) -rd image_width=$(3) \
+    -rd macro_lefs="$(4)" -rd wires="$(5)" > $(6) 2>&1
 
 # TILE
 TILE ?= $(BUILD)/dwc_tile
@@ -55,7 +57,7 @@ tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/6_final.odb
-tile-final: $(TILE)/6_final.gds
+tile-final: $(TILE)/6_final.gds runs/tile.png
 tile-views: $(TILE)/views/dwc_tile.lef
 
 $(TILE)/.stamp/synth: $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
@@ -94,14 +96,19 @@ $(TILE)/6_final.odb: $(TILE)/.stamp/route
 
 $(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/6_final.odb
 
-# The GDS merges the routed DEF with the kit's cell layouts, and a picture
-# of the routed tile is drawn beside it.
-$(TILE)/.stamp/gds: $(TILE)/6_final.def flow/lib/stream_gds.py flow/lib/picture.tcl FORCE
+# The GDS merges the routed DEF with the kit's cell layouts.
+$(TILE)/.stamp/gds: $(TILE)/6_final.def flow/lib/stream_gds.py FORCE
 	$(call stamp)
 
 $(TILE)/6_final.gds: $(TILE)/.stamp/gds
-	$(call timed,$(TILE)/logs/6_gds.log,$(call stream_gds,$(TILE)/6_final.def,$@,$(TILE)/logs/6_gds.log))
-	$(call timed,$(TILE)/logs/6_picture.log,$(call picture,$(TILE)/6_final.def,$(TILE)/reports/tile.png,$(TILE)/logs/6_picture.log))
+	$(call timed,$(TILE)/logs/6_gds.log,$(call stream_gds,$(TILE)/6_final.def,$@,,,$(TILE)/logs/6_gds.log))
+
+# The routed tile for the run records.
+$(TILE)/.stamp/picture: $(TILE)/6_final.def flow/lib/picture.py FORCE
+	$(call stamp)
+
+runs/tile.png: $(TILE)/.stamp/picture
+	$(call timed,$(TILE)/logs/6_picture.log,$(call picture,$(TILE)/6_final.def,$@,300,,M2 M3 M4 M5 M6,$(TILE)/logs/6_picture.log))
 
 # Views for the top: the abstract and one timing model for each corner, each
 # corner in a session of its own.
@@ -123,12 +130,12 @@ tile-signoff: $(TILE)/6_final.gds $(TILE)/1_synth.v
 	signoff run signoff/dwc_tile.toml > $(TILE)/logs/signoff.log 2>&1; status=$$?; tail -3 $(TILE)/logs/signoff.log; exit $$status
 
 # The last netlist of the flow against the RTL, in functional mode.
-tile-eqcheck: $(TILE)/3_place.v
+tile-equivalence: $(TILE)/3_place.v
 	@mkdir -p $(TILE)/logs
-	@echo eqcheck
-	@$(call equivalence_inputs,$(BUILD_REAL)/$(notdir $(TILE))/eqcheck,dwc_tile,$(abspath $(TILE_RTL)),RF_DEPTH=$(RF_DEPTH),$(TILE)/3_place.v,$(TILE)/stages,scan_out,scan_en=0,$(TILE)/logs/eqcheck.log)
-	@($(call equivalence,$(BUILD_REAL)/$(notdir $(TILE))/eqcheck,$(abspath $(TILE)/logs/eqcheck.log))) || { tail -20 $(TILE)/logs/eqcheck.log; exit 1; }
-	@tail -1 $(TILE)/logs/eqcheck.log
+	@echo equivalence
+	@$(call equivalence_inputs,$(BUILD_REAL)/$(notdir $(TILE))/equivalence,dwc_tile,$(abspath $(TILE_RTL)),RF_DEPTH=$(RF_DEPTH),$(TILE)/3_place.v,$(TILE)/stages,scan_out,scan_en=0,$(TILE)/logs/equivalence.log)
+	@($(call equivalence,$(BUILD_REAL)/$(notdir $(TILE))/equivalence,$(abspath $(TILE)/logs/equivalence.log))) || { tail -20 $(TILE)/logs/equivalence.log; exit 1; }
+	@tail -1 $(TILE)/logs/equivalence.log
 
 tile-check: $(TILE)/3_place.def
 	python3 scripts/check_floorplan.py --def $(TILE)/3_place.def --settings $(TILE)/reports/3_place.settings \

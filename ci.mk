@@ -30,7 +30,7 @@ ci-unit:
 ci-tile-test:
 	BUILD_DIR=$(CI_OUT)/tile_test tests/tile/run.sh
 
-ci-tile-flow: tile-place tile-eqcheck tile-check
+ci-tile-flow: tile-place tile-equivalence tile-check
 
 ci-tile-early: $(TILE)/3_place.def
 	signoff run signoff/dwc_tile.toml --early $(TILE)/3_place.def --out $(CI_OUT)/early_tile

@@ -17,8 +17,14 @@ set_dont_touch [get_nets scan_si_tie]
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
+# The chains enter on the east edge and leave on the west, as the partial sums
+# do. Empty stripes still turn the walk here, which keeps the signed-off order.
 unset_dont_touch [get_nets scan_si_tie]
-set chain_lengths [flow_scan_stitch $scan_inputs $scan_outputs]
+set flops [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+set chain_lengths [flow_scan_stitch $flops $scan_inputs $scan_outputs east west turn]
 puts "scan chains of [join $chain_lengths {, }] flops"
 
 # PORT BUFFERS

@@ -30,27 +30,12 @@ estimate_parasitics -global_routing
 check_placement
 flow_check_design
 flow_report grt $report_dir/5_1_grt.txt
-
-# ASAP7 has no antenna rules, so the check passes on any route; it stays in
-# so that a kit with rules stops here.
-set antennas [check_antennas -report_file $report_dir/5_1_grt_antenna.rpt]
-if {$antennas > 0} {
-    error "$antennas antenna violations on the global routes"
-}
+flow_check_antennas $report_dir/5_1_grt_antenna.rpt global
 write_db $build_dir/5_1_grt.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
-if {[file size $report_dir/5_2_route_drc.rpt] > 0} {
-    error "detailed routing left violations, see $report_dir/5_2_route_drc.rpt"
-}
-set antennas [check_antennas -report_file $report_dir/5_2_route_antenna.rpt]
-if {$antennas > 0} {
-    error "$antennas antenna violations on the detailed routes"
-}
+flow_detailed_route $report_dir/5_2_route_drc.rpt $signal_layers 0
+flow_check_antennas $report_dir/5_2_route_antenna.rpt detailed
 write_db $build_dir/5_2_route.odb
 
 # FILL
@@ -60,22 +45,7 @@ global_connect
 check_placement
 
 # FINAL
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/6_final.spef
-}
+flow_write_final $build_dir/6_final
 flow_check_design
 flow_report final $report_dir/6_final.txt
-file delete $report_dir/6_final.clock
-foreach scene {slow fast} {
-    report_clock_latency -scenes $scene -digits 1 >> $report_dir/6_final.clock
-    report_clock_skew -scenes $scene -digits 1 >> $report_dir/6_final.clock
-    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 > $report_dir/6_final_hold_$scene.paths
-}
+flow_report_clocks $report_dir/6_final

@@ -44,14 +44,20 @@ proc flow_read_sdc {file} {
     }
 }
 
-# Fails on an unconstrained endpoint, an unclocked register, a loop, a
-# supply pin on no net or a supply net whose shapes are not all joined.
+# Fails on an unconstrained endpoint, an unclocked register or a loop, and
+# on the supply faults below.
 proc flow_check_design {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
     if {[string trim $text] ne ""} {
         puts $text
         error "the timing setup is not clean, see above"
     }
+    flow_check_supplies
+}
+
+# Fails on a supply pin on no net or a supply net whose shapes are not all
+# joined.
+proc flow_check_supplies {} {
     set open {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -180,52 +186,39 @@ proc flow_scan_swap {enable_net input_net {skip {}}} {
     return $count
 }
 
-# Stitches the scan flops into one chain for each pair of ports, by
-# location. The flops are cut into bands of equal count from south to north,
-# one for each chain, and each band is walked from east to west in upright
-# stripes, up one and down the next. Each flop's SI takes the QN of the one
-# before, so the chains invert. The tie cells that held SI and the scan
-# outputs are removed, and each output keeps the buffer that drove it.
-# Returns the length of each chain.
-proc flow_scan_stitch {inputs outputs {pattern SDFH*}} {
-    set block [ord::get_db_block]
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Stitches the flops into one chain for each pair of ports, by location.
+# The flops are cut into bands of equal count from south to north, one for
+# each chain. A chain whose ports stand on opposite edges crosses its band
+# from the input edge to the output edge. Where both ports stand on one edge,
+# the chain runs out through the southern half of its band and back through
+# the northern half. Each flop's SI takes the QN of the one before, so the
+# chains invert. The tie cells left without loads are removed, and each
+# output keeps the buffer that drove it. Returns the length of each chain.
+proc flow_scan_stitch {flops inputs outputs input_edge output_edge {empty_stripes skip}} {
+    if {$input_edge ni {east west} || $output_edge ni {east west}} {
+        error "scan ports on the $input_edge and $output_edge edges, only east and west are handled"
     }
-    set flops [lsort -integer -index 2 $flops]
+    set block [ord::get_db_block]
+    set located {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set located [lsort -integer -index 2 $located]
     set chains [llength $inputs]
-    set total [llength $flops]
+    set total [llength $located]
     set old_nets {}
     set lengths {}
 
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$chain * $total / $chains}]
-        set last [expr {($chain + 1) * $total / $chains - 1}]
-        set band [lrange $flops $first $last]
-
-        # STRIPES
-        # About as wide as the step between flops along a stripe.
-        set xs [lmap flop $band {lindex $flop 1}]
-        set ys [lmap flop $band {lindex $flop 2}]
-        set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-        set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-        set count [llength $band]
-        set stripes [expr {max(1, round(sqrt($count * double($width) / $height)))}]
-        set east [tcl::mathfunc::max {*}$xs]
-        set order {}
-        for {set stripe 0} {$stripe < $stripes} {incr stripe} { lappend order {} }
-        foreach flop $band {
-            set stripe [expr {min($stripes - 1, int(($east - [lindex $flop 1]) * $stripes / double($width)))}]
-            lset order $stripe [linsert [lindex $order $stripe] end $flop]
-        }
-        set walk {}
-        for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-            set sorted [lsort -integer -index 2 [lindex $order $stripe]]
-            if {$stripe % 2} { set sorted [lreverse $sorted] }
-            lappend walk {*}$sorted
+        set band [lrange $located [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        if {$input_edge ne $output_edge} {
+            set walk [flow_stripe_walk $band $output_edge $empty_stripes]
+        } else {
+            set half [expr {[llength $band] / 2}]
+            set away [dict get {west east east west} $output_edge]
+            set walk [concat [flow_stripe_walk [lrange $band 0 [expr {$half - 1}]] $away $empty_stripes] \
+                             [flow_stripe_walk [lrange $band $half end] $output_edge $empty_stripes]]
         }
 
         # WIRING
@@ -267,21 +260,129 @@ proc flow_scan_stitch {inputs outputs {pattern SDFH*}} {
 
     # TIES
     dict for {name net} $old_nets {
-        set loads 0
-        set ties {}
-        foreach iterm [$net getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                lappend ties [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$loads == 0} {
+        set ties [lmap iterm [$net getITerms] {
+            if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} continue
+            $iterm getInst
+        }]
+        if {[llength $ties] == [llength [$net getITerms]]} {
             foreach tie $ties { odb::dbInst_destroy $tie }
             odb::dbNet_destroy $net
         }
     }
     return $lengths
+}
+
+# Orders {instance x y} entries in upright stripes, about as wide as the
+# step between flops along a stripe, taken towards the east or the west,
+# up one stripe and down the next. An empty stripe is skipped, or with
+# empty_stripes set to turn, it still turns the walk.
+proc flow_stripe_walk {flops direction {empty_stripes skip}} {
+    if {![llength $flops]} { return {} }
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set ys [lmap flop $flops {lindex $flop 2}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $west)}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set stripes [expr {max(1, round(sqrt([llength $flops] * double($width) / $height)))}]
+    set order [lrepeat $stripes {}]
+    foreach flop $flops {
+        set stripe [expr {min($stripes - 1, int(([lindex $flop 1] - $west) * $stripes / double($width)))}]
+        lset order $stripe [linsert [lindex $order $stripe] end $flop]
+    }
+    if {$direction eq "west"} { set order [lreverse $order] }
+    set walk {}
+    set upward 1
+    foreach stripe $order {
+        if {![llength $stripe] && $empty_stripes eq "skip"} continue
+        set sorted [lsort -integer -index 2 $stripe]
+        if {!$upward} { set sorted [lreverse $sorted] }
+        set upward [expr {!$upward}]
+        lappend walk {*}$sorted
+    }
+    return $walk
+}
+
+# ROUTING
+
+# ASAP7 has no antenna rules, so the check passes on any route. It stays in
+# so that a kit with rules stops here.
+proc flow_check_antennas {report routes} {
+    set antennas [check_antennas -report_file $report]
+    if {$antennas > 0} {
+        error "$antennas antenna violations on the $routes routes"
+    }
+}
+
+# Routes in detail on the signal layers (such as M2-M6) and fails on any
+# violation left. With rounds above zero, every net with wire within a micron
+# of a marker is first taken up and routed again, up to that many times.
+proc flow_detailed_route {drc_report layers rounds} {
+    lassign [split $layers -] bottom top
+    set options [list -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1]
+    detailed_route {*}$options
+
+    set stem [file rootname $drc_report]
+    file delete {*}[glob -nocomplain ${stem}_*.rpt]
+    for {set round 1} {$round <= $rounds && [file size $drc_report] > 0} {incr round} {
+        file copy -force $drc_report ${stem}_$round.rpt
+        set nets [flow_nets_near_markers $drc_report 1.0]
+        puts "routing [llength $nets] nets again: [join [lrange [lmap net $nets {$net getName}] 0 19] { }]"
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$options
+    }
+    if {[file size $drc_report] > 0} {
+        error "detailed routing left violations, see $drc_report"
+    }
+}
+
+# The signal nets whose wiring extends to within reach (microns) of the
+# markers that a report of the detailed router lists.
+proc flow_nets_near_markers {report reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
+                expr {round($value * $dbu)}
+            }]
+        }
+    }
+    close $in
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set extent [$wire getBBox]
+        if {$extent eq "NULL" || ![llength $extent]} continue
+        lassign [list [$extent xMin] [$extent yMin] [$extent xMax] [$extent yMax]] lx ly ux uy
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$ux >= $bx0 && $lx <= $bx1 && $uy >= $by0 && $ly <= $by1} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Writes the final database, DEF and netlist, then extracts the parasitics
+# and reads them into both scenes. The layout is written first because
+# extraction drops the router's patches.
+proc flow_write_final {stem} {
+    write_db $stem.odb
+    write_def $stem.def
+    write_verilog $stem.v
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $stem.spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $stem.spef
+    }
 }
 
 # REPORTS
@@ -310,4 +411,15 @@ proc flow_report {stage file {timed 1}} {
         report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > [file rootname $file].paths
     }
     close $out
+}
+
+# Clock latency and skew in both scenes into one file, and the worst hold
+# paths of each scene.
+proc flow_report_clocks {stem} {
+    file delete $stem.clock
+    foreach scene {slow fast} {
+        report_clock_latency -scenes $scene -digits 1 >> $stem.clock
+        report_clock_skew -scenes $scene -digits 1 >> $stem.clock
+        report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 > ${stem}_hold_$scene.paths
+    }
 }

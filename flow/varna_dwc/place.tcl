@@ -17,8 +17,8 @@ global_placement -timing_driven -density $place_density
 # Each clock has its own chains. The synchronizers and the three
 # asynchronously cleared interface flops have no scan twin, so no chain
 # reaches them.
-set clock_chains [flow_scan_stitch_flops [flow_clock_registers clk SDFH*] $scan_clock_inputs $scan_clock_outputs]
-set apb_chains [flow_scan_stitch_flops [flow_clock_registers pclk SDFH*] $scan_apb_inputs $scan_apb_outputs]
+set clock_chains [flow_scan_stitch [flow_clock_registers clk SDFH*] $scan_clock_inputs $scan_clock_outputs west west]
+set apb_chains [flow_scan_stitch [flow_clock_registers pclk SDFH*] $scan_apb_inputs $scan_apb_outputs west west]
 puts "scan chains of [join [concat $clock_chains $apb_chains] {, }] flops"
 puts "[flow_unfence_others $lane_pattern] buffers taken out of the lane fences"
 

@@ -11,112 +11,6 @@ proc flow_clock_registers {clock {pattern *}} {
     return $found
 }
 
-# SCAN
-
-# Stitches the given scan flops into one chain for each pair of ports. The
-# flops are cut into bands of equal count from south to north, one for each
-# chain. Since the ports stand on the west edge, each chain runs east
-# through the southern half of its band and back west through the northern
-# half. Each flop's SI takes the QN of the one before, and each output
-# keeps the buffer that drove it. The tie cells that held the outputs are
-# removed. Returns the chain lengths.
-proc flow_scan_stitch_flops {flops inputs outputs} {
-    set block [ord::get_db_block]
-    set located {}
-    foreach inst $flops {
-        set box [$inst getBBox]
-        lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set located [lsort -integer -index 2 $located]
-    set chains [llength $inputs]
-    set total [llength $located]
-    set old_nets {}
-    set lengths {}
-
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set band [lrange $located [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-        set half [expr {[llength $band] / 2}]
-        set walk [concat [flow_stripe_walk [lrange $band 0 [expr {$half - 1}]] east] \
-                         [flow_stripe_walk [lrange $band $half end] west]]
-
-        # WIRING
-        set input [$block findBTerm [lindex $inputs $chain]]
-        set previous [$input getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block [$input getName]]
-            $input connect $previous
-        }
-        foreach flop $walk {
-            set inst [lindex $flop 0]
-            set scan_input [$inst findITerm SI]
-            $scan_input disconnect
-            $scan_input connect $previous
-            set output [$inst findITerm QN]
-            set previous [$output getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block [$inst getName]_scan]
-                $output connect $previous
-            }
-        }
-        set port_net [[$block findBTerm [lindex $outputs $chain]] getNet]
-        set driver ""
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            error "[lindex $outputs $chain] is not driven by a buffer"
-        }
-        set buffer_input [$driver findITerm A]
-        set old [$buffer_input getNet]
-        if {$old ne "NULL"} { dict set old_nets [$old getName] $old }
-        $buffer_input disconnect
-        $buffer_input connect $previous
-        lappend lengths [llength $walk]
-    }
-
-    # TIES
-    dict for {name net} $old_nets {
-        set ties [lmap iterm [$net getITerms] {
-            if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} continue
-            $iterm getInst
-        }]
-        if {[llength $ties] == [llength [$net getITerms]]} {
-            foreach tie $ties { odb::dbInst_destroy $tie }
-            odb::dbNet_destroy $net
-        }
-    }
-    return $lengths
-}
-
-# Orders {instance x y} entries in upright stripes, about as wide as the
-# step between flops along a stripe, taken towards the east or the west,
-# up one stripe and down the next.
-proc flow_stripe_walk {flops direction} {
-    if {![llength $flops]} { return {} }
-    set xs [lmap flop $flops {lindex $flop 1}]
-    set ys [lmap flop $flops {lindex $flop 2}]
-    set west [tcl::mathfunc::min {*}$xs]
-    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $west)}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set stripes [expr {max(1, round(sqrt([llength $flops] * double($width) / $height)))}]
-    set order [lrepeat $stripes {}]
-    foreach flop $flops {
-        set stripe [expr {min($stripes - 1, int(([lindex $flop 1] - $west) * $stripes / double($width)))}]
-        lset order $stripe [linsert [lindex $order $stripe] end $flop]
-    }
-    if {$direction eq "west"} { set order [lreverse $order] }
-    set walk {}
-    set upward 1
-    foreach stripe $order {
-        if {![llength $stripe]} continue
-        set sorted [lsort -integer -index 2 $stripe]
-        if {!$upward} { set sorted [lreverse $sorted] }
-        set upward [expr {!$upward}]
-        lappend walk {*}$sorted
-    }
-    return $walk
-}
-
 # BUFFER TREES
 
 # Walks a net down through buffers and returns the buffer count, the number
@@ -272,16 +166,7 @@ proc flow_check_top_design {unread} {
         puts [join $findings \n]
         error "the timing setup is not clean, see above"
     }
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-            }
-        }
-    }
-    foreach net {VDD VSS} {
-        check_power_grid -net $net
-    }
+    flow_check_supplies
 }
 
 # Appends the clock arrival at each tile's pin to a report, and for each
@@ -302,40 +187,4 @@ proc flow_report_tile_clocks {file} {
         }
     }
     close $out
-}
-
-# ROUTING
-
-# The signal nets whose wiring extends to within reach (microns) of the
-# markers that a report of the detailed router lists.
-proc flow_nets_near_markers {report reach} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set boxes {}
-    set in [open $report]
-    while {[gets $in line] >= 0} {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
-                expr {round($value * $dbu)}
-            }]
-        }
-    }
-    close $in
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set extent [$wire getBBox]
-        if {$extent eq "NULL" || ![llength $extent]} continue
-        lassign [list [$extent xMin] [$extent yMin] [$extent xMax] [$extent yMax]] lx ly ux uy
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$ux >= $bx0 && $lx <= $bx1 && $uy >= $by0 && $ly <= $by1} {
-                lappend nets $net
-                break
-            }
-        }
-    }
-    return $nets
 }

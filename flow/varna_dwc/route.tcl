@@ -31,6 +31,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Buffers that repair put into a lane fence leave it before legalizing.
 flow_unfence_others $lane_pattern
 detailed_placement
 global_route -end_incremental
@@ -38,46 +39,16 @@ estimate_parasitics -global_routing
 check_placement
 flow_check_top_design $unread_inputs
 flow_report grt $report_dir/5_1_grt.txt
-
-# ASAP7 has no antenna rules, so the check passes on any route. It stays in
-# so that a kit with rules stops here.
-set antennas [check_antennas -report_file $report_dir/5_1_grt_antenna.rpt]
-if {$antennas > 0} {
-    error "$antennas antenna violations on the global routes"
-}
+flow_check_antennas $report_dir/5_1_grt_antenna.rpt global
 write_db $build_dir/5_1_grt.odb
 
 # DETAILED ROUTE
-set drc_report $report_dir/5_2_route_drc.rpt
-set route_options [list -output_drc $drc_report \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1]
-detailed_route {*}$route_options
-
 # The tiles' abstracts cover some of their own pins with obstructions, so
 # that a wire which ends on such a pin breaks the end-of-line spacing to
 # them unless it stops short, and the wires around may leave the router no
-# such way in. Every net with wire within a micron of a marker is taken up
-# and routed again, twice at most.
-set block [ord::get_db_block]
-file delete {*}[glob -nocomplain $report_dir/5_2_route_drc_*.rpt]
-for {set round 1} {$round <= 2 && [file size $drc_report] > 0} {incr round} {
-    file copy -force $drc_report $report_dir/5_2_route_drc_$round.rpt
-    set nets [flow_nets_near_markers $drc_report 1.0]
-    puts "routing [llength $nets] nets again: [join [lrange [lmap net $nets {$net getName}] 0 19] { }]"
-    foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route {*}$route_options
-}
-if {[file size $drc_report] > 0} {
-    error "detailed routing left violations, see $drc_report"
-}
-set antennas [check_antennas -report_file $report_dir/5_2_route_antenna.rpt]
-if {$antennas > 0} {
-    error "$antennas antenna violations on the detailed routes"
-}
+# such way in. Nets near a marker are therefore routed again, twice at most.
+flow_detailed_route $report_dir/5_2_route_drc.rpt $signal_layers 2
+flow_check_antennas $report_dir/5_2_route_antenna.rpt detailed
 write_db $build_dir/5_2_route.odb
 
 # FILL
@@ -86,26 +57,8 @@ global_connect
 check_placement
 
 # FINAL
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/6_final.spef
-}
+flow_write_final $build_dir/6_final
 flow_check_top_design $unread_inputs
 flow_report final $report_dir/6_final.txt
-
-# CLOCK REPORTS
-set clock_report $report_dir/6_final.clock
-file delete $clock_report
-foreach scene {slow fast} {
-    report_clock_latency -scenes $scene -digits 1 >> $clock_report
-    report_clock_skew -scenes $scene -digits 1 >> $clock_report
-    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 1 > $report_dir/6_final_hold_$scene.paths
-}
-flow_report_tile_clocks $clock_report
+flow_report_clocks $report_dir/6_final
+flow_report_tile_clocks $report_dir/6_final.clock

@@ -13,6 +13,8 @@ TOP_PINS := doc/pin_order.csv
 export TILE_VIEWS ?= $(TILE)/views
 SRAM_LIBS := $(foreach sram,fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
 TOP_MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/dwc_tile_ss.lib
+TOP_MACRO_LEFS = $(foreach sram,fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
+                 $(TILE_VIEWS)/dwc_tile.lef
 
 $(TILE_VIEWS)/dwc_tile_ss.lib $(TILE_VIEWS)/dwc_tile_ff.lib: $(TILE_VIEWS)/dwc_tile.lef
 
@@ -23,7 +25,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/6_final.odb
-top-final: $(TOP)/6_final.gds
+top-final: $(TOP)/6_final.gds runs/top.png runs/top_placed.png
 
 # Every layout stage of the top reads these beside its own script.
 TOP_FLOW_LIB = $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/procs.tcl $(LAYOUT_HOOKS) $(TOP_SDC)
@@ -69,17 +71,23 @@ $(TOP)/6_final.odb: $(TOP)/.stamp/route
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # The GDS merges the routed DEF with the kit's cell layouts and the tile's
-# own GDS. The SRAMs have no layout in the kit and stay empty cells. A
-# picture of the routed top is drawn beside it.
-$(TOP)/.stamp/gds: $(TOP)/6_final.def $(TOP_FLOW)/stream_gds.py $(TOP_FLOW)/picture.tcl \
-                   $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef FORCE
+# own GDS. The SRAMs have no layout in the kit and stay empty cells.
+$(TOP)/.stamp/gds: $(TOP)/6_final.def flow/lib/stream_gds.py $(TILE)/6_final.gds $(TOP_MACRO_LEFS) FORCE
 	$(call stamp)
 
 $(TOP)/6_final.gds: $(TOP)/.stamp/gds
-	$(call timed,$(TOP)/logs/6_gds.log,klayout -zz -r $(TOP_FLOW)/stream_gds.py -rd def_file=$(TOP)/6_final.def \
-	    -rd gds_file=$@ -rd tile_gds=$(TILE)/6_final.gds -rd tile_views=$(TILE_VIEWS) > $(TOP)/logs/6_gds.log 2>&1)
-	$(call timed,$(TOP)/logs/6_picture.log,DEF_FILE=$(TOP)/6_final.def IMAGE_FILE=$(TOP)/reports/top.png \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP)/logs/6_picture.log 2>&1)
+	$(call timed,$(TOP)/logs/6_gds.log,$(call stream_gds,$(TOP)/6_final.def,$@,$(TOP_MACRO_LEFS),dwc_tile:$(TILE)/6_final.gds,$(TOP)/logs/6_gds.log))
+
+# The routed top for the README and the placed top for the run records.
+$(TOP)/.stamp/pictures: $(TOP)/3_place.def $(TOP)/6_final.def flow/lib/picture.py $(TOP_MACRO_LEFS) FORCE
+	$(call stamp)
+
+runs/top.png runs/top_placed.png &: $(TOP)/.stamp/pictures
+	$(call timed,$(TOP)/logs/6_picture.log,$(call picture,$(TOP)/6_final.def,runs/top.png,800,$(TOP_MACRO_LEFS),M2 M3 M4 M5 M6 M7,$(TOP)/logs/6_picture.log))
+	$(call timed,$(TOP)/logs/3_picture.log,$(call picture,$(TOP)/3_place.def,runs/top_placed.png,800,$(TOP_MACRO_LEFS),,$(TOP)/logs/3_picture.log))
+
+.PHONY: pictures
+pictures: runs/tile.png runs/top.png runs/top_placed.png
 
 # Hand-off views of the routed top: the abstract and one timing model for
 # each corner, each corner in a session of its own.
