@@ -112,13 +112,14 @@ runs/tile.png: $(TILE)/.stamp/picture
 
 # Views for the top: the abstract and one timing model for each corner, each
 # corner in a session of its own.
-$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl flow/lib/abstract_pins.py $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
 	$(call stamp)
 
 $(TILE)/views/dwc_tile.lef: $(TILE)/.stamp/views
 	@mkdir -p $(TILE)/views
 	@sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE)/views/dwc_tile.views.sdc
 	$(call timed,$(TILE)/logs/7_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),SS,$(TILE)/logs/7_views_ss.log))
+	python3 flow/lib/abstract_pins.py $(TILE)/views/dwc_tile.lef --out $(TILE)/views/dwc_tile.lef > $(TILE)/logs/7_abstract_pins.log
 	$(call timed,$(TILE)/logs/7_views_tt.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),TT,$(TILE)/logs/7_views_tt.log))
 	$(call timed,$(TILE)/logs/7_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),FF,$(TILE)/logs/7_views_ff.log))
 
