@@ -4,6 +4,8 @@
 # router extracts one SPEF, which serves every corner, since the kit has one
 # set of extraction rules.
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SDC = $(HANDOFF)/sdc
+HANDOFF_MODES = func shift
 TOP_VIEWS ?= $(TOP)/views
 
 HANDOFF_FILES = \
@@ -14,8 +16,8 @@ HANDOFF_FILES = \
     --file dwc_tile liberty corner=FF $(TILE_VIEWS)/dwc_tile_ff.lib \
     --file dwc_tile netlist - $(TILE)/6_final.v \
     --file dwc_tile spef corners=SS,TT,FF $(TILE)/6_final.spef \
-    --file dwc_tile sdc mode=func constraints/dwc_tile.func.sdc \
-    --file dwc_tile sdc mode=shift constraints/dwc_tile.shift.sdc \
+    --file dwc_tile sdc mode=func $(HANDOFF_SDC)/dwc_tile.func.sdc \
+    --file dwc_tile sdc mode=shift $(HANDOFF_SDC)/dwc_tile.shift.sdc \
     --file varna_dwc gds - $(TOP)/6_final.gds \
     --file varna_dwc lef - $(TOP_VIEWS)/varna_dwc.lef \
     --file varna_dwc liberty corner=SS $(TOP_VIEWS)/varna_dwc_ss.lib \
@@ -23,14 +25,42 @@ HANDOFF_FILES = \
     --file varna_dwc liberty corner=FF $(TOP_VIEWS)/varna_dwc_ff.lib \
     --file varna_dwc netlist - $(TOP)/6_final.v \
     --file varna_dwc spef corners=SS,TT,FF $(TOP)/6_final.spef \
-    --file varna_dwc sdc mode=func constraints/varna_dwc.func.sdc \
-    --file varna_dwc sdc mode=shift constraints/varna_dwc.shift.sdc
+    --file varna_dwc sdc mode=func $(HANDOFF_SDC)/varna_dwc.func.sdc \
+    --file varna_dwc sdc mode=shift $(HANDOFF_SDC)/varna_dwc.shift.sdc
 
-.PHONY: handoff handoff-pack handoff-read
+HANDOFF_ORIGINS = $(foreach level,dwc_tile varna_dwc,$(foreach mode,$(HANDOFF_MODES),\
+    --origin $(HANDOFF_SDC)/$(level).$(mode).sdc constraints/$(level).$(mode).sdc))
+
+.PHONY: handoff handoff-sdc handoff-pack handoff-read
 handoff: handoff-read
 
-handoff-pack: $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef $(TOP)/6_final.gds $(TOP_VIEWS)/varna_dwc.lef
-	python3 scripts/handoff_manifest.py pack --out $(HANDOFF) $(HANDOFF_FILES)
+# STANDALONE CONSTRAINTS
+# The constraints as signed off source the sign-off command's helpers, which
+# place the port budgets at the built tree's mean arrival. Each mode's SDC
+# is read into the routed layout of its level at SS and FF, with the tree
+# built, and written back with every budget at its reference register. The
+# timer then reads each written SDC without those helpers, and its worst
+# setup and hold slack at each corner, for the whole level and at each port,
+# must be those of the source to 0.1 ps. Both sessions read the kit's clock
+# gates mended, see the script.
+handoff-sdc: $(TILE)/6_final.def $(TILE)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.v \
+             $(TILE_VIEWS)/dwc_tile_ss.lib $(TILE_VIEWS)/dwc_tile_ff.lib
+	@rm -f $(HANDOFF)/manifest.json
+	@python3 scripts/handoff_sdc.py liberty --out $(HANDOFF_SDC)/liberty
+	@status=0; \
+	for level in dwc_tile varna_dwc; do \
+	    case $$level in dwc_tile) build=$(TILE) ;; varna_dwc) build=$(TOP) ;; esac; \
+	    for mode in $(HANDOFF_MODES); do \
+	        options="--level $$level --mode $$mode --build $$build --original constraints/$$level.$$mode.sdc \
+	            --liberty $(HANDOFF_SDC)/liberty --tile-views $(TILE_VIEWS) --out $(HANDOFF_SDC)"; \
+	        python3 scripts/handoff_sdc.py write $$options && \
+	        python3 scripts/handoff_sdc.py compare $$options --written $(HANDOFF_SDC)/$$level.$$mode.sdc || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+handoff-pack: handoff-sdc $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef $(TOP)/6_final.gds $(TOP_VIEWS)/varna_dwc.lef
+	python3 scripts/handoff_manifest.py pack --out $(HANDOFF) $(HANDOFF_FILES) $(HANDOFF_ORIGINS)
 
 # The integrator's read: both levels' abstracts and models at SS and FF in
 # one timer session with the kit's libraries, and the top linked as a black

@@ -46,11 +46,31 @@ of that folder is committed.
        single set of extraction rules.
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - The constraints of each mode as signed off.
+     - The constraints of each mode as signed off, written out by the timer
+       from the routed layout, see below.
 
 ``manifest.json`` lists every file with its level, corner or mode, size and
 SHA-256, and the commit of the checkout with a flag for uncommitted changes.
 Packing fails on a missing or empty view.
+
+The constraints in the repository count the port budgets from the built
+tree's mean arrival through procedures of the sign-off command, which the NPU
+will not have. Each mode's SDC is therefore read into the routed layout of
+its level at SS and FF together, with the tree built, and written back by the
+timer. The written SDC holds numbers and names only, and every budget counts
+from the clock pin of the register nearest the mean arrival at both corners
+(``-reference_pin``). Its comments are lost, so the manifest names the source
+file and its hash under ``origin``. OpenSTA then reads each written SDC on
+its own, which must raise no warning, and its worst setup and hold slack at
+SS and FF, for the whole level and at each port, must equal those of the
+source to 0.1 ps, or the hand-off fails.
+
+Note that the kit's clock gates need a mended Liberty before OpenSTA can
+time shift mode. As shipped, once ``scan_en`` holds a gate open, the
+condition on the gate's falling arc makes OpenSTA disable its rising arc,
+so no rising edge reaches the gated registers. Our check reads copies of the
+kit's sequential Liberty with that condition removed, and the NPU must do the
+same.
 
 We then read the views as the NPU would, in one OpenROAD session with the
 kit's technology and cell libraries. The session reads both levels' LEF and
@@ -535,9 +555,11 @@ Open items and known weaknesses
 
 - The figures are from runs top-backend-8 and tile-backend-E. They will be
   taken again from a build of a clean checkout.
-- The SDC files source the sign-off command's SDC procedures for budgets at
-  the mean clock arrival. Outside this project the NPU must replace those
-  lines with its own reference to the port registers' mean arrival.
+- The hand-off SDC files count the budgets from one register, the one
+  nearest the mean clock arrival at SS and FF together in this layout. A
+  session of a single corner with the source SDC picks another register,
+  which moved the worst slacks by up to 0.5 ps (the top's setup at FF). TT
+  was not compared.
 - The abstract leaves gaps on M3 to M7 (see Layers), so the NPU's blockage is
   what keeps its routes off the macro.
 - The models come from the functional constraints only. They leave out the

@@ -76,6 +76,17 @@ def pack(args):
     for path in sorted({path for path in paths if paths.count(path) > 1}):
         problems.append(f"two views would be copied to {path}")
 
+    # A view written from another file, such as an SDC written by the timer
+    # from the constraints as signed off, names that file too.
+    sources = {entry["source"]: entry for entry in entries}
+    for source, origin in args.origin or []:
+        if source not in sources:
+            problems.append(f"origin {origin} given for {source}, which is not packed")
+        elif not os.path.isfile(origin):
+            problems.append(f"missing origin of {source}: {origin}")
+        else:
+            sources[source]["origin"] = {"source": origin, "sha256": sha256(origin)}
+
     # An old manifest must not outlive a failed packing.
     manifest_path = os.path.join(args.out, MANIFEST)
     if os.path.exists(manifest_path):
@@ -179,6 +190,8 @@ def main():
     packing.add_argument("--out", required=True)
     packing.add_argument("--file", nargs=4, action="append", required=True, metavar=("LEVEL", "VIEW", "KEY", "SOURCE"),
                          help="VIEW is one of " + ", ".join(NAMES) + "; KEY is corner=, mode=, corners= or -")
+    packing.add_argument("--origin", nargs=2, action="append", metavar=("SOURCE", "ORIGIN"),
+                         help="the file that a packed SOURCE was written from")
     reading = commands.add_parser("read", help="record the integrator's read in the manifest")
     reading.add_argument("--out", required=True)
     reading.add_argument("--log", required=True)
