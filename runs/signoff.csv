@@ -1,30 +1,30 @@
 name,figure,value
 dwc_tile,bench_dw_cycles_per_output,8.9288
 dwc_tile,bench_pw_macs_per_cycle,128
-dwc_tile,cell_area_um2,1910.74
+dwc_tile,cell_area_um2,1912.31
 dwc_tile,core_area_um2,3599.28
 dwc_tile,die_area_um2,3733.3
 dwc_tile,excepted_endpoints,0
 dwc_tile,exceptions,2
-dwc_tile,hold_slack_ns,0.01045
+dwc_tile,hold_slack_ns,0.010574
 dwc_tile,period_ns,0.941
-dwc_tile,power_mw,4.52795
-dwc_tile,setup_slack_ns,0.036459
+dwc_tile,power_mw,4.56754
+dwc_tile,setup_slack_ns,0.047662
 dwc_tile,synth_cells,10523
 dwc_tile,timed_endpoints,12720
-dwc_tile,wire_length_um,63154.2
+dwc_tile,wire_length_um,63302.3
 varna_dwc,bench_dw_cycles_per_output,8.9288
 varna_dwc,bench_pw_macs_per_cycle,128
-varna_dwc,cell_area_um2,3711.3
+varna_dwc,cell_area_um2,3753.26
 varna_dwc,core_area_um2,73448.2
 varna_dwc,die_area_um2,74157.5
 varna_dwc,excepted_endpoints,758
 varna_dwc,exceptions,13
-varna_dwc,hold_slack_ns,0.010029
+varna_dwc,hold_slack_ns,0.009504
 varna_dwc,max_delays_ns,0.941
 varna_dwc,period_ns,0.941
-varna_dwc,power_mw,112.926
-varna_dwc,setup_slack_ns,0.09031
-varna_dwc,synth_cells,15078
+varna_dwc,power_mw,113.449
+varna_dwc,setup_slack_ns,0.074393
+varna_dwc,synth_cells,15090
 varna_dwc,timed_endpoints,31844
-varna_dwc,wire_length_um,223509
+varna_dwc,wire_length_um,225498
