@@ -11,34 +11,7 @@ require_files $netlist $spef $sdc
 # DESIGN
 # The top is read flat, with the tile's netlist and its SPEF for each
 # instance, so that the trees inside the tiles are measured too.
-read_kit_liberty $corner
-set tiles {}
-if {$design eq "varna_dwc"} {
-    set tile_netlist [require_env CHECK_TILE_NETLIST]
-    set tile_spef [require_env CHECK_TILE_SPEF]
-    require_files $tile_netlist $tile_spef
-    read_sram_liberty
-    read_verilog $tile_netlist
-}
-read_verilog $netlist
-link_design $design
-if {$design eq "varna_dwc"} {
-    for {set index 0} {$index < 8} {incr index} {
-        if {![llength [get_cells -quiet u_tile$index]]} {
-            puts "FAIL no instance u_tile$index in $netlist"
-            exit 1
-        }
-        lappend tiles u_tile$index
-    }
-}
-read_spef $spef
-foreach tile $tiles {
-    read_spef -path $tile $tile_spef
-}
-require_annotation
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $spef
+set tiles [read_flat_design $corner $design $netlist $spef $sdc]
 
 # LIMITS
 # CHECK_LIMITS holds clock and limit pairs in ps, one for each clock of the

@@ -15,34 +15,7 @@ if {$side ni {early late}} {
 # DESIGN
 # The top is read flat, with the tile's netlist and SPEF for each instance,
 # so that its sinks include the tiles' registers.
-read_kit_liberty $corner
-set tiles {}
-if {$design eq "varna_dwc"} {
-    set tile_netlist [require_env CHECK_TILE_NETLIST]
-    set tile_spef [require_env CHECK_TILE_SPEF]
-    require_files $tile_netlist $tile_spef
-    read_sram_liberty
-    read_verilog $tile_netlist
-}
-read_verilog $netlist
-link_design $design
-if {$design eq "varna_dwc"} {
-    for {set index 0} {$index < 8} {incr index} {
-        if {![llength [get_cells -quiet u_tile$index]]} {
-            puts "FAIL no instance u_tile$index in $netlist"
-            exit 1
-        }
-        lappend tiles u_tile$index
-    }
-}
-read_spef $spef
-foreach tile $tiles {
-    read_spef -path $tile $tile_spef
-}
-require_annotation
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $spef
+set tiles [read_flat_design $corner $design $netlist $spef $sdc]
 
 # The bounds are on the tree itself, so the 5% OCV derates of the timing
 # checks are taken off. SS is read late and FF early.
