@@ -339,8 +339,8 @@ core (278 rows)                             47.952 x 75.060 um
 die, with 0.54 um margins                   49.032 x 76.140 um
 ==========================================  ================
 
-The routed tile holds 1,931 um2 of cells, which is 53.65% of the core (run
-tile-backend-E).
+The routed tile holds 1,912 um2 of cells, which is 53.69% of the core (run
+clean-1).
 
 Array rows are vertical strips with row 0 at the east edge, and the partial-sum
 lanes are horizontal bands with lane 0 at the south, so the chain crosses the
@@ -668,5 +668,5 @@ files are typical only. For the same reason the SRAMs are timed with a 10%
 derate instead of 5%, and every slack on a path through an SRAM is an
 estimate.
 
-SLVT cells stay at or below 25% at each level. The routed tile holds 8.7%
-(run tile-backend-E) and the placed top 1.6% (run top-placement-2).
+SLVT cells stay at or below 25% at each level. The routed tile holds 9.1% and
+the routed top 3.9% (run clean-1).

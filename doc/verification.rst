@@ -220,14 +220,24 @@ cannot run fails.
 - ``scripts/check_targets.py`` holds each routed level to the targets that the
   command does not measure (SLVT share, utilization and the channels between
   tiles).
+- ``scripts/clock_slew.py`` reads the slew at every pin of each clock tree
+  (ports, buffers, clock gates, register, SRAM and tile clock pins) at SS, TT
+  and FF in both modes, against the limit that the constraints set.
+- ``scripts/clock_tree.py`` holds the trees to the bounds of the Varna-DWC
+  specification, section Clock-tree bounds, at SS and FF: the skew over all
+  registers of each level, the tile's insertion delay and the skew between
+  neighbouring tiles' clock pins.
+
+The floorplan check (``scripts/check_floorplan.py``) runs after placement of
+each level and holds the placed die to the frozen outline of its setup.
 
 Results
 -------
 
-These are the figures of the last runs. The sign-off runs of both levels
-gave SIGNOFF PASS (run tile-backend-E and run top-backend-8 of the runs table).
-The tile's function checks run the top bench with the tile in place in the
-top.
+These are the figures of run clean-1 of the runs table, in which
+``make signoff`` built both levels from a clean checkout and the sign-off
+command gave SIGNOFF PASS at the release bars for both. The tile's function
+checks run the top bench with the tile in place in the top.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +246,9 @@ top.
    * - check
      - result
      - run
-   * - bench, ten runs
+   * - bench, eleven runs
      - all pass
-     - CI sign-off of the top
+     - top sign-off
    * - ``pw_macs_per_cycle``
      - 128.0 (goal at least 128)
      - bench ``workload``
@@ -249,29 +259,30 @@ top.
      - 30 of 30 caught (one more proved equivalent), 20 of 20 in control
      - top sign-off
    * - coverage, top
-     - 99.7% of 598 lines, 99.6% of 282 branches (``rtl/top/dwc_seq.sv``
+     - 99.7% of 612 lines, 99.6% of 285 branches (``rtl/top/dwc_seq.sv``
        lines 457 and 458 not reached)
      - top sign-off
    * - gate-level simulation, top
-     - all ten runs on the synthesized and the final netlist, from three
+     - all eleven runs on the synthesized and the final netlist, from three
        random starts and from all ones
      - top sign-off
    * - power and IR drop, top
-     - 112.9 mW (estimate), 1.13% drop
+     - 113.4 mW (estimate), 1.13% drop
      - top sign-off
    * - own scripts
      - flat timing, register-file report, scan shift, four-state reset,
-       level targets and clock slew all pass; figures in ``runs/top_backend.rst``
+       level targets, clock slew and clock-tree bounds all pass; figures in
+       ``runs/closure.rst``
      - ``make signoff`` steps
    * - mutants, tile
-     - 28 of 30 caught, 17 of 20 in control
+     - 29 of 30 caught, 18 of 20 in control
      - tile sign-off
    * - coverage, tile
      - 100% of 114 lines and of 39 branches
      - tile sign-off
    * - gate-level simulation, tile
-     - workload passes on the synthesized and the final netlist from three
-       random starts and from all ones
+     - ``workload`` and ``reset_tokens`` pass on the synthesized and the
+       final netlist from three random starts and from all ones
      - tile sign-off
    * - power and IR drop, tile
      - pass, figures in the Varna-DWC integration notes, section Supplies and
@@ -281,7 +292,7 @@ top.
      - pass at ``RF_DEPTH`` 12, 16, 20 and 24
      - ``tests/tile/run.sh``
    * - unit test
-     - about 790,000 checks at each of three seeds, none failed
+     - about 800,000 checks at each of three seeds, none failed
      - ``tests/unit/run_apb_cdc.sh``
    * - schedule check
      - 43 of 43 pass
@@ -346,7 +357,11 @@ Other gaps:
   odds, and exists only in RTL simulation.
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
-- ``make signoff`` ran in one go and passed all ten steps, but on a build
-  folder whose stages it reused by their content hashes, not from a clean
-  checkout.
-- Flat hold at FF has 8.5 ps in hand, and each level's hold 10 ps.
+- OpenROAD's design-rule checker, run on the whole routed top with its
+  default grid, reports shorts between the wire on ``psum_in_data[58]`` of
+  each tile and the obstruction strip that the tile's abstract draws over
+  its east pins. The sign-off routing check does not report them. The strip
+  is an artefact of the abstract, and the merged GDS passes the deck, but
+  the abstract still covers those pins with obstruction.
+- Flat hold at FF has 9.4 ps in hand, hold at the top's ports 9.5 ps and
+  the tile's hold 10.6 ps (run clean-1).

@@ -131,6 +131,46 @@ made the run.
      - 0
      - 3,711 (52.42%)
      - 15d1b0f
+   * - tile-backend-F
+     - dwc_tile, tree to its bound, 40 pins a leaf
+     - GDS, full sign-off PASS
+     - +47.7 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 1,912 (53.69%)
+     - 4d46b3a
+   * - top-backend-9
+     - varna_dwc, reset unit, tree to its bound
+     - GDS, full sign-off FAIL (routing, 2 markers at u_tile0)
+     - +58.6 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 2 (sign-off)
+     - 3,706 (52.41%)
+     - 4d46b3a
+   * - top-backend-10
+     - varna_dwc, pin-continuing obstructions joined to the tile's pins
+     - GDS, full sign-off PASS
+     - +74.4 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 3,753 (52.48%)
+     - ef21cb4
+   * - clean-1
+     - both levels, clean checkout, ``make signoff`` at the release bars
+     - GDS, full sign-off PASS, 11 of 11 steps
+     - +47.7 tile, +74.4 top
+     - 0
+     - +10.6 tile, +9.5 top
+     - 0
+     - 0
+     - 1,912 tile, 3,753 top
+     - 7d47e8d
 
-Records: ``tile_depth.rst``, ``tile_backend.rst``, ``top_placement.rst`` and
-``top_backend.rst``.
+Records: ``tile_depth.rst``, ``tile_backend.rst``, ``top_placement.rst``,
+``top_backend.rst`` and ``closure.rst`` (runs tile-backend-F to clean-1).

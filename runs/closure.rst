@@ -1,0 +1,139 @@
+Closure from a clean checkout
+=============================
+
+Both levels had passed sign-off on a build folder whose stages were reused by
+their content hashes. Nine points were then closed at their cause, and both
+levels were built and signed off again from a clean checkout in one
+``make signoff`` run (run clean-1).
+
+Points closed
+-------------
+
+1. Reset release. ``presetn`` and ``rst_n`` each had two synchronizers in one
+   domain, so one release could be seen twice a cycle apart, and a core access
+   in the first ready cycle after ``presetn`` answered ``pslverr`` or not
+   depending on metastability. The reset unit ``dwc_reset_ctrl`` now
+   synchronizes each reset once per domain, and each handshake reset is the
+   AND of its domain's two copies. The Varna-DWC interface, section Resets,
+   states the outcome after each kind of reset. A simulation model of
+   synchronizer metastability (define ``DWC_SYNC_JITTER``) makes the bench
+   runs ``apb`` and ``reset_*`` and the unit test show the race. They failed on
+   the old scheme (``START in the first ready cycle answered PSLVERR``) and
+   pass on the new one. The model also showed that the status copy can lag
+   the core by eight ``pclk`` cycles, not six, which the interface now gives.
+2. Clock-path slew. Every SDC now sets ``set_max_transition -clock_path 60``,
+   derived in the specification, section Clock-path slew. Both trees meet it
+   at SS, and ``scripts/clock_slew.py`` reads every pin of each tree at SS,
+   TT and FF in both modes. On the layouts before the change it failed (tile
+   62.8 ps, top 72.8 ps).
+3. Tree skew and insertion delay. The tile's tree missed its 25 ps because the
+   tree builder, built with the data paths, kept back a reserve for routing
+   larger than the bound and then stopped holding it, and because leaves of
+   up to 64 pins in the register file's fence arrived about 20 ps late with
+   slews up to 76 ps. The tree is now built to its bound alone, with at most
+   40 pins a leaf. The specification, section Clock-tree bounds, derives the
+   bounds, and ``scripts/clock_tree.py`` holds them at SS and FF in
+   ``make signoff``. On the layouts before the change it failed (tile
+   36.6 ps, top 61.4 ps at SS and 39.5 ps at FF).
+4. Outline. The die of each level is now a value in its setup, and the
+   floorplan check fails a placed die of another size or over the limits'
+   die area goal. The routed tile and the placed top were byte-identical
+   before and after.
+5. Surviving tile mutants. Run ``reset_tokens`` resets the core with swap,
+   last and drained-word tokens in flight in each mode, and starts the next
+   layer at the first accepted START. The tile's sign-off runs it. Survivors
+   17 and 109 are now caught, and 103 and 106 survive with the reason given
+   in the verification plan, section Weaknesses, which also gives the
+   finding on survivor 18 of the top.
+6. Empty drain slot. The specification, section Drain slots, now gives its
+   content, and the tile-level test checks it exactly.
+7. The equivalence target is named after its step (``tile-equivalence``).
+8. Repeated code. The scan stitching, the routing steps and the GDS merge of
+   both levels are folded into the flow library, with the same layouts
+   before and after. The repeated blocks of the bench and the unit test are
+   folded. The two single-port SRAM wrappers stay apart, since a parameter
+   could select the macro only by renaming the instance that the floorplan
+   finds.
+9. Pictures. They are drawn from the databases without the supply grid, with
+   macros and fences outlined and named.
+
+Routing of the top
+------------------
+
+The first full sign-off of the top after these changes failed the routing
+check on two end-of-line markers between ``u_tile0`` and the wire on its
+``scan_in[0]`` pin:
+
+.. code-block:: text
+
+    FAIL  routing      5 of 6 items passed, 475 s
+            fail rules/Lef58EolKeepOut/M4: 2 in .../routing/violations.txt:
+            inst:u_tile0 and net21 at 506.707 68.304 um, ...
+
+The new tile's router reached that pin with a 35 nm wire on M4 along the
+pin's own track. The abstract kept the wire as an obstruction abutting the
+pin, whose line end every wire on the pin then faces. The router accepts
+the geometry, and routing the net again gave the same wires. Metal that
+touches a pin on its own layer and track is the pin's net, so
+``flow/lib/abstract_pins.py`` now moves such rectangles into the pin's port
+(ten pins of the current tile). The routing check then passed.
+
+OpenROAD's checker, run on the whole routed top with its default grid, still
+reports shorts between the wires on ``psum_in_data[58]`` of each tile and the
+obstruction strip that the abstract draws over the tiles' east pins. The
+sign-off routing check does not report them. They are listed as a weakness
+in the verification plan.
+
+Clean-checkout run
+------------------
+
+The repository at commit 7d47e8d was cloned into a new folder with no build
+folder, and ``make signoff SIGNOFF_OPTIONS=--release`` ran once in one go: both
+levels from RTL to GDS and views, the sign-off command at the release bars on
+each, and the project's own checks. It took 27 minutes on 8 threads.
+
+.. code-block:: text
+
+    SIGNOFF PASS dwc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    flat_timing SS: 16 passed, 0 failed
+    flat_timing FF: 16 passed, 0 failed
+    rf_report: 11 passed, 0 failed
+    scan_sim dwc_tile: 4 passed, 0 failed
+    scan_sim varna_dwc: 9 passed, 0 failed
+    reset_x_sim: 7 passed, 0 failed
+    check_targets dwc_tile: 2 passed, 0 failed
+    check_targets varna_dwc: 9 passed, 0 failed
+    clock_slew: 12 passed, 0 failed
+    clock_tree: 20 passed, 0 failed
+    signoff: 11 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the project's
+workplace, so it is not applicable there. In the working checkout of the same
+commit ``signoff lock`` gives LOCK PASS, and the record runs of both levels
+before the clone passed it. The record check compared every main figure with
+``runs/signoff.csv`` and passed at both levels.
+
+=====================================  ===============  ===============
+figure                                 before           run clean-1
+=====================================  ===============  ===============
+tile setup at SS (sign-off)            +36.5 ps         +47.7 ps
+tile hold at FF (sign-off)             +10.4 ps         +10.6 ps
+top setup at SS (sign-off)             +90.3 ps         +74.4 ps
+top hold at FF (sign-off)              +10.0 ps         +9.5 ps
+flat setup at SS / hold at FF          +42.7 / +8.5 ps  +46.2 / +9.4 ps
+tile tree skew at SS / FF              36.6 / 23.5 ps   9.6 / 10.9 ps
+tile insertion delay at SS / FF        155.0 / 84.1 ps  166.9 / 92.4 ps
+top skew over all sinks at SS / FF     61.4 / 39.5 ps   26.7 / 22.6 ps
+worst clock-path slew, tile / top, SS  62.8 / 72.8 ps   54.4 / 56.2 ps
+neighbouring tile pins, worst at FF    9.1 ps           6.7 ps
+static IR drop, tile / top             0.27 / 1.13%     0.22 / 1.13%
+tile mutants caught, all               28 of 30         29 of 30
+tile mutants caught, control           17 of 20         18 of 20
+=====================================  ===============  ===============
+
+The "before" tree figures were read by ``scripts/clock_slew.py`` and
+``scripts/clock_tree.py`` on the layouts of the previous sign-off, the others
+come from the previous runs table. Hold at the top's ports fell by half a
+picosecond with the balanced trees and stays the thinnest margin of the
+design.

@@ -12,71 +12,90 @@ nine cycles.
 
 ![routed top](runs/top.png)
 
-The picture shows the routed `varna_dwc` (513.4 x 144.5 um) of run
-top-backend-8, with the eight tiles along the north edge.
+The picture shows the routed `varna_dwc` (513.4 x 144.5 um) of run clean-1,
+drawn without the supply grid: the eight tiles along the north edge, the
+output banks in the west column, the input-row banks and the kernel buffer
+above the south band, and the lane fences (blue) along the south edge.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`. The tile's come from
-run tile-backend-E (files of commit 93a0dea), the top's from run
-top-backend-8 (files of commit 15d1b0f), and the bench figures from
-the top's sign-off run on the same files.
+Every figure comes from run clean-1 of `runs/runs.rst`: a clean checkout of
+commit 7d47e8d, built and signed off in one `make signoff` run at the
+sign-off command's release bars.
 
 | target | specification | dwc_tile | varna_dwc |
 |---|---|---|---|
-| setup at SS, 941 ps | slack >= 0 | +36.5 ps | +90.3 ps |
-| hold at FF | slack >= 0 | +10.4 ps | +10.0 ps |
-| flat timing across both levels | slack >= 0 | | setup +42.7 ps, hold +8.5 ps |
-| partial-sum hop between tiles (flat) | slack >= 0 | | setup +200.6 ps, hold +29.6 ps |
+| setup at SS, 941 ps | slack >= 0 | +47.7 ps | +74.4 ps |
+| hold at FF | slack >= 0 | +10.6 ps | +9.5 ps |
+| flat timing across both levels | slack >= 0 | | setup +46.2 ps, hold +9.4 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +218.5 ps, hold +31.9 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
 | depthwise cycles per output | at most 9 | | 8.93 |
-| utilization | 54% tile, 52% top | 53.65% | 52.42% |
+| utilization | 54% tile, 52% top | 53.69% | 52.48% |
+| die area, frozen outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
 | channels between tiles | at most 10 um | | 7.99 to 8.03 um |
-| SLVT share | at most 25% | 9.2% | 3.3% |
-| static IR drop | 0.5% tile, 1.5% top | 0.27% | 1.13% |
-| port-register skew | 5% or 30 ps of the mean | 22.4 ps | 16.3 ps |
+| SLVT share | at most 25% | 9.1% | 3.9% |
+| static IR drop | 0.5% tile, 1.5% top | 0.22% | 1.13% |
+| port-register skew | 5% or 30 ps of the mean | 6.4 ps | 16.2 ps |
+| clock-path slew at SS | at most 60 ps | 54.4 ps | 56.2 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 10.9 ps | 26.7 / 22.6 ps |
 | register-file box | at most a third of the tile | 32.4% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,093 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,090 (synthesized) |
 
 ## Status
 
-Both levels are signed off: the sign-off command gives SIGNOFF PASS for
-`dwc_tile` and for `varna_dwc` at 941 ps, and the project's own scripts pass.
+Both levels are signed off from a clean checkout: `make signoff` gave SIGNOFF
+PASS at the release bars for `dwc_tile` and `varna_dwc` and passed every one
+of the project's own checks (11 of 11 steps, run clean-1, commit 7d47e8d).
+The record of that run, with the points that were closed before it, is
+`runs/closure.rst`.
 
 Closed:
 
 - The specification, interface, reference model, full-size RTL and the
-  self-checking testbench. All ten bench runs pass, and the tile-level
-  depthwise test passes at `RF_DEPTH` 12, 16, 20 and 24.
-- Both levels through GDS, with the full sign-off run of each and the
-  project's own scripts (`make signoff`).
-- RTL freeze, declared below.
+  self-checking testbench. All eleven bench runs pass, with a simulation
+  model of synchronizer metastability in the reset and APB runs. The
+  tile-level test passes at `RF_DEPTH` 12, 16, 20 and 24.
+- Both levels through GDS, views and hand-off, the full sign-off of each and
+  the project's own checks, from a clean checkout.
+- Release 1.0, below.
 
 Open:
 
-- `make signoff` ran in one go on the files of commit e11a395 and gave
-  SIGNOFF PASS at both levels with every own script passing (10 of 10 steps).
-  It reused the build folder's stages, whose content hashes were unchanged, so
-  it has not yet run from a clean checkout.
-- Known weaknesses are listed in `doc/verification.rst`. Flat hold at FF
-  has only 8.5 ps in hand, and hold at each level 10 ps.
+- Known weaknesses are listed in `doc/verification.rst` and in the
+  integration notes. Hold is the thinnest margin: 9.5 ps at the top's ports
+  and 9.4 ps flat at FF.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
-  macro 121,759 placed cells against about 222,000. No logic is added to reach a
-  size, so the top's outline is 513 x 144 um instead of about 624 x 178 um.
+  macro 99,227 synthesized cells against about 222,000. No logic is added to
+  reach a size, so the top's outline is 513 x 144 um instead of about
+  624 x 178 um.
+- Figures that involve the SRAMs (their timing, power and IR drop) rest on
+  the kit's typical-only views and are estimates.
 
-## RTL freeze
+## Release 1.0
 
-The RTL is frozen at commit 9a5914c (tile RTL of 8098103). After freeze an
-RTL change needs a reason from a report, a review or a failing test. The
-outlines were derived from the measured areas: the tile from 1,585.8 um2 of
-synthesized cells, 179.2 um2 for the scan flops and 10% for tree and repair,
-at 54%, gives a core of 47.95 x 75.06 um and a die of 49.03 x 76.14 um
-(3,733 um2). The top from its cells, the scan and repair growth, 4,635 um2 of
-SRAMs and 29,866 um2 of tiles at 52% gives a core of 512.3 x 143.4 um, set by
-the row of tiles, and a die of 513.4 x 144.5 um (74,156 um2). Coverage runs in
-the landing checks from freeze on.
+Release 1.0 is built from the files of commit 7d47e8d. Run clean-1 built
+both levels from a clean checkout of that commit, and `signoff run --release`
+gave SIGNOFF PASS for each, with nothing on a pending list. In a clone the
+lock check has no locked copy to compare with and is not applicable; in the
+working checkout `signoff lock` gives LOCK PASS.
+
+- Signed off: `dwc_tile` (27 checks pass) and `varna_dwc` (29 checks pass),
+  setup at SS and hold at FF in both modes, electrical, clocks, IR drop,
+  DRC and routing, equivalence, bench, coverage and mutants.
+- Register file (`scripts/rf_report.py` on the routed tile): every read and
+  write port passes, worst setup +72.4 ps at SS (R3) and worst hold +36.6 ps
+  at FF (W2), and the file's 3,674 cells lie in 32.4% of the core.
+- Pin order: the 456 south-edge pins of the routed top stand in the order of
+  the scratchpad's table (`doc/pin_order.csv`), one for one.
+- Hand-off: `make handoff` packs GDS, LEF, Liberty at SS, TT and FF, the
+  routed netlist, the SPEF and a stand-alone SDC of each mode for both
+  levels, with a manifest of sizes, hashes and the commit, and reads the
+  views once as the NPU would. The release record is `runs/release.rst`.
+- Open at release: nothing in the sign-off command's verdicts. The
+  weaknesses of `doc/verification.rst` stand.
 
 ## Use
 
@@ -90,11 +109,15 @@ tile-level test, the tile's flow through placement with its equivalence and
 floorplan checks, and the early sign-off run of both levels. `.ci/run` calls
 it.
 
-`make signoff` rebuilds both levels to GDS from a clean checkout, runs the
-sign-off command on each and then the project's own scripts; it runs outside
-the landing checks. Other targets: `make tile-final` and `make top-final`
-build each level, and `python3 model/gen_cases.py` regenerates the testbench
-cases.
+`make signoff` builds both levels to GDS and views, runs the sign-off command
+on each and then the project's own checks; it runs outside the landing
+checks (`SIGNOFF_OPTIONS=--release` gives the release bars). `make handoff`
+builds the hand-off folder `build/handoff` with its manifest and reads the
+views as the NPU would. Other targets: `make tile-final` and `make top-final`
+build each level, `make pictures` draws the layout pictures, and
+`python3 model/gen_cases.py` regenerates the testbench cases. `build/` may be
+a link to a folder elsewhere; every stage runs again when the content of its
+inputs changes.
 
 ## Tools
 
