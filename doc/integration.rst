@@ -10,8 +10,10 @@ interface, and the floorplan and clocking behind them in the Varna-DWC
 specification.
 
 Every figure below names the run that made it, as listed in the Runs table.
-The top's figures come from run top-backend-8 and the tile's from run
-tile-backend-E. Both levels gave SIGNOFF PASS in those runs.
+Both levels were built from a clean checkout and signed off in one run with
+the release bars, run clean-1, which gave SIGNOFF PASS at both levels. The
+views were then handed off and read from that build. A figure comes from run
+clean-1 or from that read unless it names another run.
 
 Views
 -----
@@ -102,16 +104,16 @@ Outline and pins
      - run
    * - top outline
      - 513.378 x 144.450 um
-     - top-backend-8
+     - clean-1
    * - tile outline
      - 49.032 x 76.140 um
-     - tile-backend-E
+     - clean-1
    * - south edge
      - 456 pins on M5, 24 x 84 nm
-     - top-backend-8
+     - clean-1
    * - west edge
      - 103 pins on M4, 84 x 24 nm
-     - top-backend-8
+     - clean-1
    * - north and east edges
      - no pins
      -
@@ -130,7 +132,7 @@ from 59.0 to 107.1 um) and repeats eight times the same seven pins:
 West of lane group 7 follow ``act_valid``, ``act_ready``, ``wgt_valid``,
 ``wgt_ready``, ``res_valid``, ``res_ready``, ``rst_n`` and ``clk``. The pin
 pitch is 0.864 um inside a group. ``scripts/check_pin_order.py`` matches the
-routed DEF of run top-backend-8 against the table, 456 of 456 pins in order.
+routed DEF of run clean-1 against the table, 456 of 456 pins in order.
 The scratchpad's own lane groups must stand in the same order, so that lane
 group ``g`` of both sides abut.
 
@@ -162,22 +164,27 @@ macro's metal, so a router sees gaps over the macro on M3 to M7.
      - 93.9%, 94.9%
      - cell rails and local wiring, nearly the whole core
    * - M3 to M6
-     - 55.8%, 65.7%, 41.9%, 49.6%
+     - 55.6%, 66.2%, 41.0%, 49.6%
      - signal wiring, tile obstructions and the M5 and M6 macro grids
    * - M7
      - 23.1%
      - signal wiring and the vertical straps onto the tiles
    * - M8
      - 28.4%
-     - 26 horizontal straps, 1.6 um wide at a pitch of 10.8 um
+     - 26 horizontal straps, 1.6 um wide, each net at a pitch of 10.8 um
    * - M9
      - 14.5%
      - the 47 supply pin straps, nothing else
 
-The figures are of run top-backend-8's abstract. The macro was signed off
+The figures are of run clean-1's abstract. The macro was signed off
 with nothing of the NPU above it, so the NPU must put a routing blockage over
 the whole outline on M1 to M8 and route no signal over it on M9. The
 obstructions also list the threshold-voltage implant layers.
+
+The tile's abstract, against which the top is routed, keeps the tile's
+wiring as obstructions. A wire that continues a pin on the pin's own layer
+and track is the pin's net, so it is moved into the pin's port instead of
+abutting the pin's end (ten pins of the tile in run clean-1).
 
 Supplies and power
 ------------------
@@ -199,11 +206,11 @@ height of the outline (y = 0.531 to 143.919 um), 1.6 um wide.
    * - ``VSS``
      - 24
      - x = 4.74 + 21.6 k um, k = 0 to 23
-     - top-backend-8
+     - clean-1
    * - ``VDD``
      - 23
      - x = 15.54 + 21.6 k um, k = 0 to 22
-     - top-backend-8
+     - clean-1
 
 The NPU's M9 straps must run across the macro exactly on these pins and be
 fed from the NPU's M8 outside the outline, since the macro's own M8 mesh
@@ -216,30 +223,32 @@ IR drop
 The static IR drop limit of the requirements is 2% per rail, split by the
 Varna-DWC specification, section Sizes and margins, into 0.5% in the tile and
 1.5% at the top, so the split leaves none of it to the NPU. Both levels were
-measured with ideal supplies on their own pins, and their drops add.
+measured with ideal supplies on their own pins, and their drops add. The drop
+is solved at TT with the power of the workload run below, and each share is
+of that corner's 0.7 V supply.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 18 18 18 34
 
    * - rail
-     - tile (tile-backend-E)
-     - top (top-backend-8)
+     - tile (clean-1)
+     - top (clean-1)
      - sum
      - unused of 2%
    * - ``VDD``
-     - 0.269%
+     - 0.225%
      - 1.058%
-     - 1.33%
-     - 0.67% (4.2 mV at 0.63 V)
+     - 1.28%
+     - 0.72% (5.0 mV)
    * - ``VSS``
-     - 0.239%
+     - 0.214%
      - 1.133%
-     - 1.37%
-     - 0.63% (4.0 mV at 0.63 V)
+     - 1.35%
+     - 0.65% (4.6 mV)
 
 If the NPU holds the whole stack to 2% at the cells, its grid down to the M9
-pins may drop at most 4.0 mV on either rail. The worst points of the top lie
+pins may drop at most 4.6 mV on either rail. The worst points of the top lie
 on the input-row banks (``u_act_bank1`` and ``u_act_bank2``), whose current
 rests on the SRAM estimates below.
 
@@ -257,20 +266,20 @@ which keeps both clocks at their functional periods.
      - power
      - run
    * - top's own cells
-     - 15.2 mW
-     - top-backend-8
-   * - eight tiles, 4.53 mW each
-     - 36.2 mW
-     - tile-backend-E
+     - 15.4 mW
+     - clean-1
+   * - eight tiles, 4.57 mW each
+     - 36.5 mW
+     - clean-1
    * - seven SRAMs, from their Liberty files
      - 32.5 mW
-     - top-backend-8, estimate
+     - clean-1, estimate
    * - seven SRAMs, the specification's power for the drop
      - 29.0 mW
-     - top-backend-8, estimate
+     - clean-1, estimate
    * - whole macro
-     - 112.9 mW
-     - top-backend-8, estimate
+     - 113.4 mW
+     - clean-1, estimate
 
 The Liberty models carry no power, so the NPU must take these figures from
 this table. Activity comes from a simulation without cell delays, so glitch
@@ -299,46 +308,96 @@ paths.
      - run
    * - ``clk``
      - SS
-     - 355.6 to 417.7 ps
-     - 391.4 ps
-     - top-backend-8
+     - 378.1 to 424.2 ps
+     - 399.6 ps
+     - clean-1
    * - ``clk``
      - TT
-     - 270.7 to 319.1 ps
-     - 293.5 ps
-     - top-backend-8
+     - 286.2 to 322.4 ps
+     - 298.5 ps
+     - clean-1
    * - ``clk``
      - FF
-     - 219.9 to 263.0 ps
-     - 237.5 ps
-     - top-backend-8
+     - 232.8 to 266.5 ps
+     - 240.8 ps
+     - clean-1
    * - ``pclk``
      - SS
-     - 65.7 to 71.0 ps
-     - 81.5 ps
-     - top-backend-8
+     - 66.3 to 72.5 ps
+     - 76.8 ps
+     - clean-1
    * - ``pclk``
      - TT
-     - 50.6 to 54.9 ps
-     - 58.9 ps
-     - top-backend-8
+     - 50.6 to 55.4 ps
+     - 55.7 ps
+     - clean-1
    * - ``pclk``
      - FF
-     - 41.4 to 45.1 ps
-     - 46.6 ps
-     - top-backend-8
+     - 40.9 to 45.1 ps
+     - 44.0 ps
+     - clean-1
 
 The mean arrivals are those of the sign-off run, with the constraints'
 drivers and OCV. The model's range covers every register, those inside the
 tiles included. Sign-off measured a spread of the ``clk`` port registers of
-16.3 ps from their mean at SS (limit 47 ps), a skew of 27.1 ps between
-related registers and a clock-pin slew of 43.1 ps at TT (limit 60 ps).
+16.2 ps from their mean at SS (limit 47 ps), a skew of 26.6 ps between
+related registers and a clock-pin slew of 40.1 ps at TT (limit 60 ps).
 
 A timer keeps the models' insertion delay only with propagated clocks. With
 ideal clocks it takes the insertion out of every arc, as for a register at
 the pin, which moves every window of the table under Port budgets about
 400 ps earlier at SS. The NPU must time the macro with propagated clocks, or
 with a clock latency at the pins that stands for its own tree.
+
+The constraints of both levels, in both modes, limit the slew on every clock
+path to 60 ps (``set_max_transition -clock_path``), as the Varna-DWC
+specification derives in section Clock-path slew. The limit holds at the
+clock ports, the tree's buffers, the clock gates and every register, SRAM and
+tile clock pin. Sign-off drove ``clk`` and ``pclk`` from a BUFx4 cell, and
+the NPU must keep the slew at these pins within the same 60 ps.
+
+The trees are built to the bounds of the Varna-DWC specification, section
+Clock-tree bounds, which also says how each figure is read. Our own checks
+measure the bounds on the final layouts of both levels, and the slew at every
+pin of both trees in both modes at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - bound
+     - SS limit
+     - SS, clean-1
+     - FF limit
+     - FF, clean-1
+   * - skew of the tile, all registers
+     - 25 ps
+     - 9.6 ps
+     - 25 ps
+     - 10.9 ps
+   * - insertion delay of the tile
+     - 200 ps
+     - 166.9 ps
+     - 120 ps
+     - 92.4 ps
+   * - skew of the top, all sinks
+     - 40 ps
+     - 26.7 ps
+     - 35 ps
+     - 22.6 ps
+   * - skew between neighbouring tile pins
+     - 30 ps
+     - 6.5 ps
+     - 15 ps
+     - 6.7 ps
+   * - clock-path slew, both levels
+     - 60 ps
+     - 56.2 ps
+     - 60 ps
+     - 36.8 ps
+
+The tile alone reaches 54.4 ps at SS, and both levels stay within 41.2 ps at
+TT.
 
 Resets
 ------
@@ -435,49 +494,49 @@ edge and is stable from its late time on.
      - FF, latest / earliest or late / early
    * - data inputs and ``res_ready``
      - ``clk``
-     - 908.2 / 282.6 ps
-     - 920.7 / 192.6 ps
+     - 908.2 / 310.0 ps
+     - 927.2 / 199.2 ps
    * - data outputs
      - ``clk``
-     - 707.7 / 531.0 ps
-     - 382.0 / 299.0 ps
+     - 737.5 / 538.1 ps
+     - 424.2 / 307.9 ps
    * - ``irq``
      - ``clk``
-     - 607.6 / 576.0 ps
-     - 340.1 / 328.1 ps
+     - 611.3 / 585.7 ps
+     - 337.5 / 327.3 ps
    * - ``scan_en``
      - ``clk``
-     - 654.2 / 287.8 ps
-     - 791.9 / 176.3 ps
+     - 641.4 / 318.9 ps
+     - 765.0 / 191.0 ps
    * - ``scan_in[7:0]``
      - ``clk``
-     - 948.9 / 288.4 ps
-     - 956.3 / 191.1 ps
+     - 938.6 / 296.8 ps
+     - 959.4 / 190.7 ps
    * - ``scan_out[7:0]``
      - ``clk``
-     - 704.9 / 547.9 ps
-     - 393.4 / 316.2 ps
+     - 703.2 / 565.7 ps
+     - 388.1 / 319.4 ps
    * - ``rst_n``
      - ``clk``
-     - 1,081.7 / 273.5 ps
-     - 1,052.8 / 181.7 ps
+     - 1,168.8 / 328.0 ps
+     - 1,096.5 / 209.7 ps
    * - APB inputs and ``scan_in[8]``
      - ``pclk``
-     - 9,939.0 / 29.6 ps
-     - 9,977.1 / 24.6 ps
+     - 9,931.6 / 27.6 ps
+     - 9,972.8 / 23.5 ps
    * - APB outputs and ``scan_out[8]``
      - ``pclk``
-     - 726.8 / 236.0 ps
-     - 356.1 / 120.3 ps
+     - 711.3 / 223.3 ps
+     - 346.3 / 114.1 ps
    * - ``presetn``
      - ``pclk``
-     - 9,979.8 / 77.3 ps
-     - 9,994.4 / 48.2 ps
+     - 10,018.2 / 50.0 ps
+     - 10,014.3 / 34.6 ps
 
-These come from the models of run top-backend-8. Hold at the inputs has
-little room. Sign-off left 10.0 ps at FF on ``pwdata[23]`` and flat timing
-8.5 ps on ``wgt_data[58]``, so the NPU's minimum delay must meet the minimum
-of 0 exactly as budgeted.
+These come from the read of run clean-1's models. Hold at the inputs has
+little room. Sign-off left 9.5 ps at FF on ``pwdata[13]`` and flat timing
+9.4 ps on the same pin, so the NPU's minimum delay must meet the minimum of 0
+exactly as budgeted.
 
 Scan
 ----
@@ -501,27 +560,27 @@ specification, section Scan).
      - ``clk``
      - 4,912 each
      - true
-     - top-backend-8, scan shift simulation
+     - clean-1, scan shift simulation
    * - 1, 3
      - ``clk``
      - 4,920 each
      - true
-     - top-backend-8, scan shift simulation
+     - clean-1, scan shift simulation
    * - 4
      - ``clk``
      - 1,279
      - inverted
-     - top-backend-8, scan shift simulation
+     - clean-1, scan shift simulation
    * - 5, 6, 7
      - ``clk``
      - 1,280 each
      - true
-     - top-backend-8, scan shift simulation
+     - clean-1, scan shift simulation
    * - 8
      - ``pclk``
      - 163
      - inverted
-     - top-backend-8, scan shift simulation
+     - clean-1, scan shift simulation
 
 A chain marked inverted delivers the complement of what was shifted in,
 because the kit's scan flops have only an inverting output. Shift runs both
@@ -537,29 +596,41 @@ The kit's SRAM models are abstract, and their Liberty files are typical only.
 They are read at every corner with a 10% derate, and every figure that
 depends on them is an estimate. No timing arc of the top's models passes
 through an SRAM, because a flop stands between every port and every SRAM. In
-a timer session on the layout of run top-backend-8, no path from an input or
-to an output passed through an SRAM. The clock minimum period of the SS model
-(813.5 ps) comes from a path inside the sequencer. These figures rest on the
-typical-only views:
+a timer session on the routed netlist of run clean-1, no path from an input
+ended at an SRAM and none from an SRAM reached an output. The clock minimum
+period of the SS model is 844.3 ps. The model does not name the path behind
+it, and we have not traced it on run clean-1 (in run top-backend-8 a path
+inside the sequencer set 813.5 ps). The minimum period leaves 96.7 ps of the
+cycle, and every path into or out of an SRAM has at least 184.3 ps of setup
+slack at SS, so it does not come from a path through an SRAM. These figures
+rest on the typical-only views:
 
 - the SRAMs' 61.5 mW of the power table and the drop at the input-row banks
-- every slack into or out of an SRAM, at sign-off of run top-backend-8 at
-  least +194.8 ps of setup at SS into the write data of ``u_out_bank0``,
-  +568.7 ps of setup at SS out of ``u_act_bank1`` and +12.8 ps of hold at FF
-  into the write data of ``u_act_bank3``
+- every slack into or out of an SRAM, at sign-off of run clean-1 at least
+  +184.3 ps of setup at SS into the write data of ``u_kbuf``, +516.1 ps of
+  setup at SS out of ``u_act_bank2`` and +11.3 ps of hold at FF into the
+  write data of ``u_act_bank0``
 - the input capacitance of the SRAM clock pins, which enters the insertion
   delay of ``clk`` slightly
 
 Open items and known weaknesses
 -------------------------------
 
-- The figures are from runs top-backend-8 and tile-backend-E. They will be
-  taken again from a build of a clean checkout.
+- Two findings were not taken again on run clean-1: the path behind the
+  model's minimum period (see SRAM views) and the single-corner comparison
+  of the hand-off SDC below.
 - The hand-off SDC files count the budgets from one register, the one
   nearest the mean clock arrival at SS and FF together in this layout. A
-  session of a single corner with the source SDC picks another register,
-  which moved the worst slacks by up to 0.5 ps (the top's setup at FF). TT
+  session of a single corner with the source SDC picks another register.
+  On the build before run clean-1, with the same tile and an earlier top,
+  that moved the worst slacks by up to 0.5 ps (the top's setup at FF). TT
   was not compared.
+- The hand-off's timer session, with both corners together and the mended
+  clock gates, does not repeat the sign-off's figures exactly. On run
+  clean-1 its worst setup slack lies up to 5.1 ps above the sign-off's (the
+  top at FF, +264.4 against +259.3 ps) and up to 2.0 ps below it (the tile
+  at SS, +45.6 against +47.7 ps). Hold at FF agrees to 0.1 ps at both
+  levels.
 - The abstract leaves gaps on M3 to M7 (see Layers), so the NPU's blockage is
   what keeps its routes off the macro.
 - The models come from the functional constraints only. They leave out the
@@ -569,12 +640,17 @@ Open items and known weaknesses
 - The models hold each output's early times in a second arc marked with an
   SDF condition. OpenROAD and OpenSTA use both arcs. A tool that honours the
   condition alone may see no early time.
-- The top model's area attribute (23,538 um2) is about the area of its
+- The top model's area attribute (23,592 um2) is the area of its
   cells, SRAMs and the tiles' cells, not the outline. The outline is the
   LEF's size.
 - The SRAM power counts both the Liberty files and the specification's
   figures, which may count the same power twice, so the total is an upper
   estimate.
-- Hold at the ports has about 10 ps in hand at FF (see Port budgets).
+- The top's hold margin at the ports is 9.5 ps at sign-off (FF,
+  ``pwdata[13]``), see Port budgets.
+- OpenROAD's routing checker, run on the whole routed top with its default
+  grid, reports shorts between the wire on ``psum_in_data[58]`` of each tile
+  and the obstruction strip that the tile's abstract draws on M4 over its
+  east pins. The sign-off routing check does not report them.
 - The asynchronous fall of ``act_ready``, ``wgt_ready`` and ``res_valid`` at
   the assertion of ``rst_n`` is in no model, so the NPU cannot time it.
