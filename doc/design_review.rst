@@ -4,8 +4,8 @@ Design review
 The architecture plan was reviewed before any design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second reading of the plan against the
-requirements added DR-12 to DR-14. Every fix below went into the plan or the
-specification before the RTL was written, and no requirement was eased.
+requirements added the last three rows. Every fix below went into the plan or
+the specification before the RTL was written, and no requirement was eased.
 
 The last column names the testbench run (``+test=NAME`` in ``design.json``),
 the tile-level test (``tests/tile/run.sh``), the schedule check or the flow run
@@ -29,7 +29,7 @@ that covers the case.
        first wavefront, so row ``r`` loads the new weights at the advance at
        which it loads the set's first pixel.
      - bench ``workload`` and ``backpressure`` (three and four sets back
-       to back, every word checked); tile-level pointwise check
+       to back, every word checked), and the tile-level pointwise check
    * - DR-2
      - At ``RF_DEPTH`` 12 with the order kj = 0, 1, 2, an output is written
        back in the cycle that the next output on the same entry reads it, and
@@ -37,18 +37,19 @@ that covers the case.
      - high
      - Order kj = 2, 1, 0, which leaves a drain window of 11 advances at
        ``RF_DEPTH`` 12 and 20 at 16.
-     - tile-level depthwise test at ``RF_DEPTH`` 12, 16, 20 and 24;
-       ``model/check_schedule.py`` (fails with the old order); bench at 24
+     - tile-level depthwise test at ``RF_DEPTH`` 12, 16, 20 and 24,
+       ``model/check_schedule.py`` (fails with the old order), and the bench
+       at 24
    * - DR-3
      - A registered ``res_ready`` reaches the ``res_data`` flops of lane
        group 0 one cycle too late, and the host receives a torn word.
      - high
      - ``res_ready`` drives the hold select of ``res_valid`` and all result
-       flops directly; a registered copy stops the drain; the result slices
-       cover the drain's round trip.
+       flops directly. A registered copy stops the drain, and the result
+       slices cover the drain's round trip.
      - bench ``backpressure`` (random and long ``res_ready`` stalls, every
-       refused word checked on the pins in the next cycle); placed slack of
-       the ``res_ready`` paths
+       refused word checked on the pins in the next cycle), and the placed
+       slack of the ``res_ready`` paths
    * - DR-4
      - The words of one depthwise period hold different pixels for different
        tiles, since each tile's words take a different time to leave the
@@ -77,7 +78,7 @@ that covers the case.
        at least 40 ns.
      - bench ``reset_start``, ``reset_clear`` and ``reset_core`` (each reset
        alone and both, in 0.9 ns steps through a start and a clear
-       handshake; APB access during core reset)
+       handshake, and APB access during core reset)
    * - DR-7
      - A one-cycle ``act_valid`` gap leaves an entry unread while the partial
        sums move on, and 31 sums in flight each miss a channel.
@@ -99,15 +100,15 @@ that covers the case.
        the spread from the mean at SS.
      - medium
      - 200 ps out and 270 ps in at the tile boundary.
-     - tile constraints; flat timing of the hop at SS and FF (first full
-       pass)
+     - tile constraints, and flat timing of the hop at SS and FF (run
+       top-backend-8, the first full pass)
    * - DR-10
      - A nine-way tap mux in series with the depthwise multiply adds 120 to
        160 ps at SS and needs more SLVT cells than the 25% cap.
      - medium
      - The tag selects the tap into the multiplier's weight register at the
        same advance as the activation.
-     - placed slack of the multiply stage; SLVT share per level
+     - placed slack of the multiply stage, and the SLVT share per level
    * - DR-11
      - The first tile outline of 60 x 93 um fills to 58 to 67% after scan,
        tree and repair.
@@ -117,29 +118,29 @@ that covers the case.
      - tile and top placed utilization (``scripts/check_floorplan.py`` and
        the top's flow report)
    * - DR-12
-     - Weight sets of 16 pixels run back to back: the next set must enter the
+     - Weight sets of 16 pixels run back to back. The next set must enter the
        single shadow chain while rows 17 to 31 still hold the previous set
        there, so the sequencer either overwrites it or waits forever.
      - high
      - A set may enter the chain only after the previous swap has left row
        31. ``PIXELS`` is at least 64, which also hides the 16-word load, and
        a start with fewer is refused with PSLVERR. A host pads a short set.
-     - bench ``workload`` and ``backpressure`` (64-pixel sets back to back);
-       bench ``apb`` and ``widths`` (``PIXELS`` = 63 refused)
+     - bench ``workload`` and ``backpressure`` (64-pixel sets back to back),
+       and bench ``apb`` and ``widths`` (``PIXELS`` = 63 refused)
    * - DR-13
      - Depthwise rows of 64 pixels need 129 ring entries at once, so the
        banks fill, ``act_ready`` falls and the sequencer waits for a pixel
        that cannot arrive.
      - high
-     - Each pixel is sent once and kept until its last read; ``W`` is at most
+     - Each pixel is sent once and kept until its last read. ``W`` is at most
        62, which needs at most 128 entries, and a wider start is refused.
      - ``model/check_schedule.py`` (ring span for ``W`` = 3 to 62, fails at
-       63); bench ``widths`` (``W`` = 62 runs, ``W`` = 63 refused)
+       63), and bench ``widths`` (``W`` = 62 runs, ``W`` = 63 refused)
    * - DR-14
      - The lag of a drained word differs between the lanes of one tile, so a
        single lag per tile gives the host a wrong word layout.
      - medium
-     - The interface document gives the lag ``L(k, d)`` of each tile and lane and
+     - The Varna-DWC interface gives the lag ``L(k, d)`` of each tile and lane and
        derives the word layout, the flush and the bank swaps from it.
      - tile-level depthwise test (exit advance of every word);
-       ``model/check_schedule.py`` (lag table); bench depthwise cases
+       ``model/check_schedule.py`` (lag table), and the bench depthwise cases

@@ -444,7 +444,8 @@ schedule in depthwise layers, one the weight chain on ``wgt_in_valid``, and one
 the tap stages in depthwise layers. The row, control and register-file gates
 are open while the tile is in reset, so every flop with a reset sees it. The
 tree is built from LVT buffers, and a leaf buffer drives at most 40 register
-clock pins. Its insertion delay from the clock pin is about 170 ps at SS.
+clock pins. Its insertion delay from the clock pin is about 170 ps at SS (run
+clean-1).
 
 The top's tree balances three kinds of leaf:
 
@@ -655,7 +656,8 @@ The outlines above use these growth factors over the synthesized cells and the
 scan swap:
 
 - 10% in the tile for the clock tree, repair and hold buffers, where the plan
-  had assumed 16%. The routed tile came within 1% of the derived area.
+  had assumed 16%. The routed tile came within 1% of the derived area (run
+  tile-backend-E).
 - 30% at the top, which also holds the hold buffers at the SRAM inputs.
 
 The static IR drop limit of 2% per rail is split between the levels, since

@@ -271,8 +271,8 @@ checks run the top bench with the tile in place in the top.
      - top sign-off
    * - own scripts
      - flat timing, register-file report, scan shift, four-state reset,
-       level targets, clock slew and clock-tree bounds all pass; figures in
-       ``runs/closure.rst``
+       level targets, clock slew and clock-tree bounds all pass, with their
+       figures in the run record Closure from a clean checkout
      - ``make signoff`` steps
    * - mutants, tile
      - 29 of 30 caught, 18 of 20 in control

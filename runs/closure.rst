@@ -24,8 +24,8 @@ Points closed
 2. Clock-path slew. Every SDC now sets ``set_max_transition -clock_path 60``,
    derived in the specification, section Clock-path slew. Both trees meet it
    at SS, and ``scripts/clock_slew.py`` reads every pin of each tree at SS,
-   TT and FF in both modes. On the layouts before the change it failed (tile
-   62.8 ps, top 72.8 ps).
+   TT and FF in both modes. On the layouts before the change (runs
+   tile-backend-E and top-backend-8) it failed (tile 62.8 ps, top 72.8 ps).
 3. Tree skew and insertion delay. The tile's tree missed its 25 ps because the
    tree builder, built with the data paths, kept back a reserve for routing
    larger than the bound and then stopped holding it, and because leaves of
@@ -33,8 +33,8 @@ Points closed
    slews up to 76 ps. The tree is now built to its bound alone, with at most
    40 pins a leaf. The specification, section Clock-tree bounds, derives the
    bounds, and ``scripts/clock_tree.py`` holds them at SS and FF in
-   ``make signoff``. On the layouts before the change it failed (tile
-   36.6 ps, top 61.4 ps at SS and 39.5 ps at FF).
+   ``make signoff``. On the layouts of runs tile-backend-E and top-backend-8
+   it failed (tile 36.6 ps, top 61.4 ps at SS and 39.5 ps at FF).
 4. Outline. The die of each level is now a value in its setup, and the
    floorplan check fails a placed die of another size or over the limits'
    die area goal. The routed tile and the placed top were byte-identical
@@ -43,8 +43,8 @@ Points closed
    last and drained-word tokens in flight in each mode, and starts the next
    layer at the first accepted START. The tile's sign-off runs it. Survivors
    17 and 109 are now caught, and 103 and 106 survive with the reason given
-   in the verification plan, section Weaknesses, which also gives the
-   finding on survivor 18 of the top.
+   in the Varna-DWC verification plan, section Weaknesses, which also gives
+   the finding on survivor 18 of the top.
 6. Empty drain slot. The specification, section Drain slots, now gives its
    content, and the tile-level test checks it exactly.
 7. The equivalence target is named after its step (``tile-equivalence``).
@@ -60,9 +60,9 @@ Points closed
 Routing of the top
 ------------------
 
-The first full sign-off of the top after these changes failed the routing
-check on two end-of-line markers between ``u_tile0`` and the wire on its
-``scan_in[0]`` pin:
+The first full sign-off of the top after these changes (run top-backend-9)
+failed the routing check on two end-of-line markers between ``u_tile0`` and
+the wire on its ``scan_in[0]`` pin:
 
 .. code-block:: text
 
@@ -76,13 +76,14 @@ pin, whose line end every wire on the pin then faces. The router accepts
 the geometry, and routing the net again gave the same wires. Metal that
 touches a pin on its own layer and track is the pin's net, so
 ``flow/lib/abstract_pins.py`` now moves such rectangles into the pin's port
-(ten pins of the current tile). The routing check then passed.
+(ten pins of the current tile). The routing check then passed (run
+top-backend-10).
 
 OpenROAD's checker, run on the whole routed top with its default grid, still
 reports shorts between the wires on ``psum_in_data[58]`` of each tile and the
 obstruction strip that the abstract draws over the tiles' east pins. The
-sign-off routing check does not report them. They are listed as a weakness
-in the verification plan.
+sign-off routing check does not report them. They are listed in the
+Varna-DWC verification plan, section Weaknesses.
 
 Clean-checkout run
 ------------------
@@ -132,8 +133,9 @@ tile mutants caught, all               28 of 30         29 of 30
 tile mutants caught, control           17 of 20         18 of 20
 =====================================  ===============  ===============
 
-The "before" tree figures were read by ``scripts/clock_slew.py`` and
-``scripts/clock_tree.py`` on the layouts of the previous sign-off, the others
-come from the previous runs table. Hold at the top's ports fell by half a
+The "before" column is the previous sign-off, runs tile-backend-E and
+top-backend-8. Its tree figures were read by ``scripts/clock_slew.py`` and
+``scripts/clock_tree.py`` on those layouts, and the others come from the
+previous runs table. Hold at the top's ports fell by half a
 picosecond with the balanced trees and stays the thinnest margin of the
 design.

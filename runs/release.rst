@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 of Varna-DWC is built from the files of commit 7d47e8d. A clone
 of that commit with no build folder ran ``make signoff
-SIGNOFF_OPTIONS=--release`` once (run clean-1, record ``closure.rst``), and
-then ``make handoff`` on the same build. Nothing stands on a pending list.
+SIGNOFF_OPTIONS=--release`` once (run clean-1, record Closure from a clean
+checkout), and then ``make handoff`` on the same build. Nothing stands on a
+pending list.
 
 Sign-off at the release bars
 ----------------------------

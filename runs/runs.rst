@@ -2,7 +2,7 @@ Runs
 ====
 
 One row a run that decided something. Slack is in ps at SS with 5% OCV and
-the specification's uncertainty; hold is at FF. Placement rows have ideal
+the specification's uncertainty, and hold is at FF. Placement rows have ideal
 clocks. Area is standard-cell area, and utilization follows the
 specification's definition of each level. The commit is the one whose files
 made the run.
@@ -172,5 +172,7 @@ made the run.
      - 1,912 tile, 3,753 top
      - 7d47e8d
 
-Records: ``tile_depth.rst``, ``tile_backend.rst``, ``top_placement.rst``,
-``top_backend.rst`` and ``closure.rst`` (runs tile-backend-F to clean-1).
+The records are Tile size and register-file depth, Tile back end, Top
+placement, Top back end, Closure from a clean checkout (runs
+tile-backend-F to clean-1) and Release 1.0, each in a file of its own in
+this folder.

@@ -11,14 +11,17 @@ drive ports with a 200 ps budget from the mean. The tree had seven levels
 and 264 to 322 ps of latency, and the scan flops and clock gates were kept
 from resizing.
 
-The fix had three parts: LVT clock buffers with the clock wires estimated on
-M5, which brought the latency to about 200 ps and saved a quarter of the hold
-buffers; resizing of scan flops and clock gates from the tree on (allowing it
-at placement cost 60 ps there); and a hold margin of 10 ps, which covers the
-few ps that flat timing at the top usually loses, for 182 more hold buffers.
+The fix had three parts:
+
+- LVT clock buffers with the clock wires estimated on M5, which brought the
+  latency to about 200 ps and saved a quarter of the hold buffers
+- resizing of scan flops and clock gates from the tree on (allowing it at
+  placement cost 60 ps there)
+- a hold margin of 10 ps, which covers the few ps that flat timing at the top
+  usually loses, for 182 more hold buffers
 
 ==========================  ===============  ===============
-figure                      run A            run E
+figure                      tile-backend-A   tile-backend-E
 ==========================  ===============  ===============
 stage reached               clock tree       GDS
 setup WNS at SS             -52.5 ps         +36.5 ps (sign-off)
@@ -47,12 +50,12 @@ of the following commits, run with ``--record`` (lines of its log):
     PASS  ir           2 of 2 items passed, 374 s
     SIGNOFF PASS dwc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The first sign-off run of run E failed bench, coverage, mutants, gatesim,
-power and ir, because the testbench was not yet in the tile's design
+The first sign-off run of run tile-backend-E failed bench, coverage, mutants,
+gatesim, power and ir, because the testbench was not yet in the tile's design
 description, and record, because ``runs/signoff.csv`` had no row. With the
 bench in place the run failed only record, and the run with ``--record`` gave
-the verdict above. Its figures: setup +36.5 ps at SS, hold +10.4 ps at FF,
-port-register skew 22.4 ps, static IR drop 0.27% (limit 0.5%), power
+the verdict above. It gave setup +36.5 ps at SS, hold +10.4 ps at FF,
+port-register skew 22.4 ps, static IR drop 0.27% (limit 0.5%) and a power of
 4.53 mW on the workload. The tree's own skew is 31.5 ps against a bound
-of 25 ps that the tree builder did not enforce; sign-off's port-skew limit
+of 25 ps that the tree builder did not enforce. Sign-off's port-skew limit
 still passes.

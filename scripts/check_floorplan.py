@@ -12,10 +12,10 @@ import re
 import sys
 import tomllib
 
-# Measured utilization may lie this many points from the target: the
+# Placed utilization may lie this many points from the target, since the
 # placement sits below it by the growth that the tree and repair will take.
 UTILIZATION_TOLERANCE = 5.0
-# Chain-out pins may stand this far (um) from the height of their chain-in pin.
+# Chain-out to chain-in pin height tolerance (um)
 HEIGHT_TOLERANCE = 0.1
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]

@@ -8,8 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "doc", "pin_order.csv")
 
-# DEF orientation codes as (xx, xy, yx, yy) of the rotation applied to a
-# pin shape around its placement point.
+# Pin shape rotation (xx, xy, yx, yy) for each DEF orientation
 ORIENTATIONS = {
     "N": (1, 0, 0, 1),
     "S": (-1, 0, 0, -1),

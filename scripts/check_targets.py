@@ -57,7 +57,7 @@ def main():
                     f"{slvt_pct:.1f}% ({slvt} of {len(counted)} cells), at most {SLVT_MAX_PCT:.0f}%"))
 
     # UTILIZATION
-    # The tile counts its standard cells over its core, the top adds the
+    # The tile counts its standard cells over its core, and the top adds the
     # footprints of its SRAMs and tiles.
     core_area = box_area(design["core"])
     cell_area = sum(box_area(cell[2:]) for cell in cells)

@@ -24,7 +24,7 @@ foreach clock [get_clocks *] {
     }
 }
 
-# The tightest limit of the clocks that reach a pin.
+# Tightest limit at a pin
 proc pin_limit {pin} {
     set limit ""
     foreach clock [get_property $pin clocks] {

@@ -9,8 +9,7 @@ import sys
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
 
 # BOUNDS
-# Derived in the Varna-DWC specification, section Clock-tree bounds (ps).
-# SS is read on the late arrivals and FF on the early ones.
+# Bounds are in ps. SS is read on the late arrivals and FF on the early ones.
 ARRIVAL = {"SS": "late", "FF": "early"}
 BOUNDS = {
     "dwc_tile": {"skew": {"SS": 25, "FF": 25}, "insertion": {"SS": 200, "FF": 120}},

@@ -11,8 +11,7 @@ import sys
 MANIFEST = "manifest.json"
 READ_FOLDER = "read"
 
-# Name of each view in the hand-off folder, from its level and its corner
-# or mode.
+# View names in the hand-off folder
 NAMES = {
     "gds": "{level}.gds",
     "lef": "{level}.lef",

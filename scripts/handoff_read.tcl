@@ -11,8 +11,8 @@ set resets(dwc_tile) {rst_n}
 set unread(varna_dwc) {paddr[0] paddr[1]}   ;# word offsets only
 set unread(dwc_tile) {}
 
-# Ports of the top that the interface times on pclk. Every other port of
-# either level is timed on clk.
+# Ports of the top timed on pclk. Every other port of either level is timed
+# on clk.
 set pclk_ports {psel penable pwrite paddr pwdata prdata pready pslverr presetn scan_in[8] scan_out[8]}
 
 set passed 0
@@ -88,7 +88,7 @@ proc model_ports {cell} {
     return $ports
 }
 
-# Arcs of a model by the pin that they end at: {related_pin role} pairs.
+# Arcs of a model as {related_pin role} pairs, by the pin that they end at
 proc model_arcs {cell} {
     set arcs [dict create]
     foreach arc_set [$cell timing_arc_sets] {
@@ -159,7 +159,7 @@ foreach level $levels {
         if {[llength $missing]} { append text ": [join [lrange $missing 0 19] {, }]" }
         judge [expr {![llength $missing]}] $text
 
-        # The interface promises no path from an input straight to an output.
+        # No arc from an input straight to an output
         set through {}
         dict for {pin arc_list} $arcs {
             foreach arc $arc_list {

@@ -149,7 +149,7 @@ def compare(args):
             if verdict == "FAIL":
                 problems.append(f"worst {check} slack at {corner} moved by {difference:+.3f} ps")
 
-    # Every port at each corner, where a path runs through it with either SDC.
+    # Ports with a path under either SDC
     ports = sorted({key for key in original.keys() | written.keys() if key[2] is not None})
     port_problems = []
     compared = 0

@@ -82,7 +82,7 @@ report_worst_slack -max
 # CONSTRAINTS
 # Written constraints must stand alone and read without a warning. The
 # source may raise the note on arcs that the kit's FF Liberty has and its SS
-# Liberty lacks, as its helpers time the design while it is read. The SPEF
+# Liberty lacks, as its procedures time the design while it is read. The SPEF
 # is read again afterwards, since a load set after it is timed without it.
 if {$step eq "written"} {
     set input [open $constraints]

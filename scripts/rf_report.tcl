@@ -16,8 +16,8 @@ read_sdc $sdc
 
 # REGISTER-FILE FLOPS
 # Synthesis keeps the register names with their hierarchy prefix, and a
-# packed array becomes one vector: result_q holds 32 bits a lane and
-# entry_q RF_DEPTH/4 entries of 32 bits a lane, lane 0 lowest.
+# packed array becomes one vector. result_q holds 32 bits a lane, and
+# entry_q holds RF_DEPTH/4 entries of 32 bits a lane, lane 0 lowest.
 proc rf_flops {name} {
     set found {}
     foreach cell [get_cells u_rf.${name}*] {

@@ -45,8 +45,8 @@ proc read_sram_liberty {} {
 }
 
 # PATHS
-# Worst path of those that the options select: {slack_ps startpoint
-# endpoint}, or {none - -} where none matches.
+# Worst selected path as {slack_ps startpoint endpoint}, or {none - -}
+# where none matches.
 proc worst_path {delay args} {
     set worst {none - -}
     foreach end [find_timing_paths {*}$args -path_delay $delay -group_path_count 1] {

@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Join the abstract's obstructions that continue a pin on its own track to that pin.
 
-The abstract keeps a pin's own wire inside the block as an obstruction. Where
-that wire continues the pin on the same layer and track, its end abuts the
-pin, and a checker that takes obstructions for other nets reads an
-end-of-line violation against every wire that reaches the pin. Metal that
-touches a pin on its own layer is the pin's net, so such a rectangle is moved
-into the pin's port.
+The abstract keeps such a wire as an obstruction abutting the pin, which a
+checker reads as an end-of-line violation against every wire that reaches
+the pin.
 """
 import argparse
 import re

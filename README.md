@@ -7,21 +7,21 @@ with int32 partial sums and a 24-entry partial-sum register file in flops. It is
 hardened once and placed eight times in the top `varna_dwc`, which adds the
 port skid buffers, the APB register block, the sequencer and seven SRAMs. In
 pointwise mode the tiles chain into a 32 x 4 weight-stationary array (128 MACs
-per cycle); in depthwise mode 32 channels each deliver one 3 x 3 output every
+per cycle). In depthwise mode 32 channels each deliver one 3 x 3 output every
 nine cycles.
 
 ![routed top](runs/top.png)
 
-The picture shows the routed `varna_dwc` (513.4 x 144.5 um) of run clean-1,
-drawn without the supply grid: the eight tiles along the north edge, the
-output banks in the west column, the input-row banks and the kernel buffer
-above the south band, and the lane fences (blue) along the south edge.
+The picture is the routed `varna_dwc` (513.4 x 144.5 um) of run clean-1,
+drawn without the supply grid. It shows the eight tiles along the north edge,
+the output banks in the west column, the input-row banks and the kernel
+buffer above the south band, and the lane fences (blue) along the south edge.
 
 ## Targets and results
 
-Every figure comes from run clean-1 of `runs/runs.rst`: a clean checkout of
-commit 7d47e8d, built and signed off in one `make signoff` run at the
-sign-off command's release bars.
+Every figure comes from run clean-1 of the runs table in `runs/`, in which a
+clean checkout of commit 7d47e8d was built and signed off in one
+`make signoff` run at the sign-off command's release bars.
 
 | target | specification | dwc_tile | varna_dwc |
 |---|---|---|---|
@@ -42,15 +42,15 @@ sign-off command's release bars.
 | register-file box | at most a third of the tile | 32.4% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,090 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,093 (synthesized) |
 
 ## Status
 
-Both levels are signed off from a clean checkout: `make signoff` gave SIGNOFF
+Both levels are signed off from a clean checkout. `make signoff` gave SIGNOFF
 PASS at the release bars for `dwc_tile` and `varna_dwc` and passed every one
 of the project's own checks (11 of 11 steps, run clean-1, commit 7d47e8d).
 The record of that run, with the points that were closed before it, is
-`runs/closure.rst`.
+Closure from a clean checkout in `runs/`.
 
 Closed:
 
@@ -64,11 +64,11 @@ Closed:
 
 Open:
 
-- Known weaknesses are listed in `doc/verification.rst` and in the
-  integration notes. Hold is the thinnest margin: 9.5 ps at the top's ports
-  and 9.4 ps flat at FF.
+- Known weaknesses are listed in the Varna-DWC verification plan, section
+  Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
+  margin, with 9.5 ps at the top's ports and 9.4 ps flat at FF.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
-  macro 99,227 synthesized cells against about 222,000. No logic is added to
+  macro 99,277 synthesized cells against about 222,000. No logic is added to
   reach a size, so the top's outline is 513 x 144 um instead of about
   624 x 178 um.
 - Figures that involve the SRAMs (their timing, power and IR drop) rest on
@@ -79,23 +79,25 @@ Open:
 Release 1.0 is built from the files of commit 7d47e8d. Run clean-1 built
 both levels from a clean checkout of that commit, and `signoff run --release`
 gave SIGNOFF PASS for each, with nothing on a pending list. In a clone the
-lock check has no locked copy to compare with and is not applicable; in the
+lock check has no locked copy to compare with and is not applicable. In the
 working checkout `signoff lock` gives LOCK PASS.
 
-- Signed off: `dwc_tile` (27 checks pass) and `varna_dwc` (29 checks pass),
-  setup at SS and hold at FF in both modes, electrical, clocks, IR drop,
-  DRC and routing, equivalence, bench, coverage and mutants.
-- Register file (`scripts/rf_report.py` on the routed tile): every read and
-  write port passes, worst setup +72.4 ps at SS (R3) and worst hold +36.6 ps
-  at FF (W2), and the file's 3,674 cells lie in 32.4% of the core.
-- Pin order: the 456 south-edge pins of the routed top stand in the order of
-  the scratchpad's table (`doc/pin_order.csv`), one for one.
-- Hand-off: `make handoff` packs GDS, LEF, Liberty at SS, TT and FF, the
+- `dwc_tile` (27 checks pass) and `varna_dwc` (29 checks pass) are signed
+  off for setup at SS and hold at FF in both modes, electrical, clocks, IR
+  drop, DRC and routing, equivalence, bench, coverage and mutants.
+- On the routed tile, `scripts/rf_report.py` passes every read and write
+  port of the register file, with worst setup +72.4 ps at SS (R3) and worst
+  hold +36.6 ps at FF (W2), and the file's 3,674 cells lie in 32.4% of the
+  core.
+- The 456 south-edge pins of the routed top stand in the order of the
+  scratchpad's table (`doc/pin_order.csv`), one for one.
+- `make handoff` packs GDS, LEF, Liberty at SS, TT and FF, the
   routed netlist, the SPEF and a stand-alone SDC of each mode for both
   levels, with a manifest of sizes, hashes and the commit, and reads the
-  views once as the NPU would. The release record is `runs/release.rst`.
-- Open at release: nothing in the sign-off command's verdicts. The
-  weaknesses of `doc/verification.rst` stand.
+  views once as the NPU would. The release record is Release 1.0 in
+  `runs/`.
+- Nothing in the sign-off command's verdicts is open at release. The
+  weaknesses listed in the Varna-DWC verification plan stand.
 
 ## Use
 
@@ -110,13 +112,13 @@ floorplan checks, and the early sign-off run of both levels. `.ci/run` calls
 it.
 
 `make signoff` builds both levels to GDS and views, runs the sign-off command
-on each and then the project's own checks; it runs outside the landing
+on each and then the project's own checks. It runs outside the landing
 checks (`SIGNOFF_OPTIONS=--release` gives the release bars). `make handoff`
 builds the hand-off folder `build/handoff` with its manifest and reads the
 views as the NPU would. Other targets: `make tile-final` and `make top-final`
 build each level, `make pictures` draws the layout pictures, and
 `python3 model/gen_cases.py` regenerates the testbench cases. `build/` may be
-a link to a folder elsewhere; every stage runs again when the content of its
+a link to a folder elsewhere. Every stage runs again when the content of its
 inputs changes.
 
 ## Tools
@@ -124,7 +126,8 @@ inputs changes.
 The project needs the installed sign-off command `signoff` (its checks are the
 project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and the ASAP7
 platform of OpenROAD-flow-scripts. The synthesis, layout, simulation and
-equivalence tools and their command lines are described in `tools/README.rst`.
+equivalence tools and their command lines are described in the README of
+`tools/`.
 
 ## Layout of the repository
 
