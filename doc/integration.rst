@@ -184,7 +184,13 @@ obstructions also list the threshold-voltage implant layers.
 The tile's abstract, against which the top is routed, keeps the tile's
 wiring as obstructions. A wire that continues a pin on the pin's own layer
 and track is the pin's net, so it is moved into the pin's port instead of
-abutting the pin's end (ten pins of the tile in run clean-1).
+abutting the pin's end (ten pins of the tile in run clean-1). The top's
+hand-off abstract goes through the same step, which joins ten of its pins to
+their own wires (``act_data[119]`` and ``act_data[182]`` among them), so the
+NPU's router and checker see no foreign line end at those pins. The
+obstruction shares above were read before that step and move by less than
+the precision given, since only ten short wires change from obstruction to
+pin.
 
 Supplies and power
 ------------------

@@ -65,10 +65,15 @@ Pin order
 Hand-off views
 --------------
 
-``make handoff`` packed 18 files into ``build/handoff`` with a manifest at
-commit 7d47e8d and no uncommitted change. For each level: the GDS, the LEF
-abstract, Liberty at SS, TT and FF, the routed netlist, one SPEF for all
-corners and a stand-alone SDC for ``func`` and ``shift``. Each written SDC
+``make handoff`` packed 18 files into ``build/handoff``. For each level
+they are the GDS, the LEF abstract, Liberty at SS, TT and FF, the routed
+netlist, one SPEF for all corners and a stand-alone SDC for ``func`` and
+``shift``. The views were first packed at commit 7d47e8d. The top's abstract
+then got the same join of pin-continuing obstructions as the tile's, and the
+release views were packed again on the same build at commit 2e1a080, with no
+uncommitted change. Of the 18 files, 17 are byte for byte those of the first
+packing, the GDS and netlists of both levels among them. Only the top's LEF
+differs, by the shapes of ten pins. Each written SDC
 gave the worst setup and hold slack of its source at SS and FF, for the level
 and at every port, to 0.001 ps.
 
@@ -92,7 +97,7 @@ dwc_tile.lef       dwc_tile                 2ae7105a21
 dwc_tile_ss.lib    dwc_tile   SS            2f06135fa8
 dwc_tile_ff.lib    dwc_tile   FF            30c9ae8c39
 varna_dwc.gds      varna_dwc                cdca4a307f
-varna_dwc.lef      varna_dwc                256e56b4a1
+varna_dwc.lef      varna_dwc                8d8eb52867
 varna_dwc_ss.lib   varna_dwc  SS            b205f3e384
 varna_dwc_ff.lib   varna_dwc  FF            fb0703e7db
 =================  =========  ============  ==========

@@ -94,8 +94,11 @@ working checkout `signoff lock` gives LOCK PASS.
 - `make handoff` packs GDS, LEF, Liberty at SS, TT and FF, the
   routed netlist, the SPEF and a stand-alone SDC of each mode for both
   levels, with a manifest of sizes, hashes and the commit, and reads the
-  views once as the NPU would. The release record is Release 1.0 in
-  `runs/`.
+  views once as the NPU would. The release views were packed on the build
+  of run clean-1 at commit 2e1a080, which adds to 7d47e8d the same pin join
+  in the top's abstract as in the tile's, so the top's LEF is the only view
+  that differs from a packing at 7d47e8d. The release record is Release 1.0
+  in `runs/`.
 - Nothing in the sign-off command's verdicts is open at release. The
   weaknesses listed in the Varna-DWC verification plan stand.
 
