@@ -357,6 +357,14 @@ Other gaps:
   odds, and exists only in RTL simulation.
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
+- The sign-off command's deck runs on a drawn share of the windows of the
+  die (156 of the top's 780 and 36 of the tile's 40 in run clean-1). A
+  second draw (``--seed 7``) on the layouts of run clean-1 passed the tile
+  and found one violation in the top that the first draw did not see: V4
+  spacing (33 nm) at 506.77, 115.21 um, where the top's router dropped a via
+  from M5 into ``wgt_in_data[23]`` of ``u_tile0`` beside the tile's own via
+  on that pin. The tile's abstract has no cut obstructions over its pins.
+  This is a miss of release 1.0.
 - OpenROAD's design-rule checker, run on the whole routed top with its
   default grid, reports shorts between the wire on ``psum_in_data[58]`` of
   each tile and the obstruction strip that the tile's abstract draws over

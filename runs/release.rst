@@ -108,7 +108,18 @@ hashes and sizes of all 18 files.
 Open at release
 ---------------
 
-Nothing in the sign-off command's verdicts. The weaknesses listed in the
+Nothing in the sign-off command's verdicts at the release. The deck runs on
+a drawn share of the die's windows, and a second draw (``--seed 7``) on the
+same layouts found one V4 spacing violation (33 nm) in the top at 506.77,
+115.21 um, where the top's router dropped a via from M5 into
+``wgt_in_data[23]`` of ``u_tile0`` beside the tile's own via on that pin:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed, 423 s
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (506.77, 115.21) in varna_dwc; stock blocks have none
+
+The tile passed the same draw. This is a miss of release 1.0. The weaknesses listed in the
 Varna-DWC verification plan, section Weaknesses, stand, among them hold
 margins of 9.5 ps at the top's ports and 9.4 ps in flat timing at FF, the
 SRAM figures that rest on typical-only views, and the obstruction strip of

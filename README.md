@@ -64,6 +64,10 @@ Closed:
 
 Open:
 
+- A second draw of the sign-off deck's windows (`--seed 7`) finds one V4
+  spacing violation in the top, where its router dropped a via into a pin
+  of `u_tile0` beside the tile's own via. The release's sign-off draw did
+  not cover that window. This is a miss of release 1.0.
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
   margin, with 9.5 ps at the top's ports and 9.4 ps flat at FF.
@@ -99,8 +103,10 @@ working checkout `signoff lock` gives LOCK PASS.
   in the top's abstract as in the tile's, so the top's LEF is the only view
   that differs from a packing at 7d47e8d. The release record is Release 1.0
   in `runs/`.
-- Nothing in the sign-off command's verdicts is open at release. The
-  weaknesses listed in the Varna-DWC verification plan stand.
+- Nothing in the sign-off command's verdicts is open at release, but a
+  second draw of the deck's windows finds one V4 spacing violation in the
+  top (see Open above). The weaknesses listed in the Varna-DWC verification
+  plan stand.
 
 ## Use
 
