@@ -119,7 +119,14 @@ same layouts found one V4 spacing violation (33 nm) in the top at 506.77,
     FAIL  drc          3 of 4 items passed, 423 s
             fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (506.77, 115.21) in varna_dwc; stock blocks have none
 
-The tile passed the same draw. This is a miss of release 1.0. The weaknesses listed in the
+The tile passed the same draw. This is a miss of release 1.0.
+
+One fix was tried and not taken. With the tile's own vias at its pins added
+to its abstract as cut obstructions, the router reported the same spacing at
+``wgt_in_data[23]`` of ``u_tile0``, ``u_tile1`` and ``u_tile2`` and could not
+clear it in its rounds, since it reaches that pin only by a via dropped into
+it (scratch run, not in the runs table). The pin needs an access on M4 from
+outside the tile, or the tile a via farther from its edge. The weaknesses listed in the
 Varna-DWC verification plan, section Weaknesses, stand, among them hold
 margins of 9.5 ps at the top's ports and 9.4 ps in flat timing at FF, the
 SRAM figures that rest on typical-only views, and the obstruction strip of
