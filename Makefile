@@ -119,7 +119,7 @@ $(TILE)/views/dwc_tile.lef: $(TILE)/.stamp/views
 	@mkdir -p $(TILE)/views
 	@sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE)/views/dwc_tile.views.sdc
 	$(call timed,$(TILE)/logs/7_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),SS,$(TILE)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(TILE)/views/dwc_tile.lef --out $(TILE)/views/dwc_tile.lef > $(TILE)/logs/7_abstract_pins.log
+	python3 flow/lib/abstract_pins.py $(TILE)/views/dwc_tile.lef --def $(TILE)/6_final.def --out $(TILE)/views/dwc_tile.lef > $(TILE)/logs/7_abstract_pins.log
 	$(call timed,$(TILE)/logs/7_views_tt.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),TT,$(TILE)/logs/7_views_tt.log))
 	$(call timed,$(TILE)/logs/7_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),FF,$(TILE)/logs/7_views_ff.log))
 

@@ -1,16 +1,52 @@
 #!/usr/bin/env python3
-"""Join the abstract's obstructions that continue a pin on its own track to that pin.
+"""Join the abstract's obstructions that continue a pin on its own track to that pin,
+and close the layer above a pin whose block via leads up from it.
 
 The abstract keeps such a wire as an obstruction abutting the pin, which a
 checker reads as an end-of-line violation against every wire that reaches
-the pin.
+the pin. It also has no cut layers, so a via dropped into such a pin from
+above can stand too close to the block's own via there.
 """
 import argparse
+import os
 import re
 import sys
 
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 EPSILON = 1e-6
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
+                        "asap7_tech_1x_201209.lef")
+
+
+def read_via_layers(path):
+    """The two metal layers of each via of the technology LEF."""
+    vias = {}
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "VIA":
+            name = words[1]
+            vias[name] = []
+        elif name and words[:1] == ["LAYER"] and words[1].startswith("M"):
+            vias[name].append(words[1])
+        elif name and words == ["END", name]:
+            name = None
+    return vias
+
+
+def read_pin_vias(path, vias):
+    """The vias of the nets that reach a pin of the block: {pin: [(layers, x, y)]}."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M).group(1)
+    found = {}
+    for statement in nets.split(";"):
+        pins = [name.replace("\\", "") for name in re.findall(r"\(\s*PIN\s+(\S+)\s*\)", statement)]
+        for x, y, via in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(VIA\w+)", statement):
+            if via in vias:
+                for pin in pins:
+                    found.setdefault(pin, []).append((vias[via], int(x) / units, int(y) / units))
+    return found
 
 
 def continues(pin, shape):
@@ -30,6 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
     args = parser.parse_args()
 
     lines = open(args.lef).read().split("\n")
@@ -73,6 +110,20 @@ def main():
         if len(owners) == 1:
             moved[index] = owners[0]
 
+    # LAYER ABOVE THE PINS WITH A VIA UP
+    pin_vias = read_pin_vias(args.def_file, read_via_layers(TECH_LEF))
+    covers = {}
+    for pin in pins:
+        level = re.fullmatch(r"M(\d+)", pin["layer"] or "")
+        if not level:
+            continue
+        above = f"M{int(level.group(1)) + 1}"
+        x0, y0, x1, y1 = pin["box"]
+        if any(layers == [pin["layer"], above] and x0 <= x <= x1 and y0 <= y <= y1
+               for layers, x, y in pin_vias.get(pin["name"], [])):
+            covers.setdefault(above, []).append(pin)
+    end = next(index for index in range(start + 1, len(lines)) if lines[index].split() == ["END"])
+
     # REWRITE
     after = {}
     for index, owner in moved.items():
@@ -81,6 +132,11 @@ def main():
     for index, line in enumerate(lines):
         if index in moved:
             continue
+        if index == end:
+            for metal in sorted(covers):
+                out.append(f"    LAYER {metal} ;")
+                out.extend(f"     RECT  {p['box'][0]:g} {p['box'][1]:g} {p['box'][2]:g} {p['box'][3]:g} ;"
+                           for p in covers[metal])
         out.append(line)
         indent = RECT.match(line).group(1) if index in after else ""
         for shape in after.get(index, []):
@@ -89,6 +145,9 @@ def main():
     for index, owner in sorted(moved.items()):
         print(f"abstract_pins: {owner['name']} takes {lines[index].strip()}")
     print(f"abstract_pins: {len(moved)} obstructions joined to their pins")
+    for metal in sorted(covers):
+        print(f"abstract_pins: {metal} closed over {len(covers[metal])} pins with a block via up: "
+              + " ".join(p["name"] for p in covers[metal]))
 
 
 if __name__ == "__main__":

@@ -101,7 +101,7 @@ $(TOP)/views/varna_dwc.lef: $(TOP)/.stamp/views
 	@mkdir -p $(TOP)/views
 	@sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP)/views/varna_dwc.views.sdc
 	$(call timed,$(TOP)/logs/7_views_ss.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),SS,$(TOP)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(TOP)/views/varna_dwc.lef --out $(TOP)/views/varna_dwc.lef > $(TOP)/logs/7_abstract_pins.log
+	python3 flow/lib/abstract_pins.py $(TOP)/views/varna_dwc.lef --def $(TOP)/6_final.def --out $(TOP)/views/varna_dwc.lef > $(TOP)/logs/7_abstract_pins.log
 	$(call timed,$(TOP)/logs/7_views_tt.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),TT,$(TOP)/logs/7_views_tt.log))
 	$(call timed,$(TOP)/logs/7_views_ff.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),FF,$(TOP)/logs/7_views_ff.log))
 
