@@ -15,16 +15,16 @@ dwc_tile,timed_endpoints,12720
 dwc_tile,wire_length_um,63302.3
 varna_dwc,bench_dw_cycles_per_output,8.9288
 varna_dwc,bench_pw_macs_per_cycle,128
-varna_dwc,cell_area_um2,3753.26
+varna_dwc,cell_area_um2,3646.04
 varna_dwc,core_area_um2,73448.2
 varna_dwc,die_area_um2,74157.5
 varna_dwc,excepted_endpoints,758
 varna_dwc,exceptions,13
-varna_dwc,hold_slack_ns,0.009504
+varna_dwc,hold_slack_ns,0.010332
 varna_dwc,max_delays_ns,0.941
 varna_dwc,period_ns,0.941
-varna_dwc,power_mw,113.449
-varna_dwc,setup_slack_ns,0.074393
+varna_dwc,power_mw,113.128
+varna_dwc,setup_slack_ns,0.094813
 varna_dwc,synth_cells,15090
 varna_dwc,timed_endpoints,31844
-varna_dwc,wire_length_um,225498
+varna_dwc,wire_length_um,226247
