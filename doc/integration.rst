@@ -10,10 +10,10 @@ interface, and the floorplan and clocking behind them in the Varna-DWC
 specification.
 
 Every figure below names the run that made it, as listed in the Runs table.
-Both levels were built from a clean checkout and signed off in one run with
-the release bars, run clean-1, which gave SIGNOFF PASS at both levels. The
-views were then handed off and read from that build. A figure comes from run
-clean-1 or from that read unless it names another run.
+Both levels were built from a clean checkout and signed off in one run,
+run clean-2, which gave SIGNOFF PASS at both levels. The views were then
+handed off and read from that build. A figure comes from run clean-2 or from
+that read unless it names another run.
 
 Views
 -----
@@ -104,16 +104,16 @@ Outline and pins
      - run
    * - top outline
      - 513.378 x 144.450 um
-     - clean-1
+     - clean-2
    * - tile outline
      - 49.032 x 76.140 um
-     - clean-1
+     - clean-2
    * - south edge
      - 456 pins on M5, 24 x 84 nm
-     - clean-1
+     - clean-2
    * - west edge
      - 103 pins on M4, 84 x 24 nm
-     - clean-1
+     - clean-2
    * - north and east edges
      - no pins
      -
@@ -132,7 +132,7 @@ from 59.0 to 107.1 um) and repeats eight times the same seven pins:
 West of lane group 7 follow ``act_valid``, ``act_ready``, ``wgt_valid``,
 ``wgt_ready``, ``res_valid``, ``res_ready``, ``rst_n`` and ``clk``. The pin
 pitch is 0.864 um inside a group. ``scripts/check_pin_order.py`` matches the
-routed DEF of run clean-1 against the table, 456 of 456 pins in order.
+routed DEF of run clean-2 against the table, 456 of 456 pins in order.
 The scratchpad's own lane groups must stand in the same order, so that lane
 group ``g`` of both sides abut.
 
@@ -164,10 +164,11 @@ macro's metal, so a router sees gaps over the macro on M3 to M7.
      - 93.9%, 94.9%
      - cell rails and local wiring, nearly the whole core
    * - M3 to M6
-     - 55.6%, 66.2%, 41.0%, 49.6%
-     - signal wiring, tile obstructions and the M5 and M6 macro grids
+     - 55.4%, 66.0%, 42.3%, 49.0%
+     - signal wiring, tile obstructions, the M5 and M6 macro grids, and M5
+       and M6 closed over 34 pins
    * - M7
-     - 23.1%
+     - 24.3%
      - signal wiring and the vertical straps onto the tiles
    * - M8
      - 28.4%
@@ -176,21 +177,26 @@ macro's metal, so a router sees gaps over the macro on M3 to M7.
      - 14.5%
      - the 47 supply pin straps, nothing else
 
-The figures are of run clean-1's abstract. The macro was signed off
-with nothing of the NPU above it, so the NPU must put a routing blockage over
-the whole outline on M1 to M8 and route no signal over it on M9. The
+The figures are of run clean-2's abstract after the pin step below. The
+macro was signed off with nothing of the NPU above it, so the NPU must put a
+routing blockage over the whole outline on M1 to M8 and route no signal over
+it on M9. The
 obstructions also list the threshold-voltage implant layers.
 
 The tile's abstract, against which the top is routed, keeps the tile's
-wiring as obstructions. A wire that continues a pin on the pin's own layer
-and track is the pin's net, so it is moved into the pin's port instead of
-abutting the pin's end (ten pins of the tile in run clean-1). The top's
-hand-off abstract goes through the same step, which joins ten of its pins to
-their own wires (``act_data[119]`` and ``act_data[182]`` among them), so the
-NPU's router and checker see no foreign line end at those pins. The
-obstruction shares above were read before that step and move by less than
-the precision given, since only ten short wires change from obstruction to
-pin.
+wiring as obstructions, and a pin step then changes it in two ways. A wire
+that continues a pin on the pin's own layer and track is the pin's net, so it
+is moved into the pin's port instead of abutting the pin's end (ten pins of
+the tile). Where the tile's own via leads up from inside a pin, the metal
+layer above is closed over the whole pin (M5 over 19 pins of the tile),
+because a via that the top's router lands on that pin could sit too close to
+the tile's own. In run clean-1, before this step closed the layer, the top's
+router dropped a V4 via into ``wgt_in_data[23]`` of ``u_tile0`` 24 nm from
+the tile's own via. The top's hand-off abstract goes through the same step,
+which joins 14 of its pins to their own wires (``act_data[2]`` and
+``res_data[30]`` among them) and closes M5 over 13 of its pins and M6 over
+21, so the NPU's router and checker see no foreign line end at those pins
+and place no via beside the macro's own.
 
 Supplies and power
 ------------------
@@ -212,11 +218,11 @@ height of the outline (y = 0.531 to 143.919 um), 1.6 um wide.
    * - ``VSS``
      - 24
      - x = 4.74 + 21.6 k um, k = 0 to 23
-     - clean-1
+     - clean-2
    * - ``VDD``
      - 23
      - x = 15.54 + 21.6 k um, k = 0 to 22
-     - clean-1
+     - clean-2
 
 The NPU's M9 straps must run across the macro exactly on these pins and be
 fed from the NPU's M8 outside the outline, since the macro's own M8 mesh
@@ -238,8 +244,8 @@ of that corner's 0.7 V supply.
    :widths: 12 18 18 18 34
 
    * - rail
-     - tile (clean-1)
-     - top (clean-1)
+     - tile (clean-2)
+     - top (clean-2)
      - sum
      - unused of 2%
    * - ``VDD``
@@ -249,7 +255,7 @@ of that corner's 0.7 V supply.
      - 0.72% (5.0 mV)
    * - ``VSS``
      - 0.214%
-     - 1.133%
+     - 1.132%
      - 1.35%
      - 0.65% (4.6 mV)
 
@@ -272,20 +278,20 @@ which keeps both clocks at their functional periods.
      - power
      - run
    * - top's own cells
-     - 15.4 mW
-     - clean-1
+     - 15.1 mW
+     - clean-2
    * - eight tiles, 4.57 mW each
      - 36.5 mW
-     - clean-1
+     - clean-2
    * - seven SRAMs, from their Liberty files
      - 32.5 mW
-     - clean-1, estimate
+     - clean-2, estimate
    * - seven SRAMs, the specification's power for the drop
      - 29.0 mW
-     - clean-1, estimate
+     - clean-2, estimate
    * - whole macro
-     - 113.4 mW
-     - clean-1, estimate
+     - 113.1 mW
+     - clean-2, estimate
 
 The Liberty models carry no power, so the NPU must take these figures from
 this table. Activity comes from a simulation without cell delays, so glitch
@@ -314,40 +320,40 @@ paths.
      - run
    * - ``clk``
      - SS
-     - 378.1 to 424.2 ps
-     - 399.6 ps
-     - clean-1
+     - 416.8 to 450.2 ps
+     - 429.9 ps
+     - clean-2
    * - ``clk``
      - TT
-     - 286.2 to 322.4 ps
-     - 298.5 ps
-     - clean-1
+     - 313.2 to 341.5 ps
+     - 321.8 ps
+     - clean-2
    * - ``clk``
      - FF
-     - 232.8 to 266.5 ps
-     - 240.8 ps
-     - clean-1
+     - 252.5 to 279.9 ps
+     - 260.1 ps
+     - clean-2
    * - ``pclk``
      - SS
-     - 66.3 to 72.5 ps
-     - 76.8 ps
-     - clean-1
+     - 66.6 to 72.5 ps
+     - 76.1 ps
+     - clean-2
    * - ``pclk``
      - TT
-     - 50.6 to 55.4 ps
-     - 55.7 ps
-     - clean-1
+     - 50.8 to 55.5 ps
+     - 55.3 ps
+     - clean-2
    * - ``pclk``
      - FF
-     - 40.9 to 45.1 ps
-     - 44.0 ps
-     - clean-1
+     - 41.3 to 45.2 ps
+     - 43.8 ps
+     - clean-2
 
 The mean arrivals are those of the sign-off run, with the constraints'
 drivers and OCV. The model's range covers every register, those inside the
 tiles included. Sign-off measured a spread of the ``clk`` port registers of
-16.2 ps from their mean at SS (limit 47 ps), a skew of 26.6 ps between
-related registers and a clock-pin slew of 40.1 ps at TT (limit 60 ps).
+9.8 ps from their mean at SS (limit 47 ps), a skew of 14.9 ps between
+related registers and a clock-pin slew of 41.1 ps at TT (limit 60 ps).
 
 A timer keeps the models' insertion delay only with propagated clocks. With
 ideal clocks it takes the insertion out of every arc, as for a register at
@@ -373,9 +379,9 @@ pin of both trees in both modes at SS, TT and FF.
 
    * - bound
      - SS limit
-     - SS, clean-1
+     - SS, clean-2
      - FF limit
-     - FF, clean-1
+     - FF, clean-2
    * - skew of the tile, all registers
      - 25 ps
      - 9.6 ps
@@ -388,22 +394,22 @@ pin of both trees in both modes at SS, TT and FF.
      - 92.4 ps
    * - skew of the top, all sinks
      - 40 ps
-     - 26.7 ps
+     - 27.0 ps
      - 35 ps
-     - 22.6 ps
+     - 20.1 ps
    * - skew between neighbouring tile pins
      - 30 ps
-     - 6.5 ps
+     - 7.4 ps
      - 15 ps
-     - 6.7 ps
+     - 4.9 ps
    * - clock-path slew, both levels
      - 60 ps
-     - 56.2 ps
+     - 54.4 ps
      - 60 ps
-     - 36.8 ps
+     - 37.3 ps
 
-The tile alone reaches 54.4 ps at SS, and both levels stay within 41.2 ps at
-TT.
+The worst slew at SS lies at a register inside the tiles at both levels,
+and both levels stay within 42.2 ps at TT.
 
 Resets
 ------
@@ -500,49 +506,49 @@ edge and is stable from its late time on.
      - FF, latest / earliest or late / early
    * - data inputs and ``res_ready``
      - ``clk``
-     - 908.2 / 310.0 ps
-     - 927.2 / 199.2 ps
+     - 979.9 / 340.6 ps
+     - 959.8 / 220.4 ps
    * - data outputs
      - ``clk``
-     - 737.5 / 538.1 ps
-     - 424.2 / 307.9 ps
+     - 758.4 / 572.8 ps
+     - 450.8 / 326.1 ps
    * - ``irq``
      - ``clk``
-     - 611.3 / 585.7 ps
-     - 337.5 / 327.3 ps
+     - 643.1 / 616.6 ps
+     - 360.7 / 349.5 ps
    * - ``scan_en``
      - ``clk``
-     - 641.4 / 318.9 ps
-     - 765.0 / 191.0 ps
+     - 700.8 / 335.7 ps
+     - 798.8 / 203.1 ps
    * - ``scan_in[7:0]``
      - ``clk``
-     - 938.6 / 296.8 ps
-     - 959.4 / 190.7 ps
+     - 991.8 / 298.8 ps
+     - 971.2 / 205.6 ps
    * - ``scan_out[7:0]``
      - ``clk``
-     - 703.2 / 565.7 ps
-     - 388.1 / 319.4 ps
+     - 723.3 / 584.7 ps
+     - 403.3 / 336.1 ps
    * - ``rst_n``
      - ``clk``
-     - 1,168.8 / 328.0 ps
-     - 1,096.5 / 209.7 ps
+     - 1,252.9 / 410.7 ps
+     - 1,142.8 / 256.4 ps
    * - APB inputs and ``scan_in[8]``
      - ``pclk``
-     - 9,931.6 / 27.6 ps
-     - 9,972.8 / 23.5 ps
+     - 9,933.3 / 24.3 ps
+     - 9,973.5 / 22.7 ps
    * - APB outputs and ``scan_out[8]``
      - ``pclk``
-     - 711.3 / 223.3 ps
-     - 346.3 / 114.1 ps
+     - 685.4 / 223.3 ps
+     - 334.5 / 114.1 ps
    * - ``presetn``
      - ``pclk``
-     - 10,018.2 / 50.0 ps
-     - 10,014.3 / 34.6 ps
+     - 10,047.0 / 74.9 ps
+     - 10,028.9 / 47.1 ps
 
-These come from the read of run clean-1's models. Hold at the inputs has
-little room. Sign-off left 9.5 ps at FF on ``pwdata[13]`` and flat timing
-9.4 ps on the same pin, so the NPU's minimum delay must meet the minimum of 0
-exactly as budgeted.
+These come from the read of run clean-2's models. Hold at the inputs has
+little room. Sign-off left 10.3 ps at FF on ``pwdata[17]``, and flat timing
+7.2 ps at FF from ``act_data[13]`` to ``g_lane[0].u_skid.act_data_q[13]``, so
+the NPU's minimum delay must meet the minimum of 0 exactly as budgeted.
 
 Scan
 ----
@@ -566,27 +572,27 @@ specification, section Scan).
      - ``clk``
      - 4,912 each
      - true
-     - clean-1, scan shift simulation
+     - clean-2, scan shift simulation
    * - 1, 3
      - ``clk``
      - 4,920 each
      - true
-     - clean-1, scan shift simulation
+     - clean-2, scan shift simulation
    * - 4
      - ``clk``
      - 1,279
      - inverted
-     - clean-1, scan shift simulation
+     - clean-2, scan shift simulation
    * - 5, 6, 7
      - ``clk``
      - 1,280 each
      - true
-     - clean-1, scan shift simulation
+     - clean-2, scan shift simulation
    * - 8
      - ``pclk``
      - 163
      - inverted
-     - clean-1, scan shift simulation
+     - clean-2, scan shift simulation
 
 A chain marked inverted delivers the complement of what was shifted in,
 because the kit's scan flops have only an inverting output. Shift runs both
@@ -603,18 +609,19 @@ They are read at every corner with a 10% derate, and every figure that
 depends on them is an estimate. No timing arc of the top's models passes
 through an SRAM, because a flop stands between every port and every SRAM. In
 a timer session on the routed netlist of run clean-1, no path from an input
-ended at an SRAM and none from an SRAM reached an output. The clock minimum
-period of the SS model is 844.3 ps. The model does not name the path behind
-it, and we have not traced it on run clean-1 (in run top-backend-8 a path
-inside the sequencer set 813.5 ps). The minimum period leaves 96.7 ps of the
-cycle, and every path into or out of an SRAM has at least 184.3 ps of setup
-slack at SS, so it does not come from a path through an SRAM. These figures
+ended at an SRAM and none from an SRAM reached an output. That session was
+not repeated on run clean-2. The clock minimum period of the SS model is
+847.4 ps. The model does not name the path behind it, and we have not traced
+it on run clean-2 (in run top-backend-8 a path inside the sequencer set
+813.5 ps). The minimum period leaves 93.6 ps of the cycle, and every path
+into or out of an SRAM has at least 195.2 ps of setup slack at SS, so it
+does not come from a path through an SRAM. These figures
 rest on the typical-only views:
 
 - the SRAMs' 61.5 mW of the power table and the drop at the input-row banks
-- every slack into or out of an SRAM, at sign-off of run clean-1 at least
-  +184.3 ps of setup at SS into the write data of ``u_kbuf``, +516.1 ps of
-  setup at SS out of ``u_act_bank2`` and +11.3 ps of hold at FF into the
+- every slack into or out of an SRAM, at sign-off of run clean-2 at least
+  +195.2 ps of setup at SS into the write data of ``u_kbuf``, +577.1 ps of
+  setup at SS out of ``u_act_bank0`` and +10.5 ps of hold at FF into the
   write data of ``u_act_bank0``
 - the input capacitance of the SRAM clock pins, which enters the insertion
   delay of ``clk`` slightly
@@ -622,9 +629,10 @@ rest on the typical-only views:
 Open items and known weaknesses
 -------------------------------
 
-- Two findings were not taken again on run clean-1: the path behind the
-  model's minimum period (see SRAM views) and the single-corner comparison
-  of the hand-off SDC below.
+- Three findings were not taken again on run clean-2: the path behind the
+  model's minimum period and the timer session on paths through the SRAMs
+  (see SRAM views), and the single-corner comparison of the hand-off SDC
+  below.
 - The hand-off SDC files count the budgets from one register, the one
   nearest the mean clock arrival at SS and FF together in this layout. A
   session of a single corner with the source SDC picks another register.
@@ -633,10 +641,11 @@ Open items and known weaknesses
   was not compared.
 - The hand-off's timer session, with both corners together and the mended
   clock gates, does not repeat the sign-off's figures exactly. On run
-  clean-1 its worst setup slack lies up to 5.1 ps above the sign-off's (the
-  top at FF, +264.4 against +259.3 ps) and up to 2.0 ps below it (the tile
-  at SS, +45.6 against +47.7 ps). Hold at FF agrees to 0.1 ps at both
-  levels.
+  clean-2 its worst setup slack lies up to 4.4 ps above the sign-off's (the
+  top at FF, +275.7 against +271.3 ps) and up to 2.0 ps below it (the tile
+  at SS, +45.6 against +47.7 ps). Hold at FF agrees to 0.1 ps at the tile
+  and lies 0.2 ps below the sign-off's at the top (+10.1 against
+  +10.3 ps).
 - The abstract leaves gaps on M3 to M7 (see Layers), so the NPU's blockage is
   what keeps its routes off the macro.
 - The models come from the functional constraints only. They leave out the
@@ -646,14 +655,15 @@ Open items and known weaknesses
 - The models hold each output's early times in a second arc marked with an
   SDF condition. OpenROAD and OpenSTA use both arcs. A tool that honours the
   condition alone may see no early time.
-- The top model's area attribute (23,592 um2) is the area of its
+- The top model's area attribute (23,485 um2) is the area of its
   cells, SRAMs and the tiles' cells, not the outline. The outline is the
   LEF's size.
 - The SRAM power counts both the Liberty files and the specification's
   figures, which may count the same power twice, so the total is an upper
   estimate.
-- The top's hold margin at the ports is 9.5 ps at sign-off (FF,
-  ``pwdata[13]``), see Port budgets.
+- The top's hold margin at the ports is 10.3 ps at sign-off (FF,
+  ``pwdata[17]``) and 7.2 ps in flat timing (FF, ``act_data[13]``), see
+  Port budgets.
 - OpenROAD's routing checker, run on the whole routed top with its default
   grid, reports shorts between the wire on ``psum_in_data[58]`` of each tile
   and the obstruction strip that the tile's abstract draws on M4 over its

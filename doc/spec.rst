@@ -340,7 +340,7 @@ die, with 0.54 um margins                   49.032 x 76.140 um
 ==========================================  ================
 
 The routed tile holds 1,912 um2 of cells, which is 53.69% of the core (run
-clean-1).
+clean-2).
 
 Array rows are vertical strips with row 0 at the east edge, and the partial-sum
 lanes are horizontal bands with lane 0 at the south, so the chain crosses the
@@ -445,7 +445,7 @@ the tap stages in depthwise layers. The row, control and register-file gates
 are open while the tile is in reset, so every flop with a reset sees it. The
 tree is built from LVT buffers, and a leaf buffer drives at most 40 register
 clock pins. Its insertion delay from the clock pin is about 170 ps at SS (run
-clean-1).
+clean-2).
 
 The top's tree balances three kinds of leaf:
 
@@ -671,4 +671,4 @@ derate instead of 5%, and every slack on a path through an SRAM is an
 estimate.
 
 SLVT cells stay at or below 25% at each level. The routed tile holds 9.1% and
-the routed top 3.9% (run clean-1).
+the routed top 3.9% (run clean-2).

@@ -234,9 +234,9 @@ each level and holds the placed die to the frozen outline of its setup.
 Results
 -------
 
-These are the figures of run clean-1 of the runs table, in which
+These are the figures of run clean-2 of the runs table, in which
 ``make signoff`` built both levels from a clean checkout and the sign-off
-command gave SIGNOFF PASS at the release bars for both. The tile's function
+command gave SIGNOFF PASS for both, and again at the release bars. The tile's function
 checks run the top bench with the tile in place in the top.
 
 .. list-table::
@@ -267,7 +267,7 @@ checks run the top bench with the tile in place in the top.
        random starts and from all ones
      - top sign-off
    * - power and IR drop, top
-     - 113.4 mW (estimate), 1.13% drop
+     - 113.1 mW (estimate), 1.13% drop
      - top sign-off
    * - own scripts
      - flat timing, register-file report, scan shift, four-state reset,
@@ -358,18 +358,18 @@ Other gaps:
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
 - The sign-off command's deck runs on a drawn share of the windows of the
-  die (156 of the top's 780 and 36 of the tile's 40 in run clean-1). A
-  second draw (``--seed 7``) on the layouts of run clean-1 passed the tile
-  and found one violation in the top that the first draw did not see: V4
-  spacing (33 nm) at 506.77, 115.21 um, where the top's router dropped a via
-  from M5 into ``wgt_in_data[23]`` of ``u_tile0`` beside the tile's own via
-  on that pin. The tile's abstract has no cut obstructions over its pins.
-  This is a miss of release 1.0.
+  die (156 of the top's 780 and 36 of the tile's 40). A second draw
+  (``--seed 7``) on the layouts of run clean-1 found one V4 spacing
+  violation in the top, where its router had dropped a via into
+  ``wgt_in_data[23]`` of ``u_tile0`` beside the tile's own via. The tile's
+  abstract now closes the layer above such pins, and the top of run clean-2
+  passes the deck at both draws. Windows outside the two draws were not
+  checked.
 - OpenROAD's design-rule checker, run on the whole routed top with its
   default grid, reports shorts between the wire on ``psum_in_data[58]`` of
   each tile and the obstruction strip that the tile's abstract draws over
   its east pins. The sign-off routing check does not report them. The strip
   is an artefact of the abstract, and the merged GDS passes the deck, but
   the abstract still covers those pins with obstruction.
-- Flat hold at FF has 9.4 ps in hand, hold at the top's ports 9.5 ps and
-  the tile's hold 10.6 ps (run clean-1).
+- Flat hold at FF has 7.2 ps in hand (``act_data[13]``), hold at the top's
+  ports 10.3 ps and the tile's hold 10.6 ps (run clean-2).

@@ -85,8 +85,35 @@ obstruction strip that the abstract draws over the tiles' east pins. The
 sign-off routing check does not report them. They are listed in the
 Varna-DWC verification plan, section Weaknesses.
 
-Clean-checkout run
-------------------
+Via into a tile pin
+-------------------
+
+The deck of the sign-off command runs on a drawn share of the die's windows.
+A second draw (``--seed 7``) on the layouts of run clean-1 passed the tile and
+found one violation in the top:
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed, 423 s
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (506.77, 115.21) in varna_dwc; stock blocks have none
+
+The top's router reached ``wgt_in_data[23]`` of ``u_tile0`` by a V4 via
+dropped into the pin from M5, 24 nm from the tile's own V4 on that pin. The
+abstract has no cut layers. Two fixes were tried in scratch runs and not
+taken. Cut obstructions over every pin left 3,695 cut shorts, since the
+router still dropped vias into the pins. Cut obstructions at the tile's own
+vias made the router see the spacing at ``wgt_in_data[23]`` of three tiles,
+but it could reach the pin only by such a via and did not clear it.
+``flow/lib/abstract_pins.py`` now reads the block's routed DEF and closes the
+metal layer above a pin where the block's own via leads up from inside the
+pin (19 pins of the tile, on M5), so that the top reaches those pins on
+their own layer. The top then routed with no violation, and the deck passed
+it at the first draw and at ``--seed 7`` (scratch build, setup +94.8 ps and
+hold +10.3 ps). Run clean-2 then rebuilt and signed off both levels from a
+clean checkout with it, as given below.
+
+First clean-checkout run
+------------------------
 
 The repository at commit 7d47e8d was cloned into a new folder with no build
 folder, and ``make signoff SIGNOFF_OPTIONS=--release`` ran once in one go: both
@@ -139,3 +166,48 @@ top-backend-8. Its tree figures were read by ``scripts/clock_slew.py`` and
 previous runs table. Hold at the top's ports fell by half a
 picosecond with the balanced trees and stays the thinnest margin of the
 design.
+
+Second clean-checkout run
+-------------------------
+
+With the pins whose tile via leads up closed on the layer above, the
+repository at commit fcfdca2 was cloned into a new folder with no build
+folder, and ``make signoff SIGNOFF_OPTIONS=--record`` ran once in one go, in
+23 minutes (run clean-2). A first attempt combined ``--record`` with
+``--release``, which the command refuses. The recorded figures were
+committed, and ``signoff run --release`` then ran on the same build for each
+level.
+
+.. code-block:: text
+
+    SIGNOFF PASS dwc_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS varna_dwc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    signoff: 11 passed, 0 failed
+
+The release runs on the same build compared every figure with the record:
+
+.. code-block:: text
+
+    SIGNOFF PASS dwc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's routed DEF is byte for byte that of run clean-1. The top changed
+where its router reaches the 19 closed pins of each tile.
+
+=====================================  ===============  ===============
+figure                                 run clean-1      run clean-2
+=====================================  ===============  ===============
+top setup at SS (sign-off)             +74.4 ps         +94.8 ps
+top hold at FF (sign-off)              +9.5 ps          +10.3 ps
+flat setup at SS / hold at FF          +46.2 / +9.4 ps  +46.2 / +7.2 ps
+top skew over all sinks at SS / FF     26.7 / 22.6 ps   27.0 / 20.1 ps
+worst clock-path slew at the top, SS   56.2 ps          54.4 ps
+top cell area                          3,753 um2        3,646 um2
+static IR drop, top                    1.13%            1.13%
+deck at ``--seed 7``, top              1 violation      pass (same DEF)
+=====================================  ===============  ===============
+
+Flat hold at FF fell to 7.2 ps, on ``act_data[13]`` into
+``g_lane[0].u_skid.act_data_q[13]``, and is now the thinnest margin of the
+design.
+

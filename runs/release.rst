@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of Varna-DWC is built from the files of commit 7d47e8d. A clone
-of that commit with no build folder ran ``make signoff
-SIGNOFF_OPTIONS=--release`` once (run clean-1, record Closure from a clean
-checkout), and then ``make handoff`` on the same build. Nothing stands on a
-pending list.
+Release 1.0 of Varna-DWC is built from the files of commit fcfdca2. A clone
+of that commit with no build folder ran ``make signoff`` once (run clean-2,
+record Closure from a clean checkout). After its figures were recorded,
+``signoff run --release`` ran for each level on the same build, and then
+``make handoff``. Nothing stands on a pending list.
 
 Sign-off at the release bars
 ----------------------------
@@ -14,7 +14,6 @@ Sign-off at the release bars
 
     SIGNOFF PASS dwc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS varna_dwc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-    signoff: 11 passed, 0 failed
 
 The lock check is not applicable in a clone outside the project's workplace.
 ``signoff lock`` in the working checkout of the same commit gives LOCK PASS.
@@ -22,11 +21,11 @@ The lock check is not applicable in a clone outside the project's workplace.
 =====================================  ===============  ===============
 figure                                 dwc_tile         varna_dwc
 =====================================  ===============  ===============
-setup at SS, 941 ps                    +47.7 ps         +74.4 ps
-hold at FF                             +10.6 ps         +9.5 ps
+setup at SS, 941 ps                    +47.7 ps         +94.8 ps
+hold at FF                             +10.6 ps         +10.3 ps
 static IR drop                         0.22%            1.13%
-power on the workload (TT)             4.57 mW          113.4 mW
-utilization                            53.69%           52.48%
+power on the workload (TT)             4.57 mW          113.1 mW
+utilization                            53.69%           52.33%
 die                                    49.032 x 76.140  513.378 x 144.450
                                        um               um
 mutants, all / control                 29 of 30 /       30 of 30 /
@@ -35,12 +34,15 @@ line coverage                          100%             99.7%
 =====================================  ===============  ===============
 
 The top's power counts the SRAMs from their typical-only Liberty, and its
-SRAM figures are estimates.
+SRAM figures are estimates. The deck runs on a drawn share of the die's
+windows. On the same layouts it also passed at a second draw
+(``--seed 7``), which in run clean-1 had found a V4 spacing violation at a
+tile pin. The record Closure from a clean checkout gives its cause and fix.
 
 Register file
 -------------
 
-``scripts/rf_report.py`` on the routed tile of run clean-1 (slack in ps):
+``scripts/rf_report.py`` on the routed tile of run clean-2 (slack in ps):
 
 .. code-block:: text
 
@@ -56,7 +58,7 @@ R3 has the least setup and W2 the least hold of the file's ten ports.
 Pin order
 ---------
 
-``scripts/check_pin_order.py`` on the routed top of run clean-1:
+``scripts/check_pin_order.py`` on the routed top of run clean-2:
 
 .. code-block:: text
 
@@ -65,17 +67,13 @@ Pin order
 Hand-off views
 --------------
 
-``make handoff`` packed 18 files into ``build/handoff``. For each level
-they are the GDS, the LEF abstract, Liberty at SS, TT and FF, the routed
-netlist, one SPEF for all corners and a stand-alone SDC for ``func`` and
-``shift``. The views were first packed at commit 7d47e8d. The top's abstract
-then got the same join of pin-continuing obstructions as the tile's, and the
-release views were packed again on the same build at commit 2e1a080, with no
-uncommitted change. Of the 18 files, 17 are byte for byte those of the first
-packing, the GDS and netlists of both levels among them. Only the top's LEF
-differs, by the shapes of ten pins. Each written SDC
-gave the worst setup and hold slack of its source at SS and FF, for the level
-and at every port, to 0.001 ps.
+``make handoff`` packed 18 files into ``build/handoff`` at commit 6bad903,
+which adds only the recorded figures and pictures to fcfdca2, with no
+uncommitted change. For each level they are the GDS, the LEF abstract,
+Liberty at SS, TT and FF, the routed netlist, one SPEF for all corners and a
+stand-alone SDC for ``func`` and ``shift``. Each written SDC gave the worst
+setup and hold slack of its source at SS and FF, for the level and at every
+port, to 0.001 ps.
 
 The integrator's read loaded the kit's technology and cell LEF and Liberty,
 both levels' LEF, and their Liberty at SS and FF, with the top linked as a
@@ -92,14 +90,14 @@ and Liberty pins equal:
 =================  =========  ============  ==========
 file               level      corner        SHA-256 from
 =================  =========  ============  ==========
-dwc_tile.gds       dwc_tile                 9458f87923
-dwc_tile.lef       dwc_tile                 2ae7105a21
+dwc_tile.gds       dwc_tile                 55c700d7b7
+dwc_tile.lef       dwc_tile                 33b4537d1a
 dwc_tile_ss.lib    dwc_tile   SS            2f06135fa8
 dwc_tile_ff.lib    dwc_tile   FF            30c9ae8c39
-varna_dwc.gds      varna_dwc                cdca4a307f
-varna_dwc.lef      varna_dwc                8d8eb52867
-varna_dwc_ss.lib   varna_dwc  SS            b205f3e384
-varna_dwc_ff.lib   varna_dwc  FF            fb0703e7db
+varna_dwc.gds      varna_dwc                488fa48304
+varna_dwc.lef      varna_dwc                5548b26bd7
+varna_dwc_ss.lib   varna_dwc  SS            c90b7f3b2e
+varna_dwc_ff.lib   varna_dwc  FF            46b4d8cad3
 =================  =========  ============  ==========
 
 The hashes are cut to their first ten digits. The manifest holds the full
@@ -108,26 +106,9 @@ hashes and sizes of all 18 files.
 Open at release
 ---------------
 
-Nothing in the sign-off command's verdicts at the release. The deck runs on
-a drawn share of the die's windows, and a second draw (``--seed 7``) on the
-same layouts found one V4 spacing violation (33 nm) in the top at 506.77,
-115.21 um, where the top's router dropped a via from M5 into
-``wgt_in_data[23]`` of ``u_tile0`` beside the tile's own via on that pin:
-
-.. code-block:: text
-
-    FAIL  drc          3 of 4 items passed, 423 s
-            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (506.77, 115.21) in varna_dwc; stock blocks have none
-
-The tile passed the same draw. This is a miss of release 1.0.
-
-One fix was tried and not taken. With the tile's own vias at its pins added
-to its abstract as cut obstructions, the router reported the same spacing at
-``wgt_in_data[23]`` of ``u_tile0``, ``u_tile1`` and ``u_tile2`` and could not
-clear it in its rounds, since it reaches that pin only by a via dropped into
-it (scratch run, not in the runs table). The pin needs an access on M4 from
-outside the tile, or the tile a via farther from its edge. The weaknesses listed in the
-Varna-DWC verification plan, section Weaknesses, stand, among them hold
-margins of 9.5 ps at the top's ports and 9.4 ps in flat timing at FF, the
-SRAM figures that rest on typical-only views, and the obstruction strip of
-the tile's abstract over its east pins.
+Nothing in the sign-off command's verdicts. The weaknesses listed in the
+Varna-DWC verification plan, section Weaknesses, stand, among them the hold
+margins of 7.2 ps in flat timing at FF and 10.3 ps at the top's ports, the
+SRAM figures that rest on typical-only views, the windows that neither draw
+of the deck covered, and the obstruction strip of the tile's abstract over
+its east pins.

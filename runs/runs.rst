@@ -171,8 +171,20 @@ made the run.
      - 0
      - 1,912 tile, 3,753 top
      - 7d47e8d
+   * - clean-2
+     - both levels, clean checkout, pins with a tile via up closed on the
+       layer above
+     - GDS, full sign-off PASS, 11 of 11 steps, then PASS at the release
+       bars
+     - +47.7 tile, +94.8 top
+     - 0
+     - +10.6 tile, +10.3 top
+     - 0
+     - 0
+     - 1,912 tile, 3,646 top
+     - fcfdca2
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
-tile-backend-F to clean-1) and Release 1.0, each in a file of its own in
+tile-backend-F to clean-2) and Release 1.0, each in a file of its own in
 this folder.

@@ -12,33 +12,34 @@ nine cycles.
 
 ![routed top](runs/top.png)
 
-The picture is the routed `varna_dwc` (513.4 x 144.5 um) of run clean-1,
+The picture is the routed `varna_dwc` (513.4 x 144.5 um) of run clean-2,
 drawn without the supply grid. It shows the eight tiles along the north edge,
 the output banks in the west column, the input-row banks and the kernel
 buffer above the south band, and the lane fences (blue) along the south edge.
 
 ## Targets and results
 
-Every figure comes from run clean-1 of the runs table in `runs/`, in which a
-clean checkout of commit 7d47e8d was built and signed off in one
-`make signoff` run at the sign-off command's release bars.
+Every figure comes from run clean-2 of the runs table in `runs/`, in which a
+clean checkout of commit fcfdca2 was built and signed off in one
+`make signoff` run. The release runs of the sign-off command on the same
+build gave the same verdicts at the release bars.
 
 | target | specification | dwc_tile | varna_dwc |
 |---|---|---|---|
-| setup at SS, 941 ps | slack >= 0 | +47.7 ps | +74.4 ps |
-| hold at FF | slack >= 0 | +10.6 ps | +9.5 ps |
-| flat timing across both levels | slack >= 0 | | setup +46.2 ps, hold +9.4 ps |
-| partial-sum hop between tiles (flat) | slack >= 0 | | setup +218.5 ps, hold +31.9 ps |
+| setup at SS, 941 ps | slack >= 0 | +47.7 ps | +94.8 ps |
+| hold at FF | slack >= 0 | +10.6 ps | +10.3 ps |
+| flat timing across both levels | slack >= 0 | | setup +46.2 ps, hold +7.2 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +214.9 ps, hold +30.7 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
 | depthwise cycles per output | at most 9 | | 8.93 |
-| utilization | 54% tile, 52% top | 53.69% | 52.48% |
+| utilization | 54% tile, 52% top | 53.69% | 52.33% |
 | die area, frozen outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
 | channels between tiles | at most 10 um | | 7.99 to 8.03 um |
 | SLVT share | at most 25% | 9.1% | 3.9% |
 | static IR drop | 0.5% tile, 1.5% top | 0.22% | 1.13% |
-| port-register skew | 5% or 30 ps of the mean | 6.4 ps | 16.2 ps |
-| clock-path slew at SS | at most 60 ps | 54.4 ps | 56.2 ps |
-| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 10.9 ps | 26.7 / 22.6 ps |
+| port-register skew | 5% or 30 ps of the mean | 6.4 ps | 9.8 ps |
+| clock-path slew at SS | at most 60 ps | 54.4 ps | 54.4 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 10.9 ps | 27.0 / 20.1 ps |
 | register-file box | at most a third of the tile | 32.4% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
@@ -46,11 +47,12 @@ clean checkout of commit 7d47e8d was built and signed off in one
 
 ## Status
 
-Both levels are signed off from a clean checkout. `make signoff` gave SIGNOFF
-PASS at the release bars for `dwc_tile` and `varna_dwc` and passed every one
-of the project's own checks (11 of 11 steps, run clean-1, commit 7d47e8d).
-The record of that run, with the points that were closed before it, is
-Closure from a clean checkout in `runs/`.
+Both levels are signed off from a clean checkout. `make signoff` passed all
+11 steps on a clone of commit fcfdca2 with no build folder (run clean-2),
+with SIGNOFF PASS for `dwc_tile` and `varna_dwc` and every one of the
+project's own checks, and `signoff run --release` then gave SIGNOFF PASS at
+both levels on that build. The record of these runs, with the points that
+were closed before them, is Closure from a clean checkout in `runs/`.
 
 Closed:
 
@@ -60,17 +62,18 @@ Closed:
   tile-level test passes at `RF_DEPTH` 12, 16, 20 and 24.
 - Both levels through GDS, views and hand-off, the full sign-off of each and
   the project's own checks, from a clean checkout.
+- The V4 spacing violation that a second draw of the sign-off deck's windows
+  found in the top of run clean-1. The deck passes the top of run clean-2 at
+  both draws.
 - Release 1.0, below.
 
 Open:
 
-- A second draw of the sign-off deck's windows (`--seed 7`) finds one V4
-  spacing violation in the top, where its router dropped a via into a pin
-  of `u_tile0` beside the tile's own via. The release's sign-off draw did
-  not cover that window. This is a miss of release 1.0.
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
-  margin, with 9.5 ps at the top's ports and 9.4 ps flat at FF.
+  margin, with 7.2 ps flat at FF and 10.3 ps at the top's ports.
+- The deck runs on a drawn share of the windows of each die, so windows
+  outside the two draws were not checked.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
   macro 99,277 synthesized cells against about 222,000. No logic is added to
   reach a size, so the top's outline is 513 x 144 um instead of about
@@ -80,33 +83,30 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is built from the files of commit 7d47e8d. Run clean-1 built
-both levels from a clean checkout of that commit, and `signoff run --release`
-gave SIGNOFF PASS for each, with nothing on a pending list. In a clone the
-lock check has no locked copy to compare with and is not applicable. In the
-working checkout `signoff lock` gives LOCK PASS.
+Release 1.0 is built from the files of commit fcfdca2. Run clean-2 built both
+levels from a clean checkout of that commit, and `signoff run --release` on
+that build gave SIGNOFF PASS for each, with nothing on a pending list. In a
+clone the lock check has no locked copy to compare with and is not
+applicable. In the working checkout `signoff lock` gives LOCK PASS.
 
-- `dwc_tile` (27 checks pass) and `varna_dwc` (29 checks pass) are signed
-  off for setup at SS and hold at FF in both modes, electrical, clocks, IR
-  drop, DRC and routing, equivalence, bench, coverage and mutants.
+- `dwc_tile` (27 checks pass) and `varna_dwc` (29 checks pass) are
+  signed off for setup at SS and hold at FF in both modes, electrical,
+  clocks, IR drop, DRC and routing, equivalence, bench, coverage and
+  mutants.
 - On the routed tile, `scripts/rf_report.py` passes every read and write
   port of the register file, with worst setup +72.4 ps at SS (R3) and worst
   hold +36.6 ps at FF (W2), and the file's 3,674 cells lie in 32.4% of the
   core.
 - The 456 south-edge pins of the routed top stand in the order of the
   scratchpad's table (`doc/pin_order.csv`), one for one.
-- `make handoff` packs GDS, LEF, Liberty at SS, TT and FF, the
-  routed netlist, the SPEF and a stand-alone SDC of each mode for both
-  levels, with a manifest of sizes, hashes and the commit, and reads the
-  views once as the NPU would. The release views were packed on the build
-  of run clean-1 at commit 2e1a080, which adds to 7d47e8d the same pin join
-  in the top's abstract as in the tile's, so the top's LEF is the only view
-  that differs from a packing at 7d47e8d. The release record is Release 1.0
-  in `runs/`.
-- Nothing in the sign-off command's verdicts is open at release, but a
-  second draw of the deck's windows finds one V4 spacing violation in the
-  top (see Open above). The weaknesses listed in the Varna-DWC verification
-  plan stand.
+- `make handoff` packs GDS, LEF, Liberty at SS, TT and FF, the routed
+  netlist, the SPEF and a stand-alone SDC of each mode for both levels, with
+  a manifest of sizes, hashes and the commit, and reads the views once as
+  the NPU would. The release views were packed on the build of run clean-2
+  at commit 6bad903, which adds only the recorded figures and pictures to
+  fcfdca2. The release record is Release 1.0 in `runs/`.
+- Nothing in the sign-off command's verdicts is open at release. The
+  weaknesses listed in the Varna-DWC verification plan stand.
 
 ## Use
 
