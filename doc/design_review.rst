@@ -144,3 +144,72 @@ that covers the case.
        derives the word layout, the flush and the bank swaps from it.
      - tile-level depthwise test (exit advance of every word);
        ``model/check_schedule.py`` (lag table), and the bench depthwise cases
+
+Start queue (release 1.1)
+-------------------------
+
+The plan of the start queue (the Varna-DWC specification, section Start
+queue) got the same review before its ECO was built. The reviewer had the
+requirements, the plan, the interface and the patched RTL, and worked
+back-to-back layers in each mode and mixed, a queue at each reset, the status
+lag and the crossing through a simulation of the APB block, the crossing unit
+and the sequencer. The command register, the refusals while a start is queued,
+``rst_n`` and both resets around the send cycle and the idle bound showed no
+fault. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - A long layer A and a short layer B queued behind it. The host clears
+       A's interrupt some cycles after ``irq`` rises, the clear reaches the
+       core after B has ended and clears B's done as well, so ``irq`` stays
+       low for a finished layer.
+     - medium
+     - The interface states that a clear clears the done of every layer that
+       has ended when it reaches the core, and that the host reads the layer
+       count after a clear. A clear qualified by the layer count would have
+       added a 16-bit word to the clear handshake, and was not taken.
+     - bench ``queue`` (clear swept over the end of the queued layer)
+   * - DR-16
+     - ``WORD_COUNT`` of a layer with a queued layer behind it reads the
+       queued layer's count from about 9 ``pclk`` periods after the layer
+       ends, so a host that reads it late sees the wrong layer.
+     - low
+     - The interface gives the window and tells the host to count words at
+       the result port where it needs every layer's count.
+     - bench ``apb`` and ``queue`` (``WORD_COUNT`` read at the end of each
+       layer)
+   * - DR-17
+     - The RTL patch alone made five of the eleven bench runs fail, since
+       they expect release 1.0's refusal of a start while busy and its
+       ``ID``, and no run printed the gap figure.
+     - medium
+     - The bench patch in ``eco/`` brings the runs to release 1.1 and adds
+       the ``queue`` run with ``FIGURE layer_gap_cycles``.
+     - all twelve runs of the ECO's sign-off configuration
+   * - DR-18
+     - ``presetn`` asserted just after the queue sends its start: the core
+       has taken the start and runs the layer, where the Resets section said
+       that a queued start is lost.
+     - low
+     - The Resets section separates a start still queued (lost) from one
+       already sent (a start in flight, completed or lost), and names the
+       status bits that tell which.
+     - bench ``reset_apb`` (``presetn`` swept around the send)
+   * - DR-19
+     - The bound of 100 idle cycles is 100.6 rounded down, holds only at the
+       nominal clocks, and concerns an internal signal, while the result
+       port sees the pipeline latency on top of it.
+     - low
+     - The specification gives the bound as a formula of both periods, the
+       interface gives it in periods, and the bench measures the idle time
+       from the ports with a method that never reads low.
+     - bench ``queue`` (``FIGURE layer_gap_cycles``, goal of the ECO's
+       sign-off configuration)

@@ -221,6 +221,43 @@ cases:
 
 ``prdata`` has no meaning in an access that answers ``pslverr``.
 
+Start queue (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 holds one start in a queue, so the host can start the next layer
+while one runs. Its ``ID`` reads 0x56440002, and its registers differ from
+those above only in these points:
+
+- a write of 1 to ``START[0]`` while ``STATUS[0]`` reads 1 and no start is
+  queued is accepted without ``pslverr``, after the same range check, and
+  queues the start
+- ``STATUS[2]`` (queued) reads 1 from that access until the queued layer is
+  sent to the core, and ``STATUS[0]`` reads 1 while a start is queued
+- a write of 1 to ``START[0]`` while a start is queued answers ``pslverr`` and
+  has no effect
+- a write to ``MODE``, ``PW_SHAPE`` or ``DW_SHAPE`` while a start is queued
+  answers ``pslverr`` and has no effect, so the queued layer runs with the
+  shape that was checked when it was queued
+
+The queued layer is sent without any host action, in the first ``pclk`` cycle
+in which a start written by the host would have been accepted, and from then on
+it is a start in flight. The core starts it at most nine ``pclk`` periods and
+five ``clk`` periods after the previous layer's last result word, which is 100
+core cycles at the nominal clocks. Its first result word follows after the
+layer's own pipeline latency, as for a start written by the host.
+
+Done pending, the layer count, ``WORD_COUNT`` and ``irq`` keep their meaning
+for each layer, with two consequences that a host must allow for:
+
+- ``WORD_COUNT`` shows the count of the ended layer only until the queued
+  layer starts, which is at most nine ``pclk`` periods and five ``clk``
+  periods after its last result word, and then the queued layer's count. A
+  host that needs every layer's count counts the words at the result port.
+- a write of 1 to ``IRQ_STATUS`` clears done pending for every layer that has
+  ended by the time the clear reaches the core, so a clear meant for one layer
+  also clears the done of a short queued layer that ended first. The host
+  reads ``STATUS[31:16]`` after a clear to learn how many layers are done.
+
 Interrupt
 ---------
 
@@ -253,6 +290,9 @@ A reset of ``rst_n`` alone does this:
   on its way are emptied, so the host resends every layer that was not done
 - done pending, the layer count, the word count and ``irq`` are cleared
 - a start or clear in flight is lost
+- in release 1.1, a queued start is lost, whether or not the queue sent it
+  before the APB side saw the reset, and ``STATUS[2]`` reads 0 once core
+  accesses are served again
 - ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE`` keep their values
 - the APB side stays ready and serves every other access, but sees the core
   in reset and answers the core accesses listed under Registers with
@@ -269,6 +309,10 @@ A reset of ``presetn`` alone does this:
   until its release has passed the ``pclk`` synchronizer
 - a start or clear in flight is either completed or lost, and a start that
   answered ``pslverr`` or was cut short never starts a layer
+- in release 1.1, a start that is still queued is lost, and one that the
+  queue has already sent is a start in flight, which completes or is lost.
+  After the release ``STATUS[2]`` reads 0, and ``STATUS[0]`` and
+  ``STATUS[31:16]`` tell whether the layer runs
 - the core runs on, so a running layer completes, its result words are
   delivered and it sets done pending
 
@@ -335,12 +379,23 @@ fixed, or the order is free, as listed here.
      - Core accesses answer ``pslverr`` in the window given under Resets.
        Every other access is served.
    * - a write of 1 to ``START`` while busy or while a start is in flight
-     - ``pslverr``, and no effect.
+     - ``pslverr``, and no effect (release 1.0). In release 1.1 the start is
+       queued, unless one is queued already, which answers ``pslverr`` with no
+       effect.
+   * - a queued start and a write of 1 to ``START`` in the cycle in which the
+       queue sends its start (release 1.1)
+     - The write answers ``pslverr`` and has no effect.
    * - a write of 1 to ``IRQ_STATUS`` while an earlier clear is in flight
      - Merged with the earlier clear, without ``pslverr``.
    * - a clear and the end of a layer in the same core cycle
      - Done pending stays set.
+   * - a clear and the end of a queued layer before the clear reaches the
+       core (release 1.1)
+     - Done pending is cleared for both layers, and ``STATUS[31:16]`` counts
+       both.
    * - writes to ``MODE``, ``PW_SHAPE`` or ``DW_SHAPE`` while a layer runs
-     - Allowed. The layer runs with the copy taken at its start.
+     - Allowed. The layer runs with the copy taken at its start. In release
+       1.1, while a start is queued, they answer ``pslverr`` and have no
+       effect.
    * - the activation and weight streams, and the start of their layer
      - The order is free. Each stream is consumed in order.

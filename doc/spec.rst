@@ -606,6 +606,69 @@ both domains, the register-file clear, the pipelines that the reset flushes and
 the handshake ends, including the three ``pclk`` cycles in which the APB side
 learns that the core is in reset.
 
+Start queue (release 1.1)
+-------------------------
+
+Release 1.0 refuses a start while a layer runs, so the host can write the next
+start only after it has seen the last layer done. Release 1.1 adds a one-deep
+start queue to the APB block and changes nothing else. It is built as a
+functional ECO on the routed release 1.0 top, and its RTL is release 1.0's with
+the patch in ``eco/``. The Varna-DWC interface gives the behaviour at the
+registers.
+
+A write of 1 to ``START[0]`` that passes the range check is handled by the
+engine's state as the APB side sees it, which is busy while the status copy
+shows a layer running or a start is in flight:
+
+- idle and nothing queued: the start is sent at once, as in release 1.0
+- busy and nothing queued: the start is queued, and ``STATUS[2]`` reads 1
+- a start queued: ``pslverr``, with no effect
+
+The queued start is sent, and the queue emptied, in the first ``pclk`` cycle in
+which the engine is no longer busy, which is the first cycle in which a start
+written by the host would have been accepted. The command register is loaded
+from ``MODE``, ``PW_SHAPE`` and ``DW_SHAPE`` when the start is sent, as for a
+start written by the host. To keep the queued layer's shape exactly the one
+that was checked, those three registers are held while a start is queued, and
+a write to any of them answers ``pslverr``. This takes one flop and a few
+gates. Taking a copy at the queuing write instead would have added a second
+47-bit command register.
+
+The queue flop is cleared while the APB side sees the core in reset, which
+covers a reset of either ``rst_n`` or ``presetn``, so a queued start is lost at
+either reset and at both. A start that the queue sent before the APB side saw a
+reset of ``rst_n`` is a start in flight, and is lost as in release 1.0. Done
+pending, the layer count, ``WORD_COUNT`` and ``irq`` keep their per-layer
+meaning, since the core still sees one start per layer. ``STATUS[0]`` reads 1
+while a start is queued, so that a poll never sees the engine idle between two
+queued layers. ``ID`` reads 0x56440002.
+
+The clock crossing is unchanged. The queue only moves the start request to the
+earliest cycle that the start handshake allows, so the handshake and the
+command register keep release 1.0's protocol.
+
+The core's idle time between two queued layers is counted in ``clk`` cycles
+from the edge at which the sequencer drops busy, one edge after the transfer of
+the layer's last result word, to the edge at which it raises busy for the
+queued layer. It is bounded as follows:
+
+- the status copy shows the layer done at most eight ``pclk`` edges later
+  (80 ns, the status lag of the interface)
+- the queue sends the start in the cycle that follows, so the start toggle
+  flips one ``pclk`` edge later (10 ns)
+- the start synchronizer passes the toggle on the second or third ``clk`` edge
+  after that, ``core_start`` is registered one edge later, and busy rises on
+  the next edge, five ``clk`` edges in all
+
+The idle time is therefore at most ``9 Tp / Tc + 5`` cycles, which with
+``Tp`` = 10 ns and ``Tc`` = 941 ps is 100.6, so at most 100 whole cycles. The
+bound follows the clock ratio and holds as 100 only at the nominal clocks. The
+idle time is internal, and the result port sees the queued layer's pipeline
+latency on top of it. The bench's back-to-back run measures the idle time from
+the ports as ``FIGURE layer_gap_cycles`` (the Varna-DWC verification plan
+gives the method), and the ECO's sign-off configuration holds that figure to
+100.
+
 Scan
 ----
 
