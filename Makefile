@@ -165,6 +165,7 @@ clean-tile:
 	rm -rf $(TILE)
 
 -include flow/varna_dwc/varna_dwc.mk
+include eco.mk
 -include ci.mk
 include signoff.mk
 include handoff.mk

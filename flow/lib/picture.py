@@ -10,6 +10,8 @@ cell_lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
     sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 macro_lef_files = [os.path.abspath(path) for path in globals().get("macro_lefs", "").split()]
 wire_layers = globals().get("wires", "").split()
+marked = re.compile(globals().get("mark", "") or "$^")
+window = [float(value) for value in globals().get("window", "").split()]
 
 # READ
 # Only the signal wires are read. The supply grid, pins and obstructions
@@ -49,6 +51,7 @@ macro_layer = layout.layer(101, 0, "MACROS")
 fence_layer = layout.layer(102, 0, "FENCES")
 label_layer = layout.layer(103, 0, "LABELS")
 die_layer = layout.layer(104, 0, "DIE")
+mark_layer = layout.layer(105, 0, "MARKED")
 top.shapes(die_layer).insert(die)
 
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -65,6 +68,14 @@ def label(name, box):
     text.valign = pya.VAlign.VAlignCenter
     top.shapes(label_layer).insert(text)
 
+
+# Instances whose names match the mark pattern, such as the cells of an
+# ECO, are drawn in a colour of their own.
+marked_count = 0
+for inst in top.each_inst():
+    if inst.cell.name in sizes and marked.search(str(inst.property(1))):
+        top.shapes(mark_layer).insert(sizes[inst.cell.name].transformed(inst.dcplx_trans))
+        marked_count += 1
 
 for inst in top.each_inst():
     if inst.cell.name in macros:
@@ -116,10 +127,14 @@ show("CELLS", 0xb0b0b0)
 show("FENCES", 0x1060e0, hollow=True, width=2)
 show("MACROS", 0x202020, hollow=True, width=2)
 show("DIE", 0x202020, hollow=True)
+show("MARKED", 0xd02020)
 show("LABELS", 0x202020)
 view.max_hier_levels = 2
 
+# A window (x0 y0 x1 y1, microns) shows part of the die.
+region = pya.DBox(*window) if window else die
 width = int(image_width)
-height = int(round(width * die.height() / die.width()))
-view.save_image_with_options(image_file, width, height, 0, 3, 0, die, False)
-print(f"wrote {image_file}: {width} x {height} pixels, {len(macros)} macro kinds, wires on {' '.join(wire_layers) or 'no layer'}")
+height = int(round(width * region.height() / region.width()))
+view.save_image_with_options(image_file, width, height, 0, 3, 0, region, False)
+print(f"wrote {image_file}: {width} x {height} pixels, {len(macros)} macro kinds, {marked_count} marked cells, "
+      f"wires on {' '.join(wire_layers) or 'no layer'}")
