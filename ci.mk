@@ -1,10 +1,11 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: the sign-off command's lock, design, bench and mutant
-# checks of the top, the project's own model, unit and tile tests, the tile's
-# flow through placement with its equivalence and floorplan checks, and the
-# early sign-off run of both levels.
+# checks of the top and of the release 1.1 ECO, the project's own model,
+# unit and tile tests, the tile's flow through placement with its
+# equivalence and floorplan checks, and the early sign-off run of both
+# levels.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-bench ci-model ci-unit ci-tile-test ci-tile-flow ci-tile-early ci-top-early
+CI_STEPS := ci-bench ci-eco1-bench ci-model ci-unit ci-eco1-unit ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -21,11 +22,18 @@ ci:
 ci-bench:
 	signoff run signoff/varna_dwc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_top
 
+# The release 1.1 ECO's checks on the patched RTL and bench
+ci-eco1-bench: $(ECO1_SRC)/.patched
+	signoff run signoff/varna_dwc_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco1
+
 ci-model:
 	python3 model/check_schedule.py
 
 ci-unit:
 	BUILD_DIR=$(CI_OUT)/unit tests/unit/run_apb_cdc.sh
+
+ci-eco1-unit: $(ECO1_SRC)/.patched
+	BUILD_DIR=$(abspath $(CI_OUT))/eco1_unit $(ECO1_SRC)/tests/unit/run_apb_cdc.sh
 
 ci-tile-test:
 	BUILD_DIR=$(CI_OUT)/tile_test tests/tile/run.sh

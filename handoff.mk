@@ -6,7 +6,11 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SDC = $(HANDOFF)/sdc
 HANDOFF_MODES = func shift
-TOP_VIEWS ?= $(TOP)/views
+
+# The top of the current release, the ECO's (release 1.1). Release 1.0's
+# views come with HANDOFF_TOP=build/varna_dwc.
+HANDOFF_TOP ?= $(ECO1)
+TOP_VIEWS ?= $(HANDOFF_TOP)/views
 
 HANDOFF_FILES = \
     --file dwc_tile gds - $(TILE)/6_final.gds \
@@ -18,13 +22,13 @@ HANDOFF_FILES = \
     --file dwc_tile spef corners=SS,TT,FF $(TILE)/6_final.spef \
     --file dwc_tile sdc mode=func $(HANDOFF_SDC)/dwc_tile.func.sdc \
     --file dwc_tile sdc mode=shift $(HANDOFF_SDC)/dwc_tile.shift.sdc \
-    --file varna_dwc gds - $(TOP)/6_final.gds \
+    --file varna_dwc gds - $(HANDOFF_TOP)/6_final.gds \
     --file varna_dwc lef - $(TOP_VIEWS)/varna_dwc.lef \
     --file varna_dwc liberty corner=SS $(TOP_VIEWS)/varna_dwc_ss.lib \
     --file varna_dwc liberty corner=TT $(TOP_VIEWS)/varna_dwc_tt.lib \
     --file varna_dwc liberty corner=FF $(TOP_VIEWS)/varna_dwc_ff.lib \
-    --file varna_dwc netlist - $(TOP)/6_final.v \
-    --file varna_dwc spef corners=SS,TT,FF $(TOP)/6_final.spef \
+    --file varna_dwc netlist - $(HANDOFF_TOP)/6_final.v \
+    --file varna_dwc spef corners=SS,TT,FF $(HANDOFF_TOP)/6_final.spef \
     --file varna_dwc sdc mode=func $(HANDOFF_SDC)/varna_dwc.func.sdc \
     --file varna_dwc sdc mode=shift $(HANDOFF_SDC)/varna_dwc.shift.sdc
 
@@ -43,13 +47,13 @@ handoff: handoff-read
 # setup and hold slack at each corner, for the whole level and at each port,
 # must be those of the source to 0.1 ps. Both sessions read the kit's clock
 # gates mended, see the script.
-handoff-sdc: $(TILE)/6_final.def $(TILE)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.v \
+handoff-sdc: $(TILE)/6_final.def $(TILE)/6_final.v $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.v \
              $(TILE_VIEWS)/dwc_tile_ss.lib $(TILE_VIEWS)/dwc_tile_ff.lib
 	@rm -f $(HANDOFF)/manifest.json
 	@python3 scripts/handoff_sdc.py liberty --out $(HANDOFF_SDC)/liberty
 	@status=0; \
 	for level in dwc_tile varna_dwc; do \
-	    case $$level in dwc_tile) build=$(TILE) ;; varna_dwc) build=$(TOP) ;; esac; \
+	    case $$level in dwc_tile) build=$(TILE) ;; varna_dwc) build=$(HANDOFF_TOP) ;; esac; \
 	    for mode in $(HANDOFF_MODES); do \
 	        options="--level $$level --mode $$mode --build $$build --original constraints/$$level.$$mode.sdc \
 	            --liberty $(HANDOFF_SDC)/liberty --tile-views $(TILE_VIEWS) --out $(HANDOFF_SDC)"; \
@@ -59,7 +63,7 @@ handoff-sdc: $(TILE)/6_final.def $(TILE)/6_final.v $(TOP)/6_final.def $(TOP)/6_f
 	done; \
 	exit $$status
 
-handoff-pack: handoff-sdc $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef $(TOP)/6_final.gds $(TOP_VIEWS)/varna_dwc.lef
+handoff-pack: handoff-sdc $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef $(HANDOFF_TOP)/6_final.gds $(TOP_VIEWS)/varna_dwc.lef
 	python3 scripts/handoff_manifest.py pack --out $(HANDOFF) $(HANDOFF_FILES) $(HANDOFF_ORIGINS)
 
 # The integrator's read: both levels' abstracts and models at SS and FF in

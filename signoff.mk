@@ -3,10 +3,13 @@
 # any did. A level passes only with the verdict SIGNOFF PASS, not OPEN.
 CHECKS ?= $(BUILD)/checks
 SIGNOFF_OPTIONS ?=
+# The project's own checks read the top from CHECK_TOP.
+CHECK_TOP ?= $(TOP)
 OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew clock-tree
-SIGNOFF_STEPS ?= build-tile build-top signoff-tile signoff-top $(OWN_CHECKS)
+ECO1_OWN_CHECKS := $(addprefix eco1-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
+SIGNOFF_STEPS ?= build-tile build-top build-eco1 signoff-tile signoff-top signoff-eco1 $(OWN_CHECKS) $(ECO1_OWN_CHECKS)
 
-.PHONY: signoff build-tile build-top signoff-tile signoff-top $(OWN_CHECKS)
+.PHONY: signoff build-tile build-top build-eco1 signoff-tile signoff-top signoff-eco1 pin-order $(OWN_CHECKS) $(ECO1_OWN_CHECKS)
 signoff:
 	@mkdir -p $(CHECKS)
 	@summary=""; failed=0; \
@@ -14,7 +17,7 @@ signoff:
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then verdict=PASS; \
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	    summary="$$summary$$(printf '%-14s %s' $$step $$verdict)\n"; \
+	    summary="$$summary$$(printf '%-18s %s' $$step $$verdict)\n"; \
 	done; \
 	printf "== summary\n%b" "$$summary"; \
 	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - failed )) passed, $$failed failed"; \
@@ -22,6 +25,7 @@ signoff:
 
 build-tile: tile-final tile-views
 build-top: top-final top-views
+build-eco1: eco1-src eco1-synth eco1-final eco1-views
 
 # $(call signoff_level,NAME): the whole sign-off run of one level, whose own
 # folder is build/signoff/NAME
@@ -39,6 +43,19 @@ signoff-tile:
 signoff-top:
 	$(call signoff_level,varna_dwc)
 
+signoff-eco1:
+	$(call signoff_level,varna_dwc_eco1)
+
+# The project's own checks of the ECO top are the top's, run on the ECO's
+# build folder and patched RTL. The register-file report is the tile's.
+$(ECO1_OWN_CHECKS): eco1-%:
+	@$(MAKE) --no-print-directory $* CHECK_TOP=$(ECO1) CHECKS=$(CHECKS)/eco1 DESIGN_JSON=eco/varna_dwc_eco1.json
+
+# PIN ORDER
+# The routed top's south-edge pins against the pin table.
+pin-order:
+	python3 scripts/check_pin_order.py $(CHECK_TOP)/6_final.def
+
 # FLAT TIMING
 # Both levels' netlists and parasitics in one timer session a corner, the
 # two corners side by side.
@@ -47,7 +64,7 @@ flat-timing:
 	@pids=""; \
 	for corner in SS FF; do \
 	    CHECK_CORNER=$$corner CHECK_SDC=$(TOP_SDC) \
-	    CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_TOP_SPEF=$(TOP)/6_final.spef \
+	    CHECK_TOP_NETLIST=$(CHECK_TOP)/6_final.v CHECK_TOP_SPEF=$(CHECK_TOP)/6_final.spef \
 	    CHECK_TILE_NETLIST=$(TILE)/6_final.v CHECK_TILE_SPEF=$(TILE)/6_final.spef \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \
@@ -75,7 +92,7 @@ scan-sim:
 	python3 scripts/scan_sim.py --top dwc_tile --netlist $(TILE)/6_final.v \
 	    --clock clk --hold scan_en=1 --hold rst_n=1 \
 	    --simulate '$(call simulate_netlist,{files},{top},1,{log})' --out $(CHECKS)/scan_tile || status=1; \
-	python3 scripts/scan_sim.py --top varna_dwc --netlist $(TOP)/6_final.v --netlist $(TILE)/6_final.v \
+	python3 scripts/scan_sim.py --top varna_dwc --netlist $(CHECK_TOP)/6_final.v --netlist $(TILE)/6_final.v \
 	    $(foreach sram,$(SCAN_SRAMS),--model tb/models/$(sram).v --lef $(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
 	    --clock clk --clock pclk --hold scan_en=1 --hold rst_n=1 --hold presetn=1 \
 	    --simulate '$(call simulate_netlist,{files},{top},1,{log})' --out $(CHECKS)/scan_top || status=1; \
@@ -89,7 +106,7 @@ reset-x-sim:
 check-targets:
 	@status=0; \
 	python3 scripts/check_targets.py --level dwc_tile --def $(TILE)/6_final.def || status=1; \
-	python3 scripts/check_targets.py --level varna_dwc --def $(TOP)/6_final.def \
+	python3 scripts/check_targets.py --level varna_dwc --def $(CHECK_TOP)/6_final.def \
 	    --lef $(TILE_VIEWS)/dwc_tile.lef || status=1; \
 	exit $$status
 
@@ -98,11 +115,11 @@ check-targets:
 clock-slew:
 	python3 scripts/clock_slew.py \
 	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef \
-	    --varna-dwc-netlist $(TOP)/6_final.v --varna-dwc-spef $(TOP)/6_final.spef \
+	    --varna-dwc-netlist $(CHECK_TOP)/6_final.v --varna-dwc-spef $(CHECK_TOP)/6_final.spef \
 	    --out $(CHECKS)/clock_slew
 
 clock-tree:
 	python3 scripts/clock_tree.py \
 	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef --dwc-tile-sdc $(TILE_SDC) \
-	    --varna-dwc-netlist $(TOP)/6_final.v --varna-dwc-spef $(TOP)/6_final.spef --varna-dwc-sdc $(TOP_SDC) \
+	    --varna-dwc-netlist $(CHECK_TOP)/6_final.v --varna-dwc-spef $(CHECK_TOP)/6_final.spef --varna-dwc-sdc $(TOP_SDC) \
 	    --out $(CHECKS)/clock_tree

@@ -17,10 +17,11 @@ fail() {
 [ -n "$cell_models" ] || fail "no sequential cell models in the kit"
 
 # FILE LIST
-# The RTL as the sign-off command reads it, the SRAM models and the kit's
-# model of the clock-gate cell.
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-  fail "design.json has no file list"
+# The RTL as the sign-off command reads it (DESIGN_JSON, else design.json),
+# the SRAM models and the kit's model of the clock-gate cell.
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "$design has no file list"
 {
   echo "$rtl"
   ls tb/models/*.v
