@@ -373,3 +373,153 @@ Other gaps:
   the abstract still covers those pins with obstruction.
 - Flat hold at FF has 7.2 ps in hand (``act_data[13]``), hold at the top's
   ports 10.3 ps and the tile's hold 10.6 ps (run clean-2).
+
+Release 1.1 start queue
+-----------------------
+
+Release 1.1 adds the start queue of the Varna-DWC interface, section Start
+queue (release 1.1). Its bench and unit test are release 1.0's with the patch
+``eco/start_queue_bench.patch``, which is applied to a copy of the sources after
+the RTL patch of the same folder. The runs of release 1.1 are the ``plusargs``
+of ``eco/varna_dwc_eco1.json``, which names that copy. Every run reads ``ID`` as
+0x56440002 and checks ``STATUS[2]`` at 0 after every layer and in every idle
+check.
+
+The earlier runs change where the queue changes the outcome or where a queued
+start fits their subject:
+
+- ``apb`` queues the second START of its sweep 0 to 14 ``pclk`` cycles after the
+  first, refuses a third, and refuses a start with a bad shape while busy. A
+  START while a layer waits for its beats is queued, and a further START and
+  writes to ``MODE``, ``PW_SHAPE`` and ``DW_SHAPE`` are then refused and leave
+  the registers unchanged.
+- ``reset_core`` resets ``rst_n`` with a start queued in a pointwise and a
+  depthwise layer under stalls, and at eight points from 0 to about 140 ns
+  after the last word of the running layer, before and after the queue sends
+  its start. The first-access test after ``rst_n`` starts with a start queued.
+- ``reset_apb`` resets ``presetn`` with a start queued in mid-traffic, once with
+  ``STATUS`` and once with START as the first access in the first ready cycle.
+  The START queues a new start behind the running layer. The test of both resets
+  with the next access waiting at the release starts with a start queued. The
+  run also asserts ``presetn`` at 30 points from 40 ns before to 125 ns after
+  the last word of a layer with a start queued behind it, and follows the
+  outcome that the first ``STATUS`` read after the release shows. A queued layer
+  that runs must deliver every word right and be counted, a lost one must
+  deliver no word and leave the count, and the start must be lost when
+  ``presetn`` comes before the last word and run when it comes more than nine
+  ``pclk`` and five ``clk`` periods after it.
+- The release rounds of ``apb`` and every reset run queue a start behind the
+  layer of each round with ``STATUS`` waiting, which is every second round.
+  Every fourth round runs both layers, and in the other rounds with a queued
+  start ``rst_n`` cuts the running layer and drops that start.
+
+After every reset with a start queued the runs check that ``STATUS`` reads 0
+(``presetn`` alone: ``STATUS[2]`` at 0 in the first ready cycle), that no layer
+runs from the lost start, and that the next layer is right in every word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``+test=queue +seed=11``
+     - Refusals while a start waits behind a layer that waits for its beats.
+       Pointwise, depthwise and mixed chains of four, four and seven layers,
+       each queued while the one before runs, with every word checked,
+       ``STATUS[0]`` at 1 in every read between the layers, and ``irq`` at the
+       first layer's end. A chain of six layers under input gaps and result
+       stalls. Twelve rounds of
+       START writes back to back across the end of a layer with a start queued.
+       Prints ``FIGURE layer_gap_cycles``.
+       Then 31 pairs of a layer of three sets of 64 pixels and a short layer
+       queued behind it, with the interrupt clear written 0 to 30 ``pclk``
+       cycles after the first layer's ``irq``. After the second layer
+       ``STATUS[31:16]`` must count both, done pending and ``irq`` must agree
+       and follow the order of the clear and that layer's end wherever the end
+       lies more than one cycle before or seven cycles after the write, and
+       the ``WORD_COUNT`` read before the clear must show a count that one of
+       the two layers held within 80 ns of the read.
+
+The core's idle time between two queued layers is counted from the fall of
+busy to its rise, as the Varna-DWC specification defines it, and the bench
+cannot see busy. It takes the gap on the result port from the last word of a
+layer to the first word of the queued one and subtracts the queued layer's
+latency from busy to its first word. That latency is measured on a layer of
+the same shape that the host starts from idle, with its streams taken as far
+as the rings allow and ``res_ready`` high, as in the chains. Busy rises on the
+fourth or fifth ``clk`` edge after the ``pclk`` edge that ends the START write,
+and the bench assumes the fifth. The latency is therefore never overstated,
+and the idle time never understated. Each of the six shapes is measured twice
+after different layers, and the shorter latency is used. The run prints the
+largest idle time of its 12 queued transitions and fails above 100 cycles.
+
+We checked the method once on a copy of the bench that also read the
+sequencer's busy inside the design, which the sign-off bench may not do. At
+seeds 3, 8 and 11 every measured idle time equalled the true one or exceeded it
+by one cycle.
+
+In the rounds across the end of a layer, each START that ends before the
+layer's last word must be refused, and the first one accepted must end within
+140 ns of that word and queue a third layer. Which write meets the cycle that
+sends the queued start cannot be seen at the ports. The run therefore holds
+every accepted start to exactly one layer and every refused one to none.
+
+The unit test follows release 1.1 too. A START at the end of the previous
+start handshake is queued and a second one refused, a START in flight is
+queued with its own snapshot, and a START waiting behind the layer that runs
+on through ``presetn`` is queued. Its queue case runs 24 layers behind a
+queued start with the refusals above and ``STATUS[0]`` at 1 in every read, and
+measures the idle time on the core model's busy. It also writes START back to
+back across the send and requires the write whose access phase meets the
+queue's ``start_req`` to answer ``pslverr``. Then it resets ``rst_n``,
+``presetn`` and both at 17 points from the queuing to the end of the queued
+layer, with the first access after each reset checked.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the patched copy. The sign-off command ran only its
+design and bench checks, on a scratch configuration that includes the locked
+limits and names a copy of the ECO's design file pointing at that copy. The
+ECO's own sign-off configuration was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - check
+     - result
+     - run
+   * - design, bench (twelve runs)
+     - all pass, 10.1 s of RTL simulation
+     - sign-off ``--only design,bench``
+   * - ``layer_gap_cycles``
+     - 95 (at most 100)
+     - bench ``queue``
+   * - ``layer_gap_cycles`` at seeds 1 to 10, 12 and 13
+     - 85 to 97, every run passes
+     - bench ``queue``, other seeds
+   * - unit test
+     - about 916,000 checks at each of three seeds, none failed, worst idle
+       time 93 to 95 cycles, 12 to 15 START writes in a send cycle
+     - ``tests/unit/run_apb_cdc.sh``
+
+Coverage, mutants, the gate-level runs, the tile-level test and the schedule
+check were not run for release 1.1. We planted eight changes in the queue
+logic by hand and ran every run and the unit test on each. Six fail the bench
+(a second queued start accepted, shape writes not held, ``STATUS[2]`` at 0,
+``STATUS[0]`` without the queue, a send while a start is in flight, and a START
+taken in the send cycle). The unit test catches five of them, and its lint
+step the sixth, whose hold signal is then unused. Two are not
+caught: the queue flop kept through ``rst_n``, and kept through ``presetn``
+alone. In the first the queue sends its start at once into the start
+handshake, which the reset holds cleared, so the start is lost as required.
+The second leaves the clear on the APB side's view of the core in reset,
+which ``presetn`` also raises. Neither showed a difference at the ports in
+these runs.
+
+The idle time rests on the queued layer having the latency of its host-started
+twin. The runs vary the layer before each reference, but not the output bank
+that the layer starts in, and a measure above 100 cycles could be one cycle
+above the true idle time.

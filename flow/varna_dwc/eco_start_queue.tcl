@@ -271,6 +271,11 @@ flow_write_final $build_dir/6_final
 foreach kind {max min} {
     if {[worst_slack -$kind] < 0} { error "ECO: negative $kind slack after the ECO, [worst_slack -$kind] ps" }
 }
+
+# The worst setup and hold paths through the ECO's nets, for the record
+set eco_pins [get_pins -of_objects [get_nets ${prefix}*]]
+report_checks -through $eco_pins -path_delay max -digits 1 > $report_dir/eco_paths.txt
+report_checks -through $eco_pins -path_delay min -digits 1 >> $report_dir/eco_paths.txt
 flow_check_top_design $unread_inputs
 flow_report final $report_dir/6_final.txt
 flow_report_clocks $report_dir/6_final
