@@ -15,6 +15,15 @@ run clean-2, which gave SIGNOFF PASS at both levels. The views were then
 handed off and read from that build. A figure comes from run clean-2 or from
 that read unless it names another run.
 
+Release 1.1 adds a one-deep start queue to the APB block by an ECO on the
+routed release 1.0 top (run eco1-1 and the record Release 1.1 start queue
+ECO). It changes the register behaviour that the Varna-DWC interface gives
+in section Start queue, and ``ID`` reads 0x56440002. Its ports, pins,
+outline, placement, clock tree and timing at the ports are those of release
+1.0, so the figures below hold for both releases, apart from the 15 cells of
+the ECO and one more flop in scan chain 8 (164 flops). Release 1.1's views
+have not yet been packed by ``make handoff`` or read as below.
+
 Views
 -----
 
@@ -286,15 +295,17 @@ which keeps both clocks at their functional periods.
    * - seven SRAMs, from their Liberty files
      - 32.5 mW
      - clean-2, estimate
-   * - seven SRAMs, the specification's power for the drop
-     - 29.0 mW
-     - clean-2, estimate
    * - whole macro
-     - 113.1 mW
+     - 84.1 mW
      - clean-2, estimate
 
-The Liberty models carry no power, so the NPU must take these figures from
-this table. Activity comes from a simulation without cell delays, so glitch
+The macro's power counts each SRAM once, by the power of its Liberty file on
+the workload's activity. The sign-off command's own power figure (113.1 mW)
+adds the specification's 29.0 mW for the same seven SRAMs (the Varna-DWC
+specification, section Sizes and margins) to their Liberty power, so it
+counts them twice. The IR drop above was solved with that figure, which
+makes it conservative. The Liberty models carry no power, so the NPU must
+take these figures from this table. Activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 Clocks
@@ -618,7 +629,8 @@ into or out of an SRAM has at least 195.2 ps of setup slack at SS, so it
 does not come from a path through an SRAM. These figures
 rest on the typical-only views:
 
-- the SRAMs' 61.5 mW of the power table and the drop at the input-row banks
+- the SRAMs' 32.5 mW of the power table, and the drop at the input-row
+  banks, which counts them at 61.5 mW
 - every slack into or out of an SRAM, at sign-off of run clean-2 at least
   +195.2 ps of setup at SS into the write data of ``u_kbuf``, +577.1 ps of
   setup at SS out of ``u_act_bank0`` and +10.5 ps of hold at FF into the
@@ -658,9 +670,12 @@ Open items and known weaknesses
 - The top model's area attribute (23,485 um2) is the area of its
   cells, SRAMs and the tiles' cells, not the outline. The outline is the
   LEF's size.
-- The SRAM power counts both the Liberty files and the specification's
-  figures, which may count the same power twice, so the total is an upper
-  estimate.
+- The sign-off power and the IR drop count the SRAMs twice, by their Liberty
+  files and by the specification's figures (see Power), so the drop is an
+  upper estimate.
+- Neither level has spare cells. A change of the logic therefore needs new
+  cells in free sites and new masks in all layers, as the start queue of
+  release 1.1 did, and no change can be made in the metal layers alone.
 - The top's hold margin at the ports is 10.3 ps at sign-off (FF,
   ``pwdata[17]``) and 7.2 ps in flat timing (FF, ``act_data[13]``), see
   Port budgets.

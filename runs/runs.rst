@@ -183,8 +183,30 @@ made the run.
      - 0
      - 1,912 tile, 3,646 top
      - fcfdca2
+   * - eco1-1
+     - release 1.1 ECO top on the working build, start queue added to the
+       routed release 1.0 top
+     - GDS, full sign-off of the ECO configuration, all checks but levels
+       and record
+     - +94.8 top
+     - 0
+     - +10.3 top
+     - 0
+     - 0
+     - 3,648 top
+     - f39ab35
+   * - eco1-2
+     - the same, after the tile's own run, with ``--record``
+     - full sign-off of the ECO configuration, figures recorded
+     - see Release 1.1 start queue ECO
+     - 0
+     - see the record
+     - 0
+     - 0
+     - 3,648 top
+     - 418e9b1
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
-tile-backend-F to clean-2) and Release 1.0, each in a file of its own in
-this folder.
+tile-backend-F to clean-2), Release 1.0 and Release 1.1 start queue ECO
+(runs eco1-1 and eco1-2), each in a file of its own in this folder.

@@ -47,6 +47,10 @@ build gave the same verdicts at the release bars.
 
 ## Status
 
+Release 1.1 adds a one-deep start queue to the APB block as a functional ECO
+on the routed release 1.0 top (below). Its sign-off rests on the working
+build, not yet on a clean checkout.
+
 Both levels are signed off from a clean checkout. `make signoff` passed all
 11 steps on a clone of commit fcfdca2 with no build folder (run clean-2),
 with SIGNOFF PASS for `dwc_tile` and `varna_dwc` and every one of the
@@ -66,8 +70,16 @@ Closed:
   found in the top of run clean-1. The deck passes the top of run clean-2 at
   both draws.
 - Release 1.0, below.
+- The release 1.1 start queue: specification, review (DR-15 to DR-19), RTL
+  and bench patches in `eco/`, the ECO stage on the routed release 1.0 top,
+  and `signoff/varna_dwc_eco1.toml`, which passed every check on the working
+  build (runs eco1-1 and eco1-2 in `runs/`).
 
 Open:
+
+- Release 1.1 is not yet signed off from a clean checkout: `make signoff`
+  with the ECO steps has not run on a clone, and neither have `signoff run
+  --release` on the ECO configuration nor `make handoff` with the ECO top.
 
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
@@ -108,6 +120,21 @@ applicable. In the working checkout `signoff lock` gives LOCK PASS.
 - Nothing in the sign-off command's verdicts is open at release. The
   weaknesses listed in the Varna-DWC verification plan stand.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with a one-deep start queue (the Varna-DWC
+interface, section Start queue). `ID` reads 0x56440002. A start written
+while a layer runs is queued and sent when the engine is free, and the core
+is idle for at most 100 cycles between two queued layers (95 measured by the
+bench's `queue` run). The change is an ECO on the routed release 1.0 top: 15
+cells added, none removed, resized or moved, 38 nets routed again, with
+ports, pins, outline, placement, the clock tree and the layers from V6 up
+frozen. Its files are those of the commit that records run eco1-2 in
+`runs/`. On the working build the ECO top kept release 1.0's timing (setup
++94.8 ps at SS, hold +10.3 ps at FF, flat +46.2 / +7.2 ps) and every check of
+its configuration and of the project passed. The record is Release 1.1
+start queue ECO in `runs/`, with the picture `runs/eco1.png`.
+
 ## Use
 
 The test command of the repository is
@@ -115,15 +142,18 @@ The test command of the repository is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of the top, the schedule check of the model, the APB and crossing unit test, the
+of the top and of the release 1.1 ECO (on the patched copy), the schedule check
+of the model, the APB and crossing unit test of both releases, the
 tile-level test, the tile's flow through placement with its equivalence and
 floorplan checks, and the early sign-off run of both levels. `.ci/run` calls
 it.
 
-`make signoff` builds both levels to GDS and views, runs the sign-off command
-on each and then the project's own checks. It runs outside the landing
+`make signoff` builds both levels to GDS and views and the release 1.1 ECO
+top, runs the sign-off command on each and then the project's own checks, on
+the ECO top too. It runs outside the landing
 checks (`SIGNOFF_OPTIONS=--release` gives the release bars). `make handoff`
-builds the hand-off folder `build/handoff` with its manifest and reads the
+builds the hand-off folder `build/handoff` of the tile and the release 1.1
+top (`HANDOFF_TOP=build/varna_dwc` gives release 1.0's) with its manifest and reads the
 views as the NPU would. Other targets: `make tile-final` and `make top-final`
 build each level, `make pictures` draws the layout pictures, and
 `python3 model/gen_cases.py` regenerates the testbench cases. `build/` may be
@@ -149,5 +179,6 @@ equivalence tools and their command lines are described in the README of
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | release 1.1 patches, the ECO's gates and its design description |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
