@@ -70,12 +70,7 @@ $(ECO1)/.stamp/views: $(ECO1)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/view
 	$(call stamp)
 
 $(ECO1)/views/varna_dwc.lef: $(ECO1)/.stamp/views
-	@mkdir -p $(ECO1)/views
-	@sed '/set_driving_cell/d' $(TOP_SDC) > $(ECO1)/views/varna_dwc.views.sdc
-	$(call timed,$(ECO1)/logs/7_views_ss.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(ECO1),SS,$(ECO1)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(ECO1)/views/varna_dwc.lef --def $(ECO1)/6_final.def --out $(ECO1)/views/varna_dwc.lef > $(ECO1)/logs/7_abstract_pins.log
-	$(call timed,$(ECO1)/logs/7_views_tt.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(ECO1),TT,$(ECO1)/logs/7_views_tt.log))
-	$(call timed,$(ECO1)/logs/7_views_ff.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(ECO1),FF,$(ECO1)/logs/7_views_ff.log))
+	$(call top_views,$(ECO1))
 
 eco1-signoff: $(ECO1)/6_final.gds $(ECO1)/1_synth.v $(ECO1_SRC)/.patched
 	@mkdir -p $(ECO1)/logs

@@ -97,13 +97,18 @@ top-views: $(TOP)/views/varna_dwc.lef
 $(TOP)/.stamp/views: $(TOP)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.tcl flow/lib/abstract_pins.py $(TOP_FLOW_LIB) $(TOP_SDC) FORCE
 	$(call stamp)
 
+# $(call top_views,BUILD_DIR): the views of the routed top in that folder
+define top_views
+	@mkdir -p $(1)/views
+	@sed '/set_driving_cell/d' $(TOP_SDC) > $(1)/views/varna_dwc.views.sdc
+	$(call timed,$(1)/logs/7_views_ss.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
+	python3 flow/lib/abstract_pins.py $(1)/views/varna_dwc.lef --def $(1)/6_final.def --out $(1)/views/varna_dwc.lef > $(1)/logs/7_abstract_pins.log
+	$(call timed,$(1)/logs/7_views_tt.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
+	$(call timed,$(1)/logs/7_views_ff.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
+endef
+
 $(TOP)/views/varna_dwc.lef: $(TOP)/.stamp/views
-	@mkdir -p $(TOP)/views
-	@sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP)/views/varna_dwc.views.sdc
-	$(call timed,$(TOP)/logs/7_views_ss.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),SS,$(TOP)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(TOP)/views/varna_dwc.lef --def $(TOP)/6_final.def --out $(TOP)/views/varna_dwc.lef > $(TOP)/logs/7_abstract_pins.log
-	$(call timed,$(TOP)/logs/7_views_tt.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),TT,$(TOP)/logs/7_views_tt.log))
-	$(call timed,$(TOP)/logs/7_views_ff.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(TOP),FF,$(TOP)/logs/7_views_ff.log))
+	$(call top_views,$(TOP))
 
 # The whole sign-off of the routed top. It writes build/signoff/varna_dwc
 # and needs the tile's own run beside it. SIGNOFF_JOBS bounds its cores.
