@@ -28,3 +28,19 @@ varna_dwc,setup_slack_ns,0.094813
 varna_dwc,synth_cells,15090
 varna_dwc,timed_endpoints,31844
 varna_dwc,wire_length_um,226247
+varna_dwc_eco1,bench_dw_cycles_per_output,8.9288
+varna_dwc_eco1,bench_layer_gap_cycles,95
+varna_dwc_eco1,bench_pw_macs_per_cycle,128
+varna_dwc_eco1,cell_area_um2,3647.52
+varna_dwc_eco1,core_area_um2,73448.2
+varna_dwc_eco1,die_area_um2,74157.5
+varna_dwc_eco1,excepted_endpoints,760
+varna_dwc_eco1,exceptions,13
+varna_dwc_eco1,hold_slack_ns,0.010348
+varna_dwc_eco1,max_delays_ns,0.941
+varna_dwc_eco1,period_ns,0.941
+varna_dwc_eco1,power_mw,113.128
+varna_dwc_eco1,setup_slack_ns,0.094813
+varna_dwc_eco1,synth_cells,15073
+varna_dwc_eco1,timed_endpoints,31849
+varna_dwc_eco1,wire_length_um,226342
