@@ -21,8 +21,10 @@ ECO). It changes the register behaviour that the Varna-DWC interface gives
 in section Start queue, and ``ID`` reads 0x56440002. Its ports, pins,
 outline, placement, clock tree and timing at the ports are those of release
 1.0, so the figures below hold for both releases, apart from the 15 cells of
-the ECO and one more flop in scan chain 8 (164 flops). Release 1.1's views
-have not yet been packed by ``make handoff`` or read as below.
+the ECO and one more flop in scan chain 8 (164 flops). ``make handoff`` now
+packs the release 1.1 top. Its views were packed and read as below on the
+working build (25 of 25 checks, record Release 1.1 start queue ECO), and
+its sign-off power is 113.1 mW as for release 1.0 (run eco1-2).
 
 Views
 -----

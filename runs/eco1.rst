@@ -77,8 +77,14 @@ Sign-off
 Run eco1-1 ran the whole configuration on the working build. Every check
 passed but two: levels, since the tile's own run in that build folder had
 judged an earlier GDS, and record, since ``runs/signoff.csv`` had no row for
-the new configuration yet. After the tile's run, run eco1-2 recorded the
-figures with ``--record``. The project's own checks on the ECO top (flat
+the new configuration yet. After the tile's run (SIGNOFF PASS, 28 checks),
+run eco1-2 recorded the figures with ``--record`` and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+    figures: bench_pw_macs_per_cycle=128 bench_dw_cycles_per_output=8.9288 bench_layer_gap_cycles=95 synth_cells=15073 die_area_um2=74157 core_area_um2=73448 cell_area_um2=3647.5 power_mw=113.13 setup_slack_ns=0.094813 hold_slack_ns=0.010348
+    SIGNOFF PASS varna_dwc_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+ The project's own checks on the ECO top (flat
 timing, scan shift, four-state reset, targets, clock slew, tree bounds and
 pin order) passed in the same build:
 
@@ -104,9 +110,22 @@ AND5, an OR2, two AO21, an AO32, an AO332 and an OA211). The queue flop's
 clock and scan pins would have needed a ``pclk`` leaf and a chain-8 flop
 within reach of the spare flop.
 
+Hand-off views
+--------------
+
+``make handoff`` packed the tile and the ECO top (18 files) on the working
+build at commit 99d3435, with no uncommitted change. Each written SDC gave
+its source's worst slacks to 0.001 ps, and the integrator's read passed:
+
+.. code-block:: text
+
+    handoff_read: 25 passed, 0 failed
+    handoff_manifest: 18 passed, 0 failed, commit 99d3435be52a
+
 Not done
 --------
 
 The sign-off of release 1.1 rests on the working build (runs eco1-1 and
-eco1-2), not on a clean checkout, since no clean-checkout ``make signoff``
-with the ECO was run in time.
+eco1-2). ``signoff run --release`` was not run on the ECO configuration, and
+a clean-checkout ``make signoff`` with the ECO steps had not finished when
+this record was written.

@@ -78,8 +78,8 @@ Closed:
 Open:
 
 - Release 1.1 is not yet signed off from a clean checkout: `make signoff`
-  with the ECO steps has not run on a clone, and neither have `signoff run
-  --release` on the ECO configuration nor `make handoff` with the ECO top.
+  with the ECO steps has not finished on a clone, and `signoff run
+  --release` has not run on the ECO configuration.
 
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
@@ -131,8 +131,9 @@ cells added, none removed, resized or moved, 38 nets routed again, with
 ports, pins, outline, placement, the clock tree and the layers from V6 up
 frozen. Its files are those of the commit that records run eco1-2 in
 `runs/`. On the working build the ECO top kept release 1.0's timing (setup
-+94.8 ps at SS, hold +10.3 ps at FF, flat +46.2 / +7.2 ps) and every check of
-its configuration and of the project passed. The record is Release 1.1
++94.8 ps at SS, hold +10.3 ps at FF, flat +46.2 / +7.2 ps), gave SIGNOFF PASS
+with 30 checks (run eco1-2) and passed every one of the project's own
+checks, and `make handoff` packed and read its views (25 of 25). The record is Release 1.1
 start queue ECO in `runs/`, with the picture `runs/eco1.png`.
 
 ## Use
