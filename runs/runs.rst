@@ -205,8 +205,18 @@ made the run.
      - 0
      - 3,648 top
      - 418e9b1
+   * - clean-3
+     - tile, release 1.0 top and release 1.1 ECO top, clean checkout
+     - GDS, full sign-off PASS of all three, 20 of 20 steps
+     - +47.7 tile, +94.8 top, +94.8 ECO top
+     - 0
+     - +10.6 tile, +10.3 top, +10.3 ECO top
+     - 0
+     - 0
+     - 1,912 tile, 3,646 top, 3,648 ECO top
+     - e77e141
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
 tile-backend-F to clean-2), Release 1.0 and Release 1.1 start queue ECO
-(runs eco1-1 and eco1-2), each in a file of its own in this folder.
+(runs eco1-1, eco1-2 and clean-3), each in a file of its own in this folder.

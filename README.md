@@ -48,8 +48,10 @@ build gave the same verdicts at the release bars.
 ## Status
 
 Release 1.1 adds a one-deep start queue to the APB block as a functional ECO
-on the routed release 1.0 top (below). Its sign-off rests on the working
-build, not yet on a clean checkout.
+on the routed release 1.0 top (below). A clean checkout of commit e77e141
+passed all 20 steps of `make signoff` in 48 minutes (run clean-3), with
+SIGNOFF PASS for `dwc_tile`, `varna_dwc` and `varna_dwc_eco1` and every one
+of the project's own checks on both tops.
 
 Both levels are signed off from a clean checkout. `make signoff` passed all
 11 steps on a clone of commit fcfdca2 with no build folder (run clean-2),
@@ -77,9 +79,6 @@ Closed:
 
 Open:
 
-- Release 1.1 is not yet signed off from a clean checkout: `make signoff`
-  with the ECO steps has not finished on a clone, and `signoff run
-  --release` has not run on the ECO configuration.
 
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
@@ -129,11 +128,14 @@ is idle for at most 100 cycles between two queued layers (95 measured by the
 bench's `queue` run). The change is an ECO on the routed release 1.0 top: 15
 cells added, none removed, resized or moved, 38 nets routed again, with
 ports, pins, outline, placement, the clock tree and the layers from V6 up
-frozen. Its files are those of the commit that records run eco1-2 in
-`runs/`. On the working build the ECO top kept release 1.0's timing (setup
-+94.8 ps at SS, hold +10.3 ps at FF, flat +46.2 / +7.2 ps), gave SIGNOFF PASS
-with 30 checks (run eco1-2) and passed every one of the project's own
-checks, and `make handoff` packed and read its views (25 of 25). The record is Release 1.1
+frozen. Release 1.1 is built from the files of commit e77e141. Run clean-3 built
+all three configurations from a clean checkout of that commit and signed
+them off in one `make signoff` run: `varna_dwc_eco1` SIGNOFF PASS with 30
+checks, its goal met (95 of at most 100 idle cycles), the ECO top at
+release 1.0's timing (setup +94.8 ps at SS, hold +10.3 ps at FF, flat
++46.2 / +7.2 ps), and the project's own checks on it passed. `make handoff`
+packed and read the tile and the ECO top (25 of 25) on the working build at
+commit 99d3435, to which e77e141 adds only the recorded figures. The record is Release 1.1
 start queue ECO in `runs/`, with the picture `runs/eco1.png`.
 
 ## Use
