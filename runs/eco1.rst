@@ -138,3 +138,11 @@ figures equal those of run eco1-2:
 
 The lock check is not applicable in a clone outside the project's
 workplace. In the working checkout it passed in runs eco1-1 and eco1-2.
+After the run, ``signoff run --release`` on the same build, one
+configuration at a time, gave the same verdicts at the release bars:
+
+.. code-block:: text
+
+    SIGNOFF PASS dwc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS varna_dwc_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults

@@ -131,7 +131,8 @@ ports, pins, outline, placement, the clock tree and the layers from V6 up
 frozen. Release 1.1 is built from the files of commit e77e141. Run clean-3 built
 all three configurations from a clean checkout of that commit and signed
 them off in one `make signoff` run: `varna_dwc_eco1` SIGNOFF PASS with 30
-checks, its goal met (95 of at most 100 idle cycles), the ECO top at
+checks (also at the release bars, `signoff run --release`, as were the tile
+and the release 1.0 top), its goal met (95 of at most 100 idle cycles), the ECO top at
 release 1.0's timing (setup +94.8 ps at SS, hold +10.3 ps at FF, flat
 +46.2 / +7.2 ps), and the project's own checks on it passed. `make handoff`
 packed and read the tile and the ECO top (25 of 25) on the working build at
