@@ -1,11 +1,11 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: the sign-off command's lock, design, bench and mutant
-# checks of the top and of the release 1.1 ECO, the project's own model,
-# unit and tile tests, the tile's flow through placement with its
-# equivalence and floorplan checks, and the early sign-off run of both
-# levels.
+# checks of the top and of the release 1.1 ECO, the proof of its queue clear,
+# the project's own model, unit and tile tests, the tile's flow through
+# placement with its equivalence and floorplan checks, and the early
+# sign-off run of both levels.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-bench ci-eco1-bench ci-model ci-unit ci-eco1-unit ci-tile-test ci-tile-flow ci-tile-early ci-top-early
+CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-model ci-unit ci-eco1-unit ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -25,6 +25,8 @@ ci-bench:
 # The release 1.1 ECO's checks on the patched RTL and bench
 ci-eco1-bench: $(ECO1_SRC)/.patched
 	signoff run signoff/varna_dwc_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco1
+
+ci-eco1-queue-proof: eco1-queue-proof
 
 ci-model:
 	python3 model/check_schedule.py

@@ -511,15 +511,100 @@ logic by hand and ran every run and the unit test on each. Six fail the bench
 (a second queued start accepted, shape writes not held, ``STATUS[2]`` at 0,
 ``STATUS[0]`` without the queue, a send while a start is in flight, and a START
 taken in the send cycle). The unit test catches five of them, and its lint
-step the sixth, whose hold signal is then unused. Two are not
-caught: the queue flop kept through ``rst_n``, and kept through ``presetn``
-alone. In the first the queue sends its start at once into the start
-handshake, which the reset holds cleared, so the start is lost as required.
-The second leaves the clear on the APB side's view of the core in reset,
-which ``presetn`` also raises. Neither showed a difference at the ports in
-these runs.
+step the sixth, whose hold signal is then unused. The other two change only
+the clear of the queue flop, and these runs did not catch them. The first keeps
+the flop through ``rst_n`` and is now caught by the ``reset_core`` run. The
+second leaves the clear on the APB side's view of the core in reset alone, and
+is proved to give the same ports as the design. Queue clear at reset below
+gives both.
 
 The idle time rests on the queued layer having the latency of its host-started
 twin. The runs vary the layer before each reference, but not the output bank
 that the layer starts in, and a measure above 100 cycles could be one cycle
 above the true idle time.
+
+Queue clear at reset
+~~~~~~~~~~~~~~~~~~~~
+
+The queue flop is cleared by the APB block's own reset and while the APB side
+sees the core in reset. Each of the two changes drops one of these terms, and
+the patches that make them are kept in ``eco/queue_proof`` with two of the six
+changes that the bench catches.
+
+The flop kept through ``rst_n`` can be seen at the ports. When ``rst_n`` falls
+with a start queued, the changed flop keeps the start until the status copy
+shows the engine idle, one or two ``pclk`` cycles later, and only then sends it
+into the start handshake that the reset holds cleared. Over those cycles a write
+to ``MODE``, ``PW_SHAPE`` or ``DW_SHAPE`` answers ``pslverr`` and is dropped.
+The Varna-DWC specification, section Start queue (release 1.1), clears the queue
+while the APB side sees the core in reset. The Varna-DWC interface, section
+Resets, starts that view at the fall of ``rst_n`` and has a reset of ``rst_n``
+alone serve every access other than a core access. The ``reset_core`` run
+therefore has three more rounds:
+
+- a layer runs with a start queued behind it
+- ``rst_n`` falls 0.5 to 4.5 ns into the setup phase of a write to ``MODE``,
+  ``PW_SHAPE`` or ``DW_SHAPE`` (one register a round), so that the access phase
+  is the first ``pclk`` cycle of the reset
+- the write must answer without ``pslverr``, and after the reset the register
+  must read the written value, ``STATUS`` must read 0 and no layer may run
+
+The flop cleared only on the APB side's view of the core in reset cannot be
+told from the design. That view is the inverse of the AND of the two ``pclk``
+copies of the resets, so it is asserted whenever the APB block's own reset is,
+and the two clear conditions are one function. We proved this with SBY and
+``abc pdr`` on a miter of two copies of the APB block, the clock crossing and
+the reset control, one of them with the change. The miter leaves every input
+free, both clocks and both resets included, so edges of the two clocks come in
+any order. Both copies start from one power-up state in which every flop is
+free but equal in the two copies, so no reset is assumed either. Every output
+of the block is compared at every step (``prdata``, ``pready``, ``pslverr``,
+the core's two resets, the command, the start, the interrupt clear and the
+interrupt enable). The rest of the top sees the block only through these
+outputs, so equal outputs give equal ports. The synchronizers are the plain
+two-flop stages, without the simulation's metastability model, and are the
+same in both copies.
+
+The same miter must fail on a change that the bench catches, and it fails on
+``STATUS[2]`` at 0 and on a send while a start is in flight. With these two
+patches the bench fails its ``apb``, ``queue`` and ``reset_core`` runs and some
+of the other reset runs. The miter also fails on the flop kept through
+``rst_n``. That counterexample starts from a power-up state with a start queued
+while the APB side sees the core in reset, and shows ``prdata`` of ``STATUS``
+differing outside an access, so the test above is the case that a host can see.
+``make eco1-queue-proof`` runs all four and fails unless each ends as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - check
+     - result
+     - run
+   * - miter, flop cleared only on the core-in-reset view
+     - proved (PASS), 13 s
+     - ``make eco1-queue-proof``
+   * - miter, flop kept through ``rst_n``
+     - counterexample (FAIL), 2 s
+     - ``make eco1-queue-proof``
+   * - miter, ``STATUS[2]`` at 0, and a send while a start is in flight
+     - counterexample (FAIL), 2 s each
+     - ``make eco1-queue-proof``
+   * - bench, design
+     - all twelve runs pass, ``layer_gap_cycles`` 95
+     - sign-off ``--only design,bench``
+   * - bench, flop kept through ``rst_n``
+     - ``reset_core`` fails, all three writes answer ``pslverr``, the other
+       eleven runs pass
+     - sign-off ``--only bench``
+   * - ``reset_core`` at seeds 21 to 23
+     - design and the core-in-reset change pass, the flop kept through
+       ``rst_n`` fails
+     - bench built by hand in Verilator
+   * - unit test, design
+     - 915,422 to 916,828 checks at seeds 1 to 3, none failed
+     - ``tests/unit/run_apb_cdc.sh``
+
+The unit test was not extended, and neither change was run in it again. The
+proof covers the APB block, the clock crossing and the reset control at RTL,
+and not the routed netlist.

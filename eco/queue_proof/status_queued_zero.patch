@@ -1,0 +1,11 @@
+--- a/rtl/top/dwc_apb_regs.sv
++++ b/rtl/top/dwc_apb_regs.sv
+@@ -195,7 +195,7 @@
+       OFFSET_PW_SHAPE[11:2]:   read_data = {8'd0, sets_q, pixels_q};
+       OFFSET_DW_SHAPE[11:2]:   read_data = {height_q, 10'd0, width_q};
+       OFFSET_IRQ_ENABLE[11:2]: read_data[0] = irq_enable_q;
+-      OFFSET_STATUS[11:2]:     read_data = {status_layers_done, 13'd0, start_queued_q, status_done_pending, engine_busy | start_queued_q};
++      OFFSET_STATUS[11:2]:     read_data = {status_layers_done, 13'd0, 1'b0, status_done_pending, engine_busy | start_queued_q};
+       OFFSET_IRQ_STATUS[11:2]: read_data[0] = status_done_pending;
+       OFFSET_WORD_COUNT[11:2]: read_data = status_word_count;
+       default:                 read_data = '0;
