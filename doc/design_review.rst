@@ -213,3 +213,118 @@ fault. The rows below are what it found.
        from the ports with a method that never reads low.
      - bench ``queue`` (``FIGURE layer_gap_cycles``, goal of the ECO's
        sign-off configuration)
+
+Spare cells (release 1.2)
+-------------------------
+
+The plan of the spare groups (the Varna-DWC specification, section Spare
+cells) got the same review on the routed release 1.2 tile and top, whose
+layouts hold the groups. Five metal-only fixes were worked through it: a new
+bit in an APB register, an off-by-one in a sequencer count, a ready
+qualification in one lane's result slice, a register-file read or write select
+and the sign of a PE product. Slacks come from the layout tool's timer at SS
+on the routed databases with their extracted parasitics. The cost of a fix was
+measured by putting the spare AND2 of a group in series behind the affected
+register and taking the change of slack under the placement wire estimate.
+These trial fixes were not routed or extracted. The APB bit (5 um from its
+group, ``pclk`` flops without a gate), the sequencer counts, the result slices
+of lanes 0 and 7, the write selects and the sign fix of the four diagonal PEs
+fit in metal with the nearest group. The group's size, the counts and shares
+of both levels, the coverage of every cell and the two 5th percentiles
+(106.9 ps and 191.8 ps) were recomputed and agree with the plan. The rows below
+are what the review found. They give the figures of the layouts that were
+reviewed. The plan and both layouts were changed afterwards, as the fix
+column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - Clock leaves rerouted on M2 and M3 to far spare flops break the 60 ps
+       clock-path slew limit. The top's groups in the north channels take
+       leaves whose other registers stand 54 to 104 um away, and 42 clock
+       pins exceed the limit at SS: 18 spare flops (up to 93.8 ps) and 24
+       functional registers (the wave pipes of tiles 3 and 5 and the pipes of
+       bank 1, up to 75.2 ps). The tile has one (``spare_05_SDFHx1_0``,
+       60.6 ps). The release 1.1 top has none, and the stage stops only on a
+       negative slack.
+     - high
+     - Fixed. Leaves are routed again on the clock layers, a leaf takes the
+       flops of one group only, the stage takes the leaf with the fewest sinks
+       near the group, and groups stand only where a register of their clock
+       lies within 28 um. Worst clock-path slew at SS is now 54.4 ps in the
+       tile and 58.8 ps at the top.
+     - ``make signoff`` step eco2-clock-slew (``scripts/clock_slew.py`` on
+       both release 1.2 levels)
+   * - DR-21
+     - The reach model underestimates a detour about twofold beyond 15 um.
+       The read select ``u_rf.read_entry_q[5]`` (59.8 ps) may use
+       ``spare_07`` at 13.5 um by the rule, which allows 14.0 um, but the
+       spare costs 96 ps instead of 58, so the path fails by 36 ps. The sign
+       fix of lane PE (3, 2), at 116.3 ps inside the 95%, costs 117 ps with
+       ``spare_05`` at 15.0 um. At 20 to 28 um the measured costs are 112 to
+       184 ps against 78 to 103 ps from the model, so a path at the 106.9 ps
+       bound fails from about 20 um. The quotient (106.9 - 16) / 3.13 is
+       also 29 um, not 28.
+     - high
+     - Partly fixed. The reach is derived again with a 25 ps loaded gate and
+       the 10th percentile of the functional endpoints (14 um in the tile,
+       65 um at the top), and the specification names the tight paths and
+       requires every fix to be timed on the routed database. A reach from
+       spares inserted, routed and extracted was not measured, so this stays
+       open.
+     - none (open)
+   * - DR-22
+     - Spare flops take the leaf of whatever register is nearest, so two PE
+       groups get another unit's gate. The flops of ``spare_02`` (PE rows 0
+       and 1, columns 0 and 1) and ``spare_08`` are behind the weight-chain
+       gate and clock only with ``wgt_in_valid``. Those of ``spare_05`` (PE
+       rows 2 and 3, columns 2 and 3) are behind the register-file gate,
+       which is closed in pointwise layers. A pointwise PE fix there that
+       needs a state bit has no flop on its row clock. Only ``spare_09`` has
+       ungated flops.
+     - medium
+     - Not changed. Most of the tile's leaves are gated, and a leaf of the
+       unit's own gate is not always near. The specification says that a
+       spare flop runs on its leaf's gate, and the spare report lists the
+       gate of every spare flop, so a fix can pick a group whose flops suit
+       it.
+     - ``make signoff`` step eco2-spare-report (clock table)
+   * - DR-23
+     - Legalization scatters groups, while coverage is measured to the mean
+       of a group. The target of the top's ``spare_15`` lies in the 6 um east
+       gap, and both of its flops stand at (481.6, 47 to 49) um, 50 um from
+       its other cells at (508.4, 98) um. In the tile one flop of
+       ``spare_05`` stands 18 um from its group inside the register-file
+       fence and causes the tile's violation in DR-20. A fix that needs a
+       flop and gates of such a group pays 50 um of detour between them.
+     - medium
+     - Fixed. The nearest fill and decap cells now give up six times the
+       group's area, and the stage fails when a spare lies more than 5 um from
+       its group's centre. The largest spread is 2.8 um.
+     - the ECO stages of both levels
+   * - DR-24
+     - The 5th percentile counts the tile's 2,466 scan-enable pins, which no
+       fix passes. Of its 5,127 functional endpoints 7.4% lie below
+       106.9 ps, and their 5th percentile is 68.3 ps, a reach of 16.7 um by
+       the plan's own model.
+     - low
+     - Fixed with DR-21. The specification states the population (data
+       pins of registers and clock gates and the output ports, 2,669 in the
+       tile) and takes its 10th percentile.
+     - the Varna-DWC specification, section Spare cells
+   * - DR-25
+     - The plan says that no spare is marked dont_touch, but the stage marks
+       the 15 gates of every group in the database and leaves the flops
+       unmarked. A metal change made with the layout tool is refused until
+       the mark is cleared.
+     - low
+     - Fixed in the specification, which states the mark on the gates, its
+       reason, and that a metal-only change clears it on the spares it uses.
+     - the Varna-DWC specification, section Spare cells

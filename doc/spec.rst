@@ -669,6 +669,149 @@ the ports as ``FIGURE layer_gap_cycles`` (the Varna-DWC verification plan
 gives the method), and the ECO's sign-off configuration holds that figure to
 100.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.1 goes to the next all-layer build, and the change after it should
+need new metal masks only. Release 1.2 therefore adds groups of spare cells to
+the routed tile and to the routed release 1.1 top, and changes nothing else.
+Each level has a scripted stage that starts from its routed database, and both
+stages call one procedure of the flow library with their own list of units.
+The release 1.0 and 1.1 databases are still built and signed off unchanged.
+
+Group
+~~~~~
+
+Every group holds the same 17 cells and two tie cells, all RVT like most of
+the logic. The kinds follow the cells that a small fix of this design needs,
+with the start queue of release 1.1 as the worked example (inverters, AND2,
+AND5, OR2, AO21, AO32, AO332, OA211 and a scan flop).
+
+========================  =====  ================================================
+cell                      count  use
+========================  =====  ================================================
+``SDFHx1``                2      a state bit or a retimed signal, like every flop
+``INVx1``                 2      polarity fixes, the commonest fix
+``INVx3``                 1      an inverter that can drive a few loads
+``BUFx2``, ``BUFx4``      1, 1   repeating or splitting a net, hold padding
+``NAND2x1``, ``NOR2x1``   1, 1   gating a signal with either polarity
+``AND2x2``, ``OR2x2``     1, 1   qualifiers and enables
+``XOR2x1``                1      a sign or parity fix, a toggle
+``AO21x1``, ``OA21x2``    1, 1   a mux leg or a set and clear term
+``AO22x1``                1      a two-input mux
+``AND5x1``, ``OR5x1``     1, 1   a decode of a register address or a count
+``TIEHIx1``, ``TIELOx1``  1, 1   the group's own constants
+========================  =====  ================================================
+
+A group takes 8.3 um of row, 2.2 um2. Inputs of the AND-type cells (NAND2,
+AND2, AO21, AO22, AND5) are tied high and all other inputs low, which shares
+the tie load between the two tie cells. Outputs stay open. The flops have
+``D``, ``SI`` and ``SE`` tied low, so they load 0 at every clock edge. No
+spare flop is marked dont_touch (section Clocks and routing).
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+A fix that routes a net through a spare at straight-line distance ``d`` adds
+at most ``2 sqrt(2) d`` of wire, out and back. At 0.173 fF/um, the kit's
+signal wire, driven by an ``INVx1`` at SS (6.4 ps/fF at 20 ps input slew),
+that costs 3.13 ps/um. A loaded two-input gate of the group adds about 25 ps
+at SS. We let a fix reach as far as the setup slack of 90% of a level's
+functional endpoints allows. These are the data pins of the registers and
+clock gates and the output ports, without the scan pins, which no fix passes.
+On the routed release 1.0 tile the 10th percentile of their slack at SS is
+70.1 ps (2,669 endpoints), and on the routed release 1.1 top it is 231.2 ps
+(8,107 endpoints), both from the layout tool's timer with the extracted
+parasitics. That gives a reach of ``(70.1 - 25) / 3.13`` = 14 um in the tile
+and ``(231.2 - 25) / 3.13`` = 65 um at the top.
+
+A fix on a path with less slack than that must use a nearer group, and one on
+the tile's tightest paths (the partial-sum outputs, the register file's read
+selects and the PE sums, down to 35 ps) may fit nowhere. The model is a first
+estimate. Spares put in series on placement wire estimates cost up to twice
+as much beyond 15 um (the Varna-DWC design review, DR-21), so a fix is timed
+on the routed database before its masks are made.
+
+Every standard cell of a level must lie within the reach of a group centre,
+measured in a straight line from the cell's centre to the mean of the group's
+cell centres. The groups must also hold at least 1.5% of the level's
+synthesized cells (158 in the tile, 227 at the top). Coverage sets the count:
+20 groups (340 spare cells) in the tile and 21 (357) at the top.
+
+Placement
+~~~~~~~~~
+
+Groups are placed from queries of the design, not coordinates:
+
+- one group at the centroid of each unit's cells (the table below)
+- further groups where they reach the most cells that are still beyond the
+  reach less 2 um, until none is
+- then groups at the cell farthest from every group, until the share is met
+
+A group after the units stands only where a register of its clock lies
+within 28 um, so that its flops have a leaf nearby. At the top this moves the
+groups that serve the tie cells and repeaters in the channels between the
+tiles down to about 90 um from the south edge.
+
+==========================  ==============================================================
+level                       units
+==========================  ==============================================================
+``dwc_tile``                the register file's write muxes (the drivers of the entries'
+                            data pins) and read muxes (the first cells behind the entries)
+                            as one unit, since their centroids lie 0.2 um apart, the four
+                            PE quadrants of two rows by two columns, and the hop adder
+                            (the first-row logic that ``psum_in_data`` reaches)
+``varna_dwc``               the APB block and the crossing (spare flops on ``pclk``), the
+                            sequencer, the output banks, the kernel buffer, each
+                            input-row bank's wrapper, and the skid slices of each pair
+                            of lanes along the south edge
+==========================  ==============================================================
+
+The fill and decap cells nearest to a group's centre give up six times the
+group's area, which leaves gaps wide enough for the flops. The new cells are
+legalized in those sites with every other cell locked, the stage fails if a
+spare lies more than 5 um from its group's centre, and the rows are filled
+again afterwards.
+
+Clocks and routing
+~~~~~~~~~~~~~~~~~~
+
+The two spare flops of a group share one clock leaf of the group's clock
+(``clk``, or ``pclk`` beside the APB block and the crossing). Of the leaves
+with a register within 10 um of the nearest one, the stage takes the leaf
+with the fewest sinks that no other group has taken, which keeps the added
+load where the slew has room. Where that leaf is behind a clock gate, as in
+most of the tile, the spare flops run on that gate's enable like the
+registers around them. The spare report lists the gate of every spare flop.
+The tree's slew, skew and insertion bounds hold with the new sinks (section
+Clock-tree bounds).
+
+The tie nets are routed on M2 and M3 only, since the top routes over the tile
+on M4 to M7 where the abstract leaves room. Each leaf that takes spare flops
+is routed again on the clock layers. The top stage checks the routed release
+1.1 top against the release 1.2 tile's abstract before it adds spares, and
+routes again every top net that clashes with the tile's new wiring.
+
+The stage marks the spare gates dont_touch in its database, so that a later
+repair step cannot remove them as unloaded. A metal-only change made with the
+layout tool clears the mark on the spares it uses. The spare flops are left
+unmarked, since a marked flop stops the clock-tree tools.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change connects spare inputs and outputs in place of their tie
+nets and open pins. A spare flop's clock is already in place. Spare flops are
+off the scan chains. A change that uses one either stitches it into the chain
+of its clock domain in metal (``SI`` from the previous flop, ``QN`` to the next
+flop's ``SI``, ``SE`` from the chain's enable net), which lengthens that chain
+by one, or lists it as off-chain for the scan test. Either way the scan
+patterns are regenerated.
+
+The groups hold no SRAM, port, clock gate, synchronizer or delay cell, and
+only RVT cells. A change that needs a new port, a new memory, a new gated
+clock or a faster cell on a tight path needs all masks.
+
 Scan
 ----
 
