@@ -115,13 +115,18 @@ runs/tile.png: $(TILE)/.stamp/picture
 $(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl flow/lib/abstract_pins.py $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
 	$(call stamp)
 
+# $(call tile_views,BUILD_DIR): the views of the routed tile in that folder
+define tile_views
+	@mkdir -p $(1)/views
+	@sed '/set_driving_cell/d' $(TILE_SDC) > $(1)/views/dwc_tile.views.sdc
+	$(call timed,$(1)/logs/7_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
+	python3 flow/lib/abstract_pins.py $(1)/views/dwc_tile.lef --def $(1)/6_final.def --out $(1)/views/dwc_tile.lef > $(1)/logs/7_abstract_pins.log
+	$(call timed,$(1)/logs/7_views_tt.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
+	$(call timed,$(1)/logs/7_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
+endef
+
 $(TILE)/views/dwc_tile.lef: $(TILE)/.stamp/views
-	@mkdir -p $(TILE)/views
-	@sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE)/views/dwc_tile.views.sdc
-	$(call timed,$(TILE)/logs/7_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),SS,$(TILE)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(TILE)/views/dwc_tile.lef --def $(TILE)/6_final.def --out $(TILE)/views/dwc_tile.lef > $(TILE)/logs/7_abstract_pins.log
-	$(call timed,$(TILE)/logs/7_views_tt.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),TT,$(TILE)/logs/7_views_tt.log))
-	$(call timed,$(TILE)/logs/7_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(TILE),FF,$(TILE)/logs/7_views_ff.log))
+	$(call tile_views,$(TILE))
 
 $(TILE)/views/dwc_tile_ss.lib $(TILE)/views/dwc_tile_tt.lib $(TILE)/views/dwc_tile_ff.lib: $(TILE)/views/dwc_tile.lef
 
@@ -166,6 +171,8 @@ clean-tile:
 
 -include flow/varna_dwc/varna_dwc.mk
 include eco.mk
+include eco/queue_proof.mk
+include eco2.mk
 -include ci.mk
 include signoff.mk
 include handoff.mk

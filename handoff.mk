@@ -7,19 +7,22 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SDC = $(HANDOFF)/sdc
 HANDOFF_MODES = func shift
 
-# The top of the current release, the ECO's (release 1.1). Release 1.0's
-# views come with HANDOFF_TOP=build/varna_dwc.
-HANDOFF_TOP ?= $(ECO1)
+# Both levels of the current release, release 1.2's. Release 1.1 comes with
+# HANDOFF_TILE=build/dwc_tile HANDOFF_TOP=build/varna_dwc_eco1, and release
+# 1.0 with HANDOFF_TILE=build/dwc_tile HANDOFF_TOP=build/varna_dwc.
+HANDOFF_TILE ?= $(TILE_ECO2)
+HANDOFF_TOP ?= $(TOP_ECO2)
+HANDOFF_TILE_VIEWS = $(HANDOFF_TILE)/views
 TOP_VIEWS ?= $(HANDOFF_TOP)/views
 
 HANDOFF_FILES = \
-    --file dwc_tile gds - $(TILE)/6_final.gds \
-    --file dwc_tile lef - $(TILE_VIEWS)/dwc_tile.lef \
-    --file dwc_tile liberty corner=SS $(TILE_VIEWS)/dwc_tile_ss.lib \
-    --file dwc_tile liberty corner=TT $(TILE_VIEWS)/dwc_tile_tt.lib \
-    --file dwc_tile liberty corner=FF $(TILE_VIEWS)/dwc_tile_ff.lib \
-    --file dwc_tile netlist - $(TILE)/6_final.v \
-    --file dwc_tile spef corners=SS,TT,FF $(TILE)/6_final.spef \
+    --file dwc_tile gds - $(HANDOFF_TILE)/6_final.gds \
+    --file dwc_tile lef - $(HANDOFF_TILE_VIEWS)/dwc_tile.lef \
+    --file dwc_tile liberty corner=SS $(HANDOFF_TILE_VIEWS)/dwc_tile_ss.lib \
+    --file dwc_tile liberty corner=TT $(HANDOFF_TILE_VIEWS)/dwc_tile_tt.lib \
+    --file dwc_tile liberty corner=FF $(HANDOFF_TILE_VIEWS)/dwc_tile_ff.lib \
+    --file dwc_tile netlist - $(HANDOFF_TILE)/6_final.v \
+    --file dwc_tile spef corners=SS,TT,FF $(HANDOFF_TILE)/6_final.spef \
     --file dwc_tile sdc mode=func $(HANDOFF_SDC)/dwc_tile.func.sdc \
     --file dwc_tile sdc mode=shift $(HANDOFF_SDC)/dwc_tile.shift.sdc \
     --file varna_dwc gds - $(HANDOFF_TOP)/6_final.gds \
@@ -47,23 +50,23 @@ handoff: handoff-read
 # setup and hold slack at each corner, for the whole level and at each port,
 # must be those of the source to 0.1 ps. Both sessions read the kit's clock
 # gates mended, see the script.
-handoff-sdc: $(TILE)/6_final.def $(TILE)/6_final.v $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.v \
-             $(TILE_VIEWS)/dwc_tile_ss.lib $(TILE_VIEWS)/dwc_tile_ff.lib
+handoff-sdc: $(HANDOFF_TILE)/6_final.def $(HANDOFF_TILE)/6_final.v $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.v \
+             $(HANDOFF_TILE_VIEWS)/dwc_tile_ss.lib $(HANDOFF_TILE_VIEWS)/dwc_tile_ff.lib
 	@rm -f $(HANDOFF)/manifest.json
 	@python3 scripts/handoff_sdc.py liberty --out $(HANDOFF_SDC)/liberty
 	@status=0; \
 	for level in dwc_tile varna_dwc; do \
-	    case $$level in dwc_tile) build=$(TILE) ;; varna_dwc) build=$(HANDOFF_TOP) ;; esac; \
+	    case $$level in dwc_tile) build=$(HANDOFF_TILE) ;; varna_dwc) build=$(HANDOFF_TOP) ;; esac; \
 	    for mode in $(HANDOFF_MODES); do \
 	        options="--level $$level --mode $$mode --build $$build --original constraints/$$level.$$mode.sdc \
-	            --liberty $(HANDOFF_SDC)/liberty --tile-views $(TILE_VIEWS) --out $(HANDOFF_SDC)"; \
+	            --liberty $(HANDOFF_SDC)/liberty --tile-views $(HANDOFF_TILE_VIEWS) --out $(HANDOFF_SDC)"; \
 	        python3 scripts/handoff_sdc.py write $$options && \
 	        python3 scripts/handoff_sdc.py compare $$options --written $(HANDOFF_SDC)/$$level.$$mode.sdc || status=1; \
 	    done; \
 	done; \
 	exit $$status
 
-handoff-pack: handoff-sdc $(TILE)/6_final.gds $(TILE_VIEWS)/dwc_tile.lef $(HANDOFF_TOP)/6_final.gds $(TOP_VIEWS)/varna_dwc.lef
+handoff-pack: handoff-sdc $(HANDOFF_TILE)/6_final.gds $(HANDOFF_TILE_VIEWS)/dwc_tile.lef $(HANDOFF_TOP)/6_final.gds $(TOP_VIEWS)/varna_dwc.lef
 	python3 scripts/handoff_manifest.py pack --out $(HANDOFF) $(HANDOFF_FILES) $(HANDOFF_ORIGINS)
 
 # The integrator's read: both levels' abstracts and models at SS and FF in

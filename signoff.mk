@@ -3,13 +3,19 @@
 # any did. A level passes only with the verdict SIGNOFF PASS, not OPEN.
 CHECKS ?= $(BUILD)/checks
 SIGNOFF_OPTIONS ?=
-# The project's own checks read the top from CHECK_TOP.
+# The project's own checks read the top from CHECK_TOP and the tile from
+# CHECK_TILE.
 CHECK_TOP ?= $(TOP)
+CHECK_TILE ?= $(TILE)
 OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew clock-tree
 ECO1_OWN_CHECKS := $(addprefix eco1-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
-SIGNOFF_STEPS ?= build-tile build-top build-eco1 signoff-tile signoff-top signoff-eco1 $(OWN_CHECKS) $(ECO1_OWN_CHECKS)
+ECO2_OWN_CHECKS := $(addprefix eco2-,$(OWN_CHECKS) pin-order spare-report)
+SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 \
+                 signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 \
+                 $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS)
 
-.PHONY: signoff build-tile build-top build-eco1 signoff-tile signoff-top signoff-eco1 pin-order $(OWN_CHECKS) $(ECO1_OWN_CHECKS)
+.PHONY: signoff build-tile build-top build-eco1 build-eco2 signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 \
+        pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS)
 signoff:
 	@mkdir -p $(CHECKS)
 	@summary=""; failed=0; \
@@ -26,6 +32,7 @@ signoff:
 build-tile: tile-final tile-views
 build-top: top-final top-views
 build-eco1: eco1-src eco1-synth eco1-final eco1-views
+build-eco2: eco2-tile eco2-top
 
 # $(call signoff_level,NAME): the whole sign-off run of one level, whose own
 # folder is build/signoff/NAME
@@ -46,10 +53,20 @@ signoff-top:
 signoff-eco1:
 	$(call signoff_level,varna_dwc_eco1)
 
+signoff-tile-eco2:
+	$(call signoff_level,dwc_tile_eco2)
+
+signoff-eco2:
+	$(call signoff_level,varna_dwc_eco2)
+
 # The project's own checks of the ECO top are the top's, run on the ECO's
 # build folder and patched RTL. The register-file report is the tile's.
 $(ECO1_OWN_CHECKS): eco1-%:
 	@$(MAKE) --no-print-directory $* CHECK_TOP=$(ECO1) CHECKS=$(CHECKS)/eco1 DESIGN_JSON=eco/varna_dwc_eco1.json
+
+# Release 1.2 runs them all on both of its levels, with the release 1.1 RTL.
+$(ECO2_OWN_CHECKS): eco2-%:
+	@$(MAKE) --no-print-directory $* CHECK_TOP=$(TOP_ECO2) CHECK_TILE=$(TILE_ECO2) CHECKS=$(CHECKS)/eco2 DESIGN_JSON=eco/varna_dwc_eco1.json
 
 # PIN ORDER
 # The routed top's south-edge pins against the pin table.
@@ -65,7 +82,7 @@ flat-timing:
 	for corner in SS FF; do \
 	    CHECK_CORNER=$$corner CHECK_SDC=$(TOP_SDC) \
 	    CHECK_TOP_NETLIST=$(CHECK_TOP)/6_final.v CHECK_TOP_SPEF=$(CHECK_TOP)/6_final.spef \
-	    CHECK_TILE_NETLIST=$(TILE)/6_final.v CHECK_TILE_SPEF=$(TILE)/6_final.spef \
+	    CHECK_TILE_NETLIST=$(CHECK_TILE)/6_final.v CHECK_TILE_SPEF=$(CHECK_TILE)/6_final.spef \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
@@ -80,8 +97,8 @@ flat-timing:
 
 # REGISTER FILE
 rf-report:
-	python3 scripts/rf_report.py --netlist $(TILE)/6_final.v --spef $(TILE)/6_final.spef \
-	    --def $(TILE)/6_final.def --sdc $(TILE_SDC) --out $(CHECKS)/rf_report
+	python3 scripts/rf_report.py --netlist $(CHECK_TILE)/6_final.v --spef $(CHECK_TILE)/6_final.spef \
+	    --def $(CHECK_TILE)/6_final.def --sdc $(TILE_SDC) --out $(CHECKS)/rf_report
 
 # SCAN SHIFT
 # Each chain of the routed tile, and each of the top with the tile's netlist
@@ -89,10 +106,10 @@ rf-report:
 SCAN_SRAMS := fakeregfile_128x64 fakeram_256x64 fakeram_256x128
 scan-sim:
 	@status=0; \
-	python3 scripts/scan_sim.py --top dwc_tile --netlist $(TILE)/6_final.v \
+	python3 scripts/scan_sim.py --top dwc_tile --netlist $(CHECK_TILE)/6_final.v \
 	    --clock clk --hold scan_en=1 --hold rst_n=1 \
 	    --simulate '$(call simulate_netlist,{files},{top},1,{log})' --out $(CHECKS)/scan_tile || status=1; \
-	python3 scripts/scan_sim.py --top varna_dwc --netlist $(CHECK_TOP)/6_final.v --netlist $(TILE)/6_final.v \
+	python3 scripts/scan_sim.py --top varna_dwc --netlist $(CHECK_TOP)/6_final.v --netlist $(CHECK_TILE)/6_final.v \
 	    $(foreach sram,$(SCAN_SRAMS),--model tb/models/$(sram).v --lef $(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
 	    --clock clk --clock pclk --hold scan_en=1 --hold rst_n=1 --hold presetn=1 \
 	    --simulate '$(call simulate_netlist,{files},{top},1,{log})' --out $(CHECKS)/scan_top || status=1; \
@@ -105,21 +122,39 @@ reset-x-sim:
 # TARGETS
 check-targets:
 	@status=0; \
-	python3 scripts/check_targets.py --level dwc_tile --def $(TILE)/6_final.def || status=1; \
+	python3 scripts/check_targets.py --level dwc_tile --def $(CHECK_TILE)/6_final.def || status=1; \
 	python3 scripts/check_targets.py --level varna_dwc --def $(CHECK_TOP)/6_final.def \
-	    --lef $(TILE_VIEWS)/dwc_tile.lef || status=1; \
+	    --lef $(CHECK_TILE)/views/dwc_tile.lef || status=1; \
 	exit $$status
 
 # CLOCK TREES
 # Slew at every tree pin against the SDC's limit, and the trees' bounds.
 clock-slew:
 	python3 scripts/clock_slew.py \
-	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef \
+	    --dwc-tile-netlist $(CHECK_TILE)/6_final.v --dwc-tile-spef $(CHECK_TILE)/6_final.spef \
 	    --varna-dwc-netlist $(CHECK_TOP)/6_final.v --varna-dwc-spef $(CHECK_TOP)/6_final.spef \
 	    --out $(CHECKS)/clock_slew
 
 clock-tree:
 	python3 scripts/clock_tree.py \
-	    --dwc-tile-netlist $(TILE)/6_final.v --dwc-tile-spef $(TILE)/6_final.spef --dwc-tile-sdc $(TILE_SDC) \
+	    --dwc-tile-netlist $(CHECK_TILE)/6_final.v --dwc-tile-spef $(CHECK_TILE)/6_final.spef --dwc-tile-sdc $(TILE_SDC) \
 	    --varna-dwc-netlist $(CHECK_TOP)/6_final.v --varna-dwc-spef $(CHECK_TOP)/6_final.spef --varna-dwc-sdc $(TOP_SDC) \
 	    --out $(CHECKS)/clock_tree
+
+# SPARE CELLS
+# The spare groups of each release 1.2 level against the plan, and the same
+# report on bad copies of each level, on which it must fail.
+spare-report:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; status=0; \
+	python3 scripts/spare_report.py --def $(CHECK_TILE)/6_final.def --level dwc_tile \
+	    --reach $(TILE_SPARE_REACH) --clock clk --units $(CHECK_TILE)/reports/spare_groups.txt \
+	    --synth $(TILE)/1_synth.v --share $(SPARE_SHARE_PCT) --out $(CHECKS)/spare_report_tile.txt | tail -6 || status=1; \
+	python3 scripts/spare_report.py --def $(CHECK_TOP)/6_final.def --level varna_dwc --lef $(CHECK_TILE)/views/dwc_tile.lef \
+	    --reach $(TOP_SPARE_REACH) --clock clk --clock pclk --units $(CHECK_TOP)/reports/spare_groups.txt \
+	    --synth $(ECO1)/1_synth.v --share $(SPARE_SHARE_PCT) --out $(CHECKS)/spare_report_top.txt | tail -6 || status=1; \
+	python3 tests/spares/run_bad_inputs.py $(CHECK_TILE)/6_final.def --level dwc_tile --reach $(TILE_SPARE_REACH) \
+	    --clock clk --work $(CHECKS)/spare_bad_tile | tail -2 || status=1; \
+	python3 tests/spares/run_bad_inputs.py $(CHECK_TOP)/6_final.def --level varna_dwc --lef $(CHECK_TILE)/views/dwc_tile.lef \
+	    --reach $(TOP_SPARE_REACH) --clock clk --clock pclk --work $(CHECKS)/spare_bad_top | tail -2 || status=1; \
+	exit $$status

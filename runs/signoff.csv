@@ -13,6 +13,20 @@ dwc_tile,setup_slack_ns,0.047662
 dwc_tile,synth_cells,10523
 dwc_tile,timed_endpoints,12720
 dwc_tile,wire_length_um,63302.3
+dwc_tile_eco2,bench_dw_cycles_per_output,8.9288
+dwc_tile_eco2,bench_pw_macs_per_cycle,128
+dwc_tile_eco2,cell_area_um2,1956.93
+dwc_tile_eco2,core_area_um2,3599.28
+dwc_tile_eco2,die_area_um2,3733.3
+dwc_tile_eco2,excepted_endpoints,0
+dwc_tile_eco2,exceptions,2
+dwc_tile_eco2,hold_slack_ns,0.010343
+dwc_tile_eco2,period_ns,0.941
+dwc_tile_eco2,power_mw,4.6245
+dwc_tile_eco2,setup_slack_ns,0.04722
+dwc_tile_eco2,synth_cells,10523
+dwc_tile_eco2,timed_endpoints,12720
+dwc_tile_eco2,wire_length_um,63727.3
 varna_dwc,bench_dw_cycles_per_output,8.9288
 varna_dwc,bench_pw_macs_per_cycle,128
 varna_dwc,cell_area_um2,3646.04
@@ -44,3 +58,19 @@ varna_dwc_eco1,setup_slack_ns,0.094813
 varna_dwc_eco1,synth_cells,15073
 varna_dwc_eco1,timed_endpoints,31849
 varna_dwc_eco1,wire_length_um,226342
+varna_dwc_eco2,bench_dw_cycles_per_output,8.9288
+varna_dwc_eco2,bench_layer_gap_cycles,95
+varna_dwc_eco2,bench_pw_macs_per_cycle,128
+varna_dwc_eco2,cell_area_um2,3694.37
+varna_dwc_eco2,core_area_um2,73448.2
+varna_dwc_eco2,die_area_um2,74157.5
+varna_dwc_eco2,excepted_endpoints,760
+varna_dwc_eco2,exceptions,13
+varna_dwc_eco2,hold_slack_ns,0.010444
+varna_dwc_eco2,max_delays_ns,0.941
+varna_dwc_eco2,period_ns,0.941
+varna_dwc_eco2,power_mw,113.669
+varna_dwc_eco2,setup_slack_ns,0.09611
+varna_dwc_eco2,synth_cells,15073
+varna_dwc_eco2,timed_endpoints,31849
+varna_dwc_eco2,wire_length_um,226970

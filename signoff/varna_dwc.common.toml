@@ -21,12 +21,6 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-[[macro]]
-name = "dwc_tile"
-lef = "build/dwc_tile/views/dwc_tile.lef"
-gds = "build/dwc_tile/6_final.gds"
-lib = { slow = "build/dwc_tile/views/dwc_tile_ss.lib", typical = "build/dwc_tile/views/dwc_tile_tt.lib", fast = "build/dwc_tile/views/dwc_tile_ff.lib" }
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -5,3 +5,10 @@ design = "design.json"
 synth = "build/varna_dwc/1_synth.v"
 def = "build/varna_dwc/6_final.def"
 gds = "build/varna_dwc/6_final.gds"
+
+# The release 1.0 tile
+[[macro]]
+name = "dwc_tile"
+lef = "build/dwc_tile/views/dwc_tile.lef"
+gds = "build/dwc_tile/6_final.gds"
+lib = { slow = "build/dwc_tile/views/dwc_tile_ss.lib", typical = "build/dwc_tile/views/dwc_tile_tt.lib", fast = "build/dwc_tile/views/dwc_tile_ff.lib" }

@@ -24,3 +24,10 @@ reason = "the queue flop of the start queue is a new sink of the pclk tree"
 [[goal]]
 figure = "bench_layer_gap_cycles"
 max = 100
+
+# The release 1.0 tile
+[[macro]]
+name = "dwc_tile"
+lef = "build/dwc_tile/views/dwc_tile.lef"
+gds = "build/dwc_tile/6_final.gds"
+lib = { slow = "build/dwc_tile/views/dwc_tile_ss.lib", typical = "build/dwc_tile/views/dwc_tile_tt.lib", fast = "build/dwc_tile/views/dwc_tile_ff.lib" }

@@ -97,14 +97,15 @@ top-views: $(TOP)/views/varna_dwc.lef
 $(TOP)/.stamp/views: $(TOP)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.tcl flow/lib/abstract_pins.py $(TOP_FLOW_LIB) $(TOP_SDC) FORCE
 	$(call stamp)
 
-# $(call top_views,BUILD_DIR): the views of the routed top in that folder
+# $(call top_views,BUILD_DIR[,TILE_VIEWS]): the views of the routed top in
+# that folder, with the tile's views from TILE_VIEWS unless given
 define top_views
 	@mkdir -p $(1)/views
 	@sed '/set_driving_cell/d' $(TOP_SDC) > $(1)/views/varna_dwc.views.sdc
-	$(call timed,$(1)/logs/7_views_ss.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
+	$(call timed,$(1)/logs/7_views_ss.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
 	python3 flow/lib/abstract_pins.py $(1)/views/varna_dwc.lef --def $(1)/6_final.def --out $(1)/views/varna_dwc.lef > $(1)/logs/7_abstract_pins.log
-	$(call timed,$(1)/logs/7_views_tt.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
-	$(call timed,$(1)/logs/7_views_ff.log,$(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
+	$(call timed,$(1)/logs/7_views_tt.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
+	$(call timed,$(1)/logs/7_views_ff.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
 endef
 
 $(TOP)/views/varna_dwc.lef: $(TOP)/.stamp/views
