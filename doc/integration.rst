@@ -26,6 +26,17 @@ packs the release 1.1 top. Its views were packed and read as below on the
 working build (25 of 25 checks, record Release 1.1 start queue ECO), and
 its sign-off power is 113.1 mW as for release 1.0 (run eco1-2).
 
+Release 1.2 adds spare groups to the routed tile and to the routed release
+1.1 top (runs eco2-1 and eco2-2 and the record Release 1.2 spare cells). Its
+ports, pins, pin order, outline and the placement of every earlier cell are
+those of release 1.1. The spares add 380 cells to each tile and 399 to the
+top, and the clock trees gain 40 and 42 sinks. Sign-off timing is +47.2 ps
+setup and +10.3 ps hold in the tile, +96.1 ps and +10.4 ps at the top, and
+flat +43.6 ps and +7.3 ps. Sign-off power is 113.7 mW. ``make handoff`` now
+packs both release 1.2 levels, and its read of their views passed 25 of 25
+checks on the working build at commit 770587b. ``HANDOFF_TILE`` and ``HANDOFF_TOP`` give
+the views of an earlier release.
+
 Views
 -----
 
@@ -675,9 +686,17 @@ Open items and known weaknesses
 - The sign-off power and the IR drop count the SRAMs twice, by their Liberty
   files and by the specification's figures (see Power), so the drop is an
   upper estimate.
-- Neither level has spare cells. A change of the logic therefore needs new
-  cells in free sites and new masks in all layers, as the start queue of
-  release 1.1 did, and no change can be made in the metal layers alone.
+- Release 1.2 holds spare groups at both levels (20 in each tile, 21 at the
+  top) for changes in the metal layers alone (the Varna-DWC specification,
+  section Spare cells). A group has two scan flops on a clock leaf, inverters
+  and buffers at two strengths, two-input NAND, NOR, AND, OR and XOR gates,
+  AO21, OA21, AO22, five-input AND and OR gates, and its own tie cells. There
+  is no spare SRAM, port, clock gate, synchronizer or delay cell, and every
+  spare is RVT. A change that needs a new port, a new memory, a new gated
+  clock or a faster cell on a tight path still needs all masks. The spare
+  flops run on the clock gate of their leaf, which is gated in most of the
+  tile, and are off the scan chains. A change that uses one stitches it in
+  metal or lists it off-chain, and the scan patterns are regenerated.
 - The top's hold margin at the ports is 10.3 ps at sign-off (FF,
   ``pwdata[17]``) and 7.2 ps in flat timing (FF, ``act_data[13]``), see
   Port budgets.

@@ -608,3 +608,30 @@ differing outside an access, so the test above is the case that a host can see.
 The unit test was not extended, and neither change was run in it again. The
 proof covers the APB block, the clock crossing and the reset control at RTL,
 and not the routed netlist.
+
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 changes no RTL and no test. Its layouts add spare groups whose
+outputs drive nothing, so the bench, coverage, mutants, equivalence and the
+gate-level runs of the sign-off command run on them as on release 1.1, with
+the spares in the routed netlists. The frozen check holds everything but the
+spares to the release 1.0 tile and the release 1.1 top.
+
+The spare report (``scripts/spare_report.py``) reads each level's routed DEF
+and the group file of the flow library. It fails on a group short of a kind
+or with one too many, on a spare input off its own group's tie net of the
+right value, on a spare output with a load, on a spare flop whose clock net
+is not a leaf of ``clk`` (or ``pclk`` at the top), and on a standard cell
+beyond the reach of every group. ``tests/spares/run_bad_inputs.py`` makes ten
+bad cases of a level (a missing, an extra and a misnamed spare, a loaded
+output, an input on another group's tie, a tie from another group, a flop
+clocked from a data net or from a clock not allowed, one group moved away and
+all groups moved away) and requires the report to fail on each with its own
+message and to pass on the level itself, twelve runs in all. ``make signoff`` runs both on both release 1.2 levels,
+beside the project's other checks.
+
+No change was made with the spares, so the kinds of a group, the clocks of
+its flops and the reach were checked on paper and on the layouts (the
+Varna-DWC design review, DR-20 to DR-25) but not by a metal-only change
+that was routed, extracted and simulated.

@@ -216,7 +216,42 @@ made the run.
      - 1,912 tile, 3,646 top, 3,648 ECO top
      - e77e141
 
+   * - eco2-1
+     - release 1.2 tile on the working build, spare groups added to the
+       routed release 1.0 tile, with ``--record``
+     - GDS, views, full sign-off PASS of ``dwc_tile_eco2`` (28 checks)
+     - +47.2 tile
+     - 0
+     - +10.3 tile
+     - 0
+     - 0
+     - 1,957 tile
+     - 770587b
+   * - eco2-2
+     - release 1.2 top on the working build, spare groups added to the
+       routed release 1.1 top with the release 1.2 tile, with ``--record``
+     - GDS, views, full sign-off PASS of ``varna_dwc_eco2`` (30 checks)
+     - +96.1 top
+     - 0
+     - +10.4 top
+     - 0
+     - 0
+     - 3,694 top
+     - 770587b
+   * - clean-4
+     - all five configurations, clean checkout
+     - GDS, full sign-off PASS of all five, 32 of 32 steps in 84 minutes
+     - +47.7 tile, +94.8 top, +94.8 ECO top, +47.2 release 1.2 tile, +96.1
+       release 1.2 top
+     - 0
+     - +10.6, +10.3, +10.3, +10.3, +10.4
+     - 0
+     - 0
+     - 1,957 release 1.2 tile, 3,694 release 1.2 top
+     - 770587b
+
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
-tile-backend-F to clean-2), Release 1.0 and Release 1.1 start queue ECO
-(runs eco1-1, eco1-2 and clean-3), each in a file of its own in this folder.
+tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
+(runs eco1-1, eco1-2 and clean-3) and Release 1.2 spare cells (runs eco2-1,
+eco2-2 and clean-4), each in a file of its own in this folder.

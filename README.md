@@ -10,81 +10,82 @@ pointwise mode the tiles chain into a 32 x 4 weight-stationary array (128 MACs
 per cycle). In depthwise mode 32 channels each deliver one 3 x 3 output every
 nine cycles.
 
-![routed top](runs/top.png)
+![routed top](runs/top_spares.png)
 
-The picture is the routed `varna_dwc` (513.4 x 144.5 um) of run clean-2,
-drawn without the supply grid. It shows the eight tiles along the north edge,
-the output banks in the west column, the input-row banks and the kernel
-buffer above the south band, and the lane fences (blue) along the south edge.
+The picture is the routed `varna_dwc` of release 1.2 (513.4 x 144.5 um) of
+run eco2-2, drawn without the supply grid, with the spare groups in red. It
+shows the eight tiles along the north edge, the output banks in the west
+column, the input-row banks and the kernel buffer above the south band, and
+the lane fences (blue) along the south edge.
 
 ## Targets and results
 
-Every figure comes from run clean-2 of the runs table in `runs/`, in which a
-clean checkout of commit fcfdca2 was built and signed off in one
-`make signoff` run. The release runs of the sign-off command on the same
-build gave the same verdicts at the release bars.
+Every figure is of release 1.2 and comes from run clean-4 of the runs table
+in `runs/`, in which a clean checkout of commit 770587b was built and signed
+off in one `make signoff` run. The figures of releases 1.0 and 1.1 are in
+their own sections below.
 
 | target | specification | dwc_tile | varna_dwc |
 |---|---|---|---|
-| setup at SS, 941 ps | slack >= 0 | +47.7 ps | +94.8 ps |
-| hold at FF | slack >= 0 | +10.6 ps | +10.3 ps |
-| flat timing across both levels | slack >= 0 | | setup +46.2 ps, hold +7.2 ps |
-| partial-sum hop between tiles (flat) | slack >= 0 | | setup +214.9 ps, hold +30.7 ps |
+| setup at SS, 941 ps | slack >= 0 | +47.2 ps | +96.1 ps |
+| hold at FF | slack >= 0 | +10.3 ps | +10.4 ps |
+| flat timing across both levels | slack >= 0 | | setup +43.6 ps, hold +7.3 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +214.9 ps, hold +30.5 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
 | depthwise cycles per output | at most 9 | | 8.93 |
-| utilization | 54% tile, 52% top | 53.69% | 52.33% |
+| core idle cycles between queued layers | at most 100 | | 95 |
+| utilization | 54% tile, 52% top, +/- 2 points | 54.93% | 52.40% |
 | die area, frozen outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
 | channels between tiles | at most 10 um | | 7.99 to 8.03 um |
-| SLVT share | at most 25% | 9.1% | 3.9% |
+| SLVT share | at most 25% | 8.8% | 3.9% |
 | static IR drop | 0.5% tile, 1.5% top | 0.22% | 1.13% |
-| port-register skew | 5% or 30 ps of the mean | 6.4 ps | 9.8 ps |
-| clock-path slew at SS | at most 60 ps | 54.4 ps | 54.4 ps |
-| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 10.9 ps | 27.0 / 20.1 ps |
+| port-register skew | 5% or 30 ps of the mean | 6.0 ps | 10.1 ps |
+| clock-path slew at SS | at most 60 ps | 54.4 ps | 58.8 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 9.8 ps | 27.7 / 19.1 ps |
 | register-file box | at most a third of the tile | 32.4% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
+| spare groups, farthest cell from a group | within the reach, 14 um tile, 65 um top | 11.9 um | 59.6 um |
+| spare cells | at least 1.5% of synthesized cells | 340 (3.2%) | 357 (2.4%) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,093 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,073 (synthesized) |
 
 ## Status
 
-Release 1.1 adds a one-deep start queue to the APB block as a functional ECO
-on the routed release 1.0 top (below). A clean checkout of commit e77e141
-passed all 20 steps of `make signoff` in 48 minutes (run clean-3), with
-SIGNOFF PASS for `dwc_tile`, `varna_dwc` and `varna_dwc_eco1` and every one
-of the project's own checks on both tops.
-
-Both levels are signed off from a clean checkout. `make signoff` passed all
-11 steps on a clone of commit fcfdca2 with no build folder (run clean-2),
-with SIGNOFF PASS for `dwc_tile` and `varna_dwc` and every one of the
-project's own checks, and `signoff run --release` then gave SIGNOFF PASS at
-both levels on that build. The record of these runs, with the points that
-were closed before them, is Closure from a clean checkout in `runs/`.
+Release 1.2 adds spare-cell groups to the routed tile and to the routed
+release 1.1 top, for a later change in the metal layers alone (below). A
+clean checkout of commit 770587b passed all 32 steps of `make signoff` in
+84 minutes (run clean-4), with SIGNOFF PASS for all five configurations and every one
+of the project's own checks and the spare report on the release 1.2 levels.
 
 Closed:
 
 - The specification, interface, reference model, full-size RTL and the
-  self-checking testbench. All eleven bench runs pass, with a simulation
+  self-checking testbench. All twelve bench runs pass, with a simulation
   model of synchronizer metastability in the reset and APB runs. The
   tile-level test passes at `RF_DEPTH` 12, 16, 20 and 24.
-- Both levels through GDS, views and hand-off, the full sign-off of each and
-  the project's own checks, from a clean checkout.
-- The V4 spacing violation that a second draw of the sign-off deck's windows
-  found in the top of run clean-1. The deck passes the top of run clean-2 at
-  both draws.
-- Release 1.0, below.
-- The release 1.1 start queue: specification, review (DR-15 to DR-19), RTL
-  and bench patches in `eco/`, the ECO stage on the routed release 1.0 top,
-  and `signoff/varna_dwc_eco1.toml`, which passed every check on the working
-  build (runs eco1-1 and eco1-2 in `runs/`).
+- Releases 1.0, 1.1 and 1.2, each built and signed off from a clean
+  checkout, below.
+- The two start-queue faults of release 1.1 that the bench did not catch.
+  The queue flop kept through `rst_n` is now caught by the `reset_core` run,
+  and the flop cleared only on the APB side's view of the core in reset is
+  proved to give the same outputs (`make eco1-queue-proof`, the Varna-DWC
+  verification plan, section Queue clear at reset).
+- The review of the spare plan (DR-20 to DR-25): DR-20, DR-23, DR-24 and
+  DR-25 fixed, DR-22 documented.
 
 Open:
 
-
+- DR-21: the reach of a spare group rests on a wire and gate model that was
+  not checked with spares routed and extracted. A fix is timed on the routed
+  database before use.
+- The spare groups hold 3.2% of the tile's synthesized cells and 2.4% of
+  the top's, above the 1.5% asked for, because every cell must lie within
+  the reach of a group. No change has yet been made with them.
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
-  margin, with 7.2 ps flat at FF and 10.3 ps at the top's ports.
+  margin, with 7.3 ps flat at FF and 10.3 ps in the tile.
 - The deck runs on a drawn share of the windows of each die, so windows
-  outside the two draws were not checked.
+  outside the draw were not checked.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
   macro 99,277 synthesized cells against about 222,000. No logic is added to
   reach a size, so the top's outline is 513 x 144 um instead of about
@@ -139,6 +140,31 @@ packed and read the tile and the ECO top (25 of 25) on the working build at
 commit 99d3435, to which e77e141 adds only the recorded figures. The record is Release 1.1
 start queue ECO in `runs/`, with the picture `runs/eco1.png`.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with spare-cell groups at both levels (the
+Varna-DWC specification, section Spare cells). Each group has 17 spare
+cells (two scan flops on a clock leaf, inverters, buffers and the common
+gates) and two tie cells. The tile gets 20 groups and the top 21, found from
+the units' cells and placed so that every standard cell lies within the
+group reach of 14 um in the tile and 65 um at the top. Two scripted stages
+add them to the routed release 1.0 tile and to the routed release 1.1 top,
+which takes the release 1.2 tile's views: 380 and 399 cells added, none
+removed, resized or moved, 105 and 70 nets routed again, with ports, pins,
+pin order, outline, placement, the clock tree and the logic frozen but for
+the spares. Release 1.2 is built from the files of commit 770587b. Run
+clean-4 built all five configurations from a clean checkout of that commit
+and signed them off in one `make signoff` run: `dwc_tile_eco2` SIGNOFF PASS
+with 28 checks and `varna_dwc_eco2` with 30, the spare report and every own
+check passed on both levels. At the release bars (`signoff run --release`)
+both gave SIGNOFF PASS on the working build, whose routed DEFs are those of
+clean-4 byte for byte, with the lock check passing there (29 and 31 checks), and the timing of release 1.1 held (flat
++43.6 / +7.3 ps). `make handoff` packed the release 1.2 tile and top (18
+files) and read them as the NPU would (25 of 25 checks) on the working build
+at commit 770587b, whose only uncommitted changes were documents. The
+record is Release 1.2 spare cells in `runs/`, with the pictures
+`runs/tile_spares.png` and `runs/top_spares.png`.
+
 ## Use
 
 The test command of the repository is
@@ -146,23 +172,24 @@ The test command of the repository is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of the top and of the release 1.1 ECO (on the patched copy), the schedule check
-of the model, the APB and crossing unit test of both releases, the
-tile-level test, the tile's flow through placement with its equivalence and
-floorplan checks, and the early sign-off run of both levels. `.ci/run` calls
-it.
+of the top and of the release 1.1 ECO (on the patched copy), the proof of the
+start queue's clear at reset, the schedule check of the model, the APB and
+crossing unit test of both releases, the tile-level test, the tile's flow
+through placement with its equivalence and floorplan checks, and the early
+sign-off run of both levels. `.ci/run` calls it.
 
-`make signoff` builds both levels to GDS and views and the release 1.1 ECO
-top, runs the sign-off command on each and then the project's own checks, on
-the ECO top too. It runs outside the landing
-checks (`SIGNOFF_OPTIONS=--release` gives the release bars). `make handoff`
-builds the hand-off folder `build/handoff` of the tile and the release 1.1
-top (`HANDOFF_TOP=build/varna_dwc` gives release 1.0's) with its manifest and reads the
-views as the NPU would. Other targets: `make tile-final` and `make top-final`
-build each level, `make pictures` draws the layout pictures, and
-`python3 model/gen_cases.py` regenerates the testbench cases. `build/` may be
-a link to a folder elsewhere. Every stage runs again when the content of its
-inputs changes.
+`make signoff` builds both levels to GDS and views, the release 1.1 ECO top
+and the release 1.2 tile and top, runs the sign-off command on each and then
+the project's own checks on every top, and the spare report on release 1.2.
+It runs outside the landing checks (`SIGNOFF_OPTIONS=--release` gives the
+release bars). `make handoff` builds the hand-off folder `build/handoff` of
+the release 1.2 tile and top (`HANDOFF_TILE` and `HANDOFF_TOP` give an
+earlier release's) with its manifest and reads the views as the NPU would.
+Other targets: `make tile-final` and `make top-final` build each level,
+`make eco2-tile` and `make eco2-top` the release 1.2 levels, `make pictures`
+draws the layout pictures, and `python3 model/gen_cases.py` regenerates the
+testbench cases. `build/` may be a link to a folder elsewhere. Every stage
+runs again when the content of its inputs changes.
 
 ## Tools
 
@@ -181,8 +208,8 @@ equivalence tools and their command lines are described in the README of
 | `rtl/` | `common/`, `tile/`, `top/` |
 | `tb/`, `tests/` | testbench, case files, unit and tile tests |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library and the scripts of each level |
+| `flow/` | Tcl flow library (with the spare groups in `flow/lib/spares`) and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | release 1.1 patches, the ECO's gates and its design description |
+| `eco/` | release 1.1 patches, the ECO's gates, its design description and the proof of its queue clear |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
