@@ -158,7 +158,9 @@ and signed them off in one `make signoff` run: `dwc_tile_eco2` SIGNOFF PASS
 with 28 checks and `varna_dwc_eco2` with 30, the spare report and every own
 check passed on both levels. At the release bars (`signoff run --release`)
 both gave SIGNOFF PASS on the working build, whose routed DEFs are those of
-clean-4 byte for byte, with the lock check passing there (29 and 31 checks), and the timing of release 1.1 held (flat
+clean-4 byte for byte, with the lock check passing there (29 and 31 checks).
+On the clean-4 build `dwc_tile`, `varna_dwc` and `varna_dwc_eco1` gave
+SIGNOFF PASS at the release bars too (27, 29 and 30 checks), and the timing of release 1.1 held (flat
 +43.6 / +7.3 ps). `make handoff` packed the release 1.2 tile and top (18
 files) and read them as the NPU would (25 of 25 checks) on the working build
 at commit 770587b, whose only uncommitted changes were documents. The
