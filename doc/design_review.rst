@@ -273,13 +273,17 @@ column says.
        bound fails from about 20 um. The quotient (106.9 - 16) / 3.13 is
        also 29 um, not 28.
      - high
-     - Partly fixed. The reach is derived again with a 25 ps loaded gate and
-       the 10th percentile of the functional endpoints (14 um in the tile,
-       65 um at the top), and the specification names the tight paths and
-       requires every fix to be timed on the routed database. A reach from
-       spares inserted, routed and extracted was not measured, so this stays
-       open.
-     - none (open)
+     - Measured with release 1.3 and restated. Fifteen trial connections a
+       level through spares, inserted, routed and extracted as the ECO stages
+       do, on ``clk`` paths: the tile costs 50.2 ps + 3.14 ps/um, a reach of
+       6.3 um at its 70.1 ps budget (59.6% of its cells), and the top
+       37.2 ps + 1.86 ps/um, a reach of 104.1 um at 231.2 ps (every cell).
+       The model is too short in the tile's fixed cost and too long at the
+       top's slope. The top's groups stand. The tile's cells beyond 6.3 um are
+       an open item for the next all-layer build, since groups cannot be
+       added in metal.
+     - ``make spare-reach``, the Varna-DWC specification, section Measured
+       reach
    * - DR-22
      - Spare flops take the leaf of whatever register is nearest, so two PE
        groups get another unit's gate. The flops of ``spare_02`` (PE rows 0
@@ -288,13 +292,18 @@ column says.
        rows 2 and 3, columns 2 and 3) are behind the register-file gate,
        which is closed in pointwise layers. A pointwise PE fix there that
        needs a state bit has no flop on its row clock. Only ``spare_09`` has
-       ungated flops.
+       ungated flops. (The group numbers are those of the reviewed layout.
+       On the signed-off release 1.2 tile the groups with flops on an
+       ungated ``clk`` leaf are ``spare_02``, ``spare_04``, ``spare_06``,
+       ``spare_13`` and ``spare_15``, 10 of 40 flops.)
      - medium
-     - Not changed. Most of the tile's leaves are gated, and a leaf of the
-       unit's own gate is not always near. The specification says that a
-       spare flop runs on its leaf's gate, and the spare report lists the
-       gate of every spare flop, so a fix can pick a group whose flops suit
-       it.
+     - Not changed, and listed as a limit for the next all-layer build. Most
+       of the tile's leaves are gated, and a leaf of the unit's own gate is
+       not always near. The specification says that a spare flop runs on its
+       leaf's gate, and the spare report lists the gate of every spare flop,
+       so a fix can pick a group whose flops suit it. A free-running state
+       bit is within the reach of 48.5% of the tile's cells at the model's
+       14 um and of 19.1% at the measured 6.3 um (``make spare-reach``).
      - ``make signoff`` step eco2-spare-report (clock table)
    * - DR-23
      - Legalization scatters groups, while coverage is measured to the mean
@@ -328,3 +337,88 @@ column says.
      - Fixed in the specification, which states the mark on the gates, its
        reason, and that a metal-only change clears it on the spares it uses.
      - the Varna-DWC specification, section Spare cells
+
+Cancel of a queued start (release 1.3)
+--------------------------------------
+
+The cancel (the Varna-DWC specification, section Cancel of a queued start)
+got a review of its own on the routed release 1.3 top. The reviewer had the
+requirements, the interface and the change plan with the spares it takes and
+the nets it taps. It worked every case of the interface through the patched
+RTL and through the routed netlist, evaluated the netlist cut at its flops on
+65,536 random vectors against the RTL's equations (no mismatch, while release
+1.2 mismatched), and timed the new paths at SS and FF in both modes. It found
+no functional fault. The rows below are what it found in the verification,
+the masks and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - The release 1.3 bench read ``ID`` as 0x56440002 and had no cancel
+       case, and its design file named a thirteenth run where the sign-off
+       command allows twelve.
+     - high
+     - Fixed. The bench patch sets ``ID`` and adds the cancel cases, which
+       run after the queue's in the ``queue`` run.
+     - bench ``queue``, ``make eco3-cancel-mutants``
+   * - DR-27
+     - The make steps of the release 1.3 spare report and mask list had no
+       recipe, so ``make signoff`` would have counted them as passed.
+     - medium
+     - Fixed. Both run their script on the release 1.3 top and on bad
+       copies, on which they must fail.
+     - ``make signoff`` steps eco3-spare-report and eco3-mask-list
+   * - DR-28
+     - The change needed ten masks (V1 to V5, M2 to M6), since every touched
+       net lost its wiring and was routed again on M2 to M7.
+     - medium
+     - Fixed. Only nets that lose a pin lose their wiring, nets that only
+       gain one keep it and get a branch, and the touched nets stay on M2 to
+       M4. Eight masks remain (V1 to V4, M2 to M5), M5 for the wires that the
+       change removes. The frozen check holds every layer from V5 up.
+     - ``make signoff`` step eco3-mask-list, frozen check of
+       ``varna_dwc_eco3``
+   * - DR-29
+     - The plan said that the spare flop's output reaches only ``pslverr``
+       and the queue flop. Through ``write_done`` it reaches 98 flops, the
+       configuration and command registers and both toggles, so it is a
+       non-scan flop in their capture cones.
+     - low
+     - Fixed in the specification and the integration notes, which list the
+       flop and its cone for the scan test. The project has no pattern
+       generator, so regenerating the patterns is an open item.
+     - none (open)
+   * - DR-30
+     - The hold slack of the spare flop's data input was quoted without its
+       run, and the stage reported the new paths in functional mode only.
+     - low
+     - Fixed. The stage's timing step writes the paths through the change's
+       nets in both modes at SS and FF, and the record quotes them with the
+       run.
+     - ``reports/eco_paths_func.txt`` and ``eco_paths_shift.txt`` of the
+       release 1.3 build
+   * - DR-31
+     - A driver of release 1.1 that writes 0x3 or all ones to ``START`` gets
+       ``pslverr`` and no start in release 1.3, and after a refused cancel
+       ``STATUS[0]`` cannot tell a short layer that ran from one that never
+       did.
+     - low
+     - Fixed in the interface, which has the driver write exactly 0x1 and
+       0x2, check ``ID``, and compare ``STATUS[31:16]`` with a reading taken
+       before the cancel.
+     - bench ``apb`` (writes of 0x2, 0x3, 0xFFFFFFFE and all ones)
+   * - DR-32
+     - The stage checked that each tapped net had the loads it expected, but
+       not that it had no others, so another start database could pass.
+     - low
+     - Fixed. The stage requires the exact set of loads. Started from the
+       release 1.3 top itself, it stops at the first tap.
+     - the stage, run once on a bad start (Release 1.3 in the run records)
+

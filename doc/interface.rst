@@ -184,7 +184,7 @@ offset      name              access  reset        fields
 0x008       ``PW_SHAPE``      RW      0x00010040   [15:0] ``PIXELS``, [23:16] ``SETS``
 0x00C       ``DW_SHAPE``      RW      0x00030003   [5:0] ``W``, [31:16] ``H``
 0x010       ``IRQ_ENABLE``    RW      0x00000000   [0] layer-done interrupt enable
-0x014       ``START``         WO      0x00000000   [0] write 1 to start a layer, reads as 0
+0x014       ``START``         WO      0x00000000   [0] write 1 to start a layer, [1] write 1 to cancel (release 1.3), reads as 0
 0x018       ``STATUS``        RO      0x00000000   [0] busy, [1] done pending, [31:16] layers done
 0x01C       ``IRQ_STATUS``    W1C     0x00000000   [0] done pending, write 1 to clear
 0x020       ``WORD_COUNT``    RO      0x00000000   result words accepted in the current or last layer
@@ -258,6 +258,54 @@ for each layer, with two consequences that a host must allow for:
   also clears the done of a short queued layer that ended first. The host
   reads ``STATUS[31:16]`` after a clear to learn how many layers are done.
 
+Cancel of a queued start (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lets the host withdraw a queued start without a core reset, so the
+running layer goes on and the rings keep their data. Its ``ID`` reads
+0x56440003, and it differs from release 1.1 only in ``START[1]`` (cancel):
+
+- a write with ``START[1]`` = 1 and ``START[0]`` = 0 while a start is queued
+  removes the queued start without ``pslverr``. That layer is never sent to
+  the core, so it gives no result word and is not counted in
+  ``STATUS[31:16]``. ``STATUS[2]`` reads 0 from the next access, the running
+  layer goes on, and ``MODE``, ``PW_SHAPE`` and ``DW_SHAPE`` accept writes again
+- a write with ``START[1]`` = 1 while no start is queued answers ``pslverr``
+  and has no effect
+- a write with both ``START[0]`` and ``START[1]`` = 1 answers ``pslverr`` and
+  has no effect, whether or not a start is queued
+- ``START[1]`` reads as 0, as ``START[0]`` does
+
+So ``pslverr`` tells the host whether its cancel removed a layer. With no reset
+in between, a cancel of a start that the host knows to be queued answers
+``pslverr`` only when the queue had already sent it, so that layer runs or has
+run. A short layer can be done before the next read, so the host tells this
+from ``STATUS[31:16]`` against a reading taken before the cancel, not from
+``STATUS[0]``.
+
+In releases 1.0 and 1.1, ``START[31:1]`` ignore writes. From release 1.3 on, a
+write of 0x3 or of all ones to ``START`` answers ``pslverr`` and starts
+nothing, and a write of 0x2 is a cancel. A driver writes exactly 0x1 to start
+and 0x2 to cancel, and reads ``ID`` to learn whether the cancel exists.
+
+The cancel is decided in its access phase from the queue's state in that
+cycle. Where it meets another event, the outcome is this:
+
+- the queue sends its start in the cycle of the cancel's access phase: the
+  send wins, the layer runs, and the cancel answers ``pslverr``
+- a cancel followed at once by a write of 1 to ``START[0]``: the start is taken
+  as a write to an engine with nothing queued, so it is queued again while the
+  running layer goes on, with the shape registers as they stand
+- a write to ``MODE``, ``PW_SHAPE`` or ``DW_SHAPE`` answers ``pslverr`` while
+  a start is queued, as in release 1.1, and is accepted from the access after
+  an accepted cancel
+- while the APB side sees the core in reset, a write to ``START`` answers
+  ``pslverr`` and has no effect, as in release 1.0, whatever its bits
+- ``rst_n`` empties the queue, and ``presetn`` empties it as listed under
+  Resets, so a cancel in the first access after either reset ends finds
+  nothing queued and answers ``pslverr``. After ``rst_n`` it first answers
+  ``pslverr`` for the reset window, as any core access does
+
 Interrupt
 ---------
 
@@ -290,7 +338,7 @@ A reset of ``rst_n`` alone does this:
   on its way are emptied, so the host resends every layer that was not done
 - done pending, the layer count, the word count and ``irq`` are cleared
 - a start or clear in flight is lost
-- in release 1.1, a queued start is lost, whether or not the queue sent it
+- from release 1.1 on, a queued start is lost, whether or not the queue sent it
   before the APB side saw the reset, and ``STATUS[2]`` reads 0 once core
   accesses are served again
 - ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE`` keep their values
@@ -309,7 +357,7 @@ A reset of ``presetn`` alone does this:
   until its release has passed the ``pclk`` synchronizer
 - a start or clear in flight is either completed or lost, and a start that
   answered ``pslverr`` or was cut short never starts a layer
-- in release 1.1, a start that is still queued is lost, and one that the
+- from release 1.1 on, a start that is still queued is lost, and one that the
   queue has already sent is a start in flight, which completes or is lost.
   After the release ``STATUS[2]`` reads 0, and ``STATUS[0]`` and
   ``STATUS[31:16]`` tell whether the layer runs
@@ -385,6 +433,11 @@ fixed, or the order is free, as listed here.
    * - a queued start and a write of 1 to ``START`` in the cycle in which the
        queue sends its start (release 1.1)
      - The write answers ``pslverr`` and has no effect.
+   * - a queued start and a cancel whose access phase falls in the cycle in
+       which the queue sends its start (release 1.3)
+     - The send wins. The layer runs and the cancel answers ``pslverr``.
+   * - a write with both ``START[0]`` and ``START[1]`` = 1 (release 1.3)
+     - ``pslverr``, and no effect.
    * - a write of 1 to ``IRQ_STATUS`` while an earlier clear is in flight
      - Merged with the earlier clear, without ``pslverr``.
    * - a clear and the end of a layer in the same core cycle

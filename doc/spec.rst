@@ -728,9 +728,9 @@ and ``(231.2 - 25) / 3.13`` = 65 um at the top.
 A fix on a path with less slack than that must use a nearer group, and one on
 the tile's tightest paths (the partial-sum outputs, the register file's read
 selects and the PE sums, down to 35 ps) may fit nowhere. The model is a first
-estimate. Spares put in series on placement wire estimates cost up to twice
-as much beyond 15 um (the Varna-DWC design review, DR-21), so a fix is timed
-on the routed database before its masks are made.
+estimate, and section Cancel of a queued start (release 1.3) gives the reach
+measured on the routed layouts. A fix is timed on the routed database before
+its masks are made.
 
 Every standard cell of a level must lie within the reach of a group centre,
 measured in a straight line from the cell's centre to the mean of the group's
@@ -811,6 +811,130 @@ patterns are regenerated.
 The groups hold no SRAM, port, clock gate, synchronizer or delay cell, and
 only RVT cells. A change that needs a new port, a new memory, a new gated
 clock or a faster cell on a tight path needs all masks.
+
+Cancel of a queued start (release 1.3)
+--------------------------------------
+
+Release 1.3 lets the host withdraw a queued start without a core reset. It is
+built as a metal-only change of the routed release 1.2 top with the spares of
+its APB group, and the tile stays the release 1.2 tile. The RTL is release
+1.1's with a second patch in ``eco/``. The Varna-DWC interface, section Cancel
+of a queued start (release 1.3), gives the behaviour at the registers, and
+``ID`` reads 0x56440003.
+
+Function
+~~~~~~~~
+
+The APB block takes ``pwdata[1]`` into a flop ``bit1_q`` beside ``bit0_q`` in
+every cycle. A write to ``START`` with ``bit1_q`` set is a cancel. It is
+refused, as an access error, when ``bit0_q`` is also set, when no start is
+queued, or when the engine is no longer busy, which is the cycle in which the
+queue sends its start. An accepted cancel clears the queue flop:
+
+::
+
+   cancel_refused = write_q & select_start & bit1_q & (bit0_q | ~start_queued_q | ~engine_busy)
+   start_cancel   = write_done & select_start & bit1_q
+   start_queued_q <= 0 on start_send | start_cancel
+
+We let the send win against a cancel in the same cycle, because that leaves
+the start request and the command register as they are. Letting the cancel
+win would have put the cancel into ``start_req``, whose 48 loads are the
+command register's enables. An accepted cancel needs the engine busy, so
+``start_req`` stays 0 for it without any change. ``write_done`` already
+includes every access error, so the refused cancel and the write with both
+bits set need no term of their own in the queue or the start logic.
+
+``ID`` bit 0 returns to 1. Release 1.1 cleared it with an AND gate in front of
+the ``prdata[0]`` output buffer, so release 1.3 moves that buffer's input back
+to the read multiplexer's output, and the AND gate is left without a load.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes seven cells of one group. We derived each from the equations
+above, written over the nets of the routed release 1.2 top. Flops of the
+kit have only a ``QN`` output, so most taps are inverted signals.
+
+===================  ==========  ============================================================
+function             cell        output
+===================  ==========  ============================================================
+``bit1_hold``        ``BUFx2``   ``pwdata[1]`` from its input buffer, delayed for hold
+``bit1``             ``SDFHx1``  ``bit1_n``, the inverse of ``bit1_q``
+``cancel_select_n``  ``OR2x2``   ``~select_start | bit1_n``, low for a START access with bit 1
+``cancel_ready``     ``AND5x1``  ``~bit0_q & start_queued_q & engine_busy``
+``cancel_ok``        ``OR5x1``   ``~write_q | cancel_select_n | cancel_ready``, the inverse of
+                                 ``cancel_refused``
+``access_ok``        ``AND2x2``  release 1.1's access-ok term AND ``cancel_ok``
+``queue_keep``       ``OA21x2``  ``(~write_done | cancel_select_n) & start_queued_q``
+===================  ==========  ============================================================
+
+The two loads of release 1.1's access-ok net (the ``pslverr`` gate and the
+``write_done`` gate) move to ``access_ok``, and the queue term of the queue
+flop's next-state gate moves from ``start_queued_q`` to ``queue_keep``. The
+unused inputs of ``AND5x1`` and ``OR5x1`` stay on the group's tie cells. The
+file ``eco/cancel_spares.csv`` lists the cells with their pins, and the stage
+finds each tapped net by the pin that drives it, that pin's master and loads
+that it must have, and stops on any other netlist. The equivalence check of
+the sign-off command proves the result against the synthesis of the patched
+RTL.
+
+Without ``bit1_hold`` the new flop missed hold by 3.0 ps at FF, since
+``pwdata`` has no minimum input delay. Release 1.0's own ``bit0_q`` has a hold
+buffer for the same reason. The new paths all lie within ``pclk``, whose
+period leaves microseconds of setup slack, so hold at FF is the only tight
+figure. The Varna-DWC run records, section Release 1.3, give both.
+
+The spare flop is left off the scan chains, as section Using a spare allows,
+so the chains are those of release 1.2. Its data input comes from a port.
+Through ``write_done`` its output reaches the capture logic of 98 flops (the
+configuration and command registers, the queue flop and both toggles of the
+crossing) and ``pslverr``, so it is a non-scan flop in their cones, which the
+scan test controls only through ``pwdata[1]`` one cycle earlier. The scan
+patterns must be regenerated for release 1.3.
+
+Metal-only form
+~~~~~~~~~~~~~~~
+
+The stage starts from the routed release 1.2 top and adds, removes, moves and
+resizes no cell. It moves spare pins from their tie nets to the change's nets.
+A net that loses a pin loses its wiring, which would otherwise end on that
+pin, while a net that only gains pins keeps its wiring and gets a branch. The
+touched nets are routed incrementally on M2 to M4 (the tie nets on M2 and M3,
+as in release 1.2), so the wires that the change removes lie on M5 at most and
+every layer from V5 up stays as it is. The stage then extracts the parasitics
+and times both modes at SS and FF. The GDS of the two releases is compared
+layer by layer, and the layers that differ are the masks that the change
+needs. No layer under M1 may differ.
+
+Measured reach
+~~~~~~~~~~~~~~
+
+We measured the reach of section Spare cells (release 1.2) with trial
+connections on copies of the routed release 1.2 levels. Each trial put a free
+spare of a group in series with the data pin of a ``clk`` register at a chosen
+distance from the group's centre, and was routed, extracted and timed at SS as
+the ECO stages do. The fitted cost and the distance at which it uses up the
+level's budget are the measured reach.
+
+=============  ==========  ================================  ========  =========  ================
+level          trials      fitted cost                       budget    reach      cells in reach
+=============  ==========  ================================  ========  =========  ================
+``dwc_tile``   15, 1.8 to  50.2 ps + 3.14 ps/um              70.1 ps   6.3 um     59.6%
+               21.8 um
+``varna_dwc``  15, 6.4 to  37.2 ps + 1.86 ps/um              231.2 ps  104.1 um   100%
+               102.3 um
+=============  ==========  ================================  ========  =========  ================
+
+The model's slope holds in the tile, but a spare gate costs 33 to 40 ps at SS,
+not 25, with the load that it adds to the old driver on top. At the top the
+router takes long detours on M4 to M7, which cost 1.9 ps/um. The tile's model
+reach of 14 um is therefore too long, and 40% of the tile's cells lie beyond
+the measured 6.3 um of every group. At the farthest tile cell (11.9 um) the
+fitted cost is 88 ps. Groups cannot be added in metal, so the next all-layer
+build must add tile groups, or a fix there on a path with less slack than
+that needs all masks. The top's groups reach every cell. The figures come
+from ``make spare-reach``.
 
 Scan
 ----
