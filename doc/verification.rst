@@ -635,3 +635,139 @@ No change was made with the spares, so the kinds of a group, the clocks of
 its flops and the reach were checked on paper and on the layouts (the
 Varna-DWC design review, DR-20 to DR-25) but not by a metal-only change
 that was routed, extracted and simulated.
+
+Release 1.3 cancel
+------------------
+
+Release 1.3 adds the cancel of a queued start of the Varna-DWC interface,
+section Cancel of a queued start (release 1.3). Its bench and unit test are
+release 1.1's with the patch ``eco/cancel_bench.patch``, which is applied after
+``eco/cancel_rtl.patch`` to the copy of the sources that ``make eco3-src``
+builds. The runs of release 1.3 are the ``plusargs`` of
+``eco/varna_dwc_eco3.json``, the twelve runs of release 1.1. The sign-off
+command allows twelve runs, so the ``queue`` run goes on with the cancel
+cases (``test_cancel``, which ``+test=cancel`` also runs alone) once its own
+are done. Every run reads ``ID`` as 0x56440003.
+
+The bench's reference package gives the outcome of a START write from the
+written bits and the state that the APB side sees in the access phase (core in
+reset, busy, queued, shape in range). The cancel cases and the changed lines of
+the ``apb`` run take their expected ``pslverr`` from it. In the ``apb`` run the
+writes to START while idle are now 0, the reserved bits alone, a cancel, a
+cancel with the reserved bits, both bits and all ones, and the last four must
+answer ``pslverr`` with no layer started. The first START of the odd rounds of
+its busy sweep writes 0xFFFFFFFD instead of all ones, since all ones now sets
+both bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - content
+   * - ``+test=queue +seed=11``, after the cases of release 1.1
+     - ``ID``. Cancel, both bits and all ones while idle, with a start in
+       flight and while a layer runs with nothing queued, each refused with
+       nothing started or queued. Both bits, all ones, 0 and the reserved bits
+       with a start queued, after which the start is still queued and the
+       shape registers refuse writes. A cancel in mid-layer, with ``STATUS[2]``
+       at 0 and ``STATUS[0]`` at 1 in the next access, shape writes accepted,
+       and a second cancel refused. A cancel of a start queued behind a start
+       in flight. A cancel with the queued layer's streams sent ahead, after
+       which that layer delivers no word and is not counted until the host
+       starts it from idle with the same streams. A START at once after a
+       cancel, with the cancelled shape and with a new shape written between
+       the two, which is queued and runs. A cancel, a cancel with the reserved
+       bits and both bits with ``rst_n`` falling 0.5 to 4.5 ns into the setup
+       phase, and three writes deep in a 200 ns reset, all refused. Six
+       cancels and both-bit writes from the first access after ``rst_n``
+       alone and after both resets, a cancel waiting through ``presetn`` alone
+       and served in the first ready cycle, all refused with the queued start
+       lost and the running layer right. Then 46 rounds of one cancel against
+       the send of the queued start.
+
+In each round against the send, a layer of one set of 64 to 96 pixels runs
+with a start queued behind it and the queued layer's streams sent. One cancel
+ends 40 words before the last word or at the second to thirteenth ``pclk``
+edge after it, twice over that window and four more times over the fifth to
+ninth edges, where the send falls. We check in every round:
+
+- ``STATUS[2]`` at 0 in the access after the cancel, whatever it answered
+- a refused cancel leaves the queued layer running, right in every word and
+  counted
+- an accepted cancel leaves it out of every word and of ``STATUS[31:16]``,
+  ``WORD_COUNT`` keeps the running layer's count, and the layer then runs
+  right from a host START
+- a cancel that ends before the last word is accepted, and one that ends more
+  than nine ``pclk`` and five ``clk`` periods after it is refused
+- both outcomes occur over the rounds
+
+Which cancel meets the cycle that sends the queued start cannot be seen at the
+ports, so the bench holds every outcome to one of the two allowed. The unit
+test sees ``start_req`` and checks that cycle itself.
+
+The unit test reads ``ID`` as 0x56440003 and refuses a cancel and both bits
+while idle with no start at the core. It cancels a start queued in mid-layer
+after a refused write of both bits and a write of 0, with ``STATUS[2]`` at 0 in
+the next access and no core start from it, and a start queued behind a start
+in flight. Then 30 rounds write one cancel 0 to 9 ``pclk``
+cycles after the core's busy falls. A cancel whose access phase meets
+``start_req`` must answer ``pslverr``, a refused one must give exactly one core
+start and an accepted one none, and both outcomes and at least one such meeting
+must occur.
+
+Mutants
+~~~~~~~
+
+We wrote ten changes of the cancel logic in ``dwc_apb_regs``, one patch each in
+``eco/cancel_mutants``, applied on top of the release 1.3 sources. The bench ran
+through the sign-off command's bench check on a scratch configuration that
+includes the locked limits and names a copy of the ECO's design file pointing
+at the changed copy. The unit test ran on each at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - bench runs that fail
+     - unit test
+   * - cancel accepted while busy with nothing queued
+     - ``queue``
+     - fails (rounds against the send)
+   * - send loses to a cancel in the send cycle
+     - ``queue``
+     - fails (cancel in the send cycle)
+   * - queue cleared by a refused cancel
+     - ``queue``
+     - fails (cancel in mid-layer)
+   * - ``START[1]`` sampled from ``pwdata[0]``
+     - all twelve
+     - fails (cancel while idle)
+   * - ``ID`` left at 0x56440002
+     - ``apb``, ``reset_core``, ``reset_apb``, ``queue``
+     - fails (``ID``)
+   * - accepted cancel leaves the queue
+     - ``queue``
+     - lint fails, not simulated
+   * - any START write without ``START[0]`` clears the queue
+     - ``queue``
+     - fails (cancel in mid-layer)
+   * - cancel refused unless the status copy shows busy
+     - ``queue``
+     - fails (cancel behind a start in flight)
+   * - ``STATUS[2]`` held at 1 after a cancel until the engine is idle
+     - ``queue``
+     - fails (cancel in mid-layer)
+   * - cancel left out of the refusal while the core is in reset
+     - none
+     - passes
+
+The last change alters only the answer to a cancel whose access phase spans
+the fall of ``rst_n``. The queue is cleared at the first ``pclk`` edge that
+sees the core in reset, so a cancel whose access phase begins later finds
+nothing queued and is refused by the cancel's own term. The interface lets an
+access phase that spans the fall answer either way, so no test can tell this
+change from the design. We did not prove this. ``make eco3-cancel-mutants``
+(in CI) reruns every patch and the unchanged sources and fails unless each
+ends as listed, this change with a passing bench.
