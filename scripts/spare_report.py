@@ -20,6 +20,8 @@ SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 SUPPLY_USES = ("POWER", "GROUND")
 TRACE_DEPTH = 64
 SHOWN_PER_CHECK = 20
+TAP_LINE = re.compile(r"^ECO: tap (\S+) = (\S+)$")
+CHANGE_PREFIX = "eco3_"
 
 
 def short_name(master):
@@ -65,6 +67,87 @@ def table(header, rows):
             for row in [header] + rows]
 
 
+def read_change(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing change list {path}")
+    rows = list(csv.reader(open(path)))
+    if not rows or rows[0] != ["function", "master", "pins"]:
+        raise InputError(f"{path}: header is not function,master,pins")
+    change = {}
+    for row in rows[1:]:
+        if not row:
+            continue
+        if len(row) != 3:
+            raise InputError(f"{path}: row {','.join(row)} has {len(row)} fields, expected 3")
+        function, master, text = row
+        if function in change:
+            raise InputError(f"{path}: function {function} is listed twice")
+        pins = {}
+        for pair in text.split():
+            pin, _, name = pair.partition("=")
+            if not pin or not name or pin in pins:
+                raise InputError(f"{path}: pin '{pair}' of {function} is no new PIN=NAME pair")
+            pins[pin] = name
+        if not pins:
+            raise InputError(f"{path}: {function} connects no pin")
+        change[function] = {"master": master, "pins": pins}
+    if not change:
+        raise InputError(f"{path}: no rows")
+    return change
+
+
+def read_used(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing list of used spares {path}")
+    rows = list(csv.reader(open(path)))
+    if not rows or rows[0] != ["function", "instance", "master", "distance_um"]:
+        raise InputError(f"{path}: header is not function,instance,master,distance_um")
+    used = []
+    for row in rows[1:]:
+        if not row:
+            continue
+        if len(row) != 4:
+            raise InputError(f"{path}: row {','.join(row)} has {len(row)} fields, expected 4")
+        try:
+            distance = float(row[3])
+        except ValueError:
+            raise InputError(f"{path}: distance '{row[3]}' of {row[0]} is no number")
+        used.append({"function": row[0], "instance": row[1], "master": row[2], "distance": distance})
+    return used
+
+
+def read_taps(path):
+    """Net of each tap, from the ECO stage's log."""
+    if not os.path.isfile(path):
+        raise InputError(f"missing ECO log {path}")
+    taps = {}
+    for line in open(path):
+        match = TAP_LINE.match(line.strip())
+        if not match:
+            continue
+        name, net = match.group(1), match.group(2).replace("\\", "")
+        if taps.get(name, net) != net:
+            raise InputError(f"{path}: tap {name} is on both {taps[name]} and {net}")
+        taps[name] = net
+    if not taps:
+        raise InputError(f"{path}: no 'ECO: tap NAME = NET' lines")
+    return taps
+
+
+def nearest_centre(points, centres):
+    """Distance from each point to its nearest centre, and that centre's index."""
+    nearest = numpy.full(len(points), numpy.inf)
+    owner = numpy.zeros(len(points), dtype=int)
+    chunk = 65536
+    for start in range(0, len(points), chunk):
+        block = points[start:start + chunk]
+        if len(centres):
+            distances = numpy.hypot(block[:, None, 0] - centres[None, :, 0], block[:, None, 1] - centres[None, :, 1])
+            owner[start:start + chunk] = distances.argmin(axis=1)
+            nearest[start:start + chunk] = distances.min(axis=1)
+    return nearest, owner
+
+
 def synthesized_cells(path):
     text = open(path).read()
     return len(re.findall(r"^\s*\w+_ASAP7_75t_\w+\s+\S+\s*\(", text, re.MULTILINE))
@@ -82,8 +165,15 @@ def main():
     parser.add_argument("--units", help="spare_groups.txt of the stage")
     parser.add_argument("--synth", help="synthesized netlist, for the share floor")
     parser.add_argument("--share", type=float, help="share floor, percent of synthesized cells")
+    parser.add_argument("--change", help="the change's list of spares (function,master,pins)")
+    parser.add_argument("--used", help="spares_used.csv of the change's ECO stage")
+    parser.add_argument("--taps", help="log of the change's ECO stage, for the taps' nets")
+    parser.add_argument("--prefix", default=CHANGE_PREFIX, help="prefix of the change's own nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    change_files = [args.change, args.used, args.taps]
+    if any(change_files) and not all(change_files):
+        parser.error("--change, --used and --taps go together")
 
     lines = []
     failures = defaultdict(list)
@@ -98,6 +188,10 @@ def main():
         kinds = read_group(args.group)
         masters = read_masters(kit_lefs() + args.lef)
         design = read_def(args.def_file, masters, nets=True)
+        if args.change:
+            change = read_change(args.change)
+            used_rows = read_used(args.used)
+            taps = read_taps(args.taps)
     except InputError as error:
         return finish(args, [f"FAIL spare_report {args.level} input: {error}"], 1)
 
@@ -142,9 +236,41 @@ def main():
             if len(present) < kind["count"]:
                 fail("groups", f"{group} is short of {short}: {len(present)} of {kind['count']}")
 
+    # SPARES IN USE
+    # With a change, a spare is in use when an input other than its clock has
+    # left its group's tie nets or its output drives a load. Spares in use
+    # are held to the change's list and skip the tie and output checks below.
+    def tie_nets(group):
+        return (f"{group}_tie_low", f"{group}_tie_high")
+
+    def loads(name, pin, net):
+        return [f"{component}/{other}" for component, other in nets[net] if (component, other) != (name, pin)]
+
+    def use_of(name):
+        group = spares[name][0]
+        found = []
+        for pin, info in masters[components[name][0]]["pins"].items():
+            if info["use"] in SUPPLY_USES or info["use"] == "CLOCK":
+                continue
+            net = pin_net.get((name, pin))
+            if info["direction"] == "INPUT" and net not in tie_nets(group):
+                found.append(f"{pin} on {net or 'no net'}")
+            elif info["direction"] == "OUTPUT" and net is not None and loads(name, pin, net):
+                found.append(f"{pin} drives {net}")
+        return found
+
+    in_use = {}
+    if args.change:
+        for name, (group, short) in sorted(spares.items()):
+            found = use_of(name) if kinds[short]["inputs"] != "tie" else []
+            if found:
+                in_use[name] = found
+
     # INPUTS AND TIES
     # Clock pins are left to the clock check.
     for name, (group, short) in sorted(spares.items()):
+        if name in in_use:
+            continue
         rule = kinds[short]["inputs"]
         for pin, info in masters[components[name][0]]["pins"].items():
             if info["use"] in SUPPLY_USES:
@@ -186,7 +312,7 @@ def main():
 
     # OUTPUTS
     for name, (group, short) in sorted(spares.items()):
-        if kinds[short]["inputs"] == "tie":
+        if kinds[short]["inputs"] == "tie" or name in in_use:
             continue
         for pin, info in masters[components[name][0]]["pins"].items():
             net = pin_net.get((name, pin))
@@ -196,6 +322,74 @@ def main():
             if others:
                 fail("outputs", f"spare output {name}/{pin} is on {net}, which also has {' '.join(others[:3])}"
                      + (f" and {len(others) - 3} more" if len(others) > 3 else ""))
+
+    # CHANGE
+    # A row's pins go to the tap of that name, or else to the change's own net
+    # with the prefix. Every pin that the row leaves out keeps its tie or stays
+    # open.
+    placed = {}
+    if args.change:
+        named = {}
+        for entry in used_rows:
+            function, instance = entry["function"], entry["instance"]
+            if function not in change:
+                fail("change", f"{args.used} puts {function} on {instance}, but the change's list has no {function}")
+            elif instance not in spares:
+                fail("change", f"{args.used} puts {function} on {instance}, which is no spare of the level")
+            elif instance in named:
+                fail("change", f"{args.used} puts both {named[instance]} and {function} on {instance}")
+            elif function in placed:
+                fail("change", f"{args.used} puts {function} on both {placed[function]['instance']} and {instance}")
+            else:
+                named[instance] = function
+                placed[function] = entry
+
+        for function, row in change.items():
+            if function not in placed:
+                fail("change", f"row {function} ({short_name(row['master'])}) has no used spare, "
+                     f"{args.used} gives it none")
+                continue
+            instance = placed[function]["instance"]
+            group, short = spares[instance]
+            master = components[instance][0]
+            if instance not in in_use:
+                fail("change", f"row {function} ({short_name(row['master'])}) has no used spare, "
+                     f"its spare {instance} is still free")
+                continue
+            if master != row["master"] or placed[function]["master"] != row["master"]:
+                fail("change", f"{function} on {instance}: the row asks for a {row['master']}, the layout has a "
+                     f"{master} and {args.used} a {placed[function]['master']}")
+                continue
+            pins = masters[master]["pins"]
+            for pin in sorted(set(row["pins"]) - set(pins)):
+                fail("change", f"{function} on {instance}: the row names pin {pin}, which {master} does not have")
+            for pin, info in pins.items():
+                if info["use"] in SUPPLY_USES:
+                    continue
+                net = pin_net.get((instance, pin))
+                if pin in row["pins"]:
+                    expected = taps.get(row["pins"][pin], args.prefix + row["pins"][pin])
+                    if net in tie_nets(group):
+                        fail("change", f"{function} on {instance}: {pin} is still on its tie net {net}, "
+                             f"the row puts it on {expected}")
+                    elif net != expected:
+                        fail("change", f"{function} on {instance}: {pin} is on {net or 'no net'}, "
+                             f"the row puts it on {expected}")
+                elif info["use"] == "CLOCK":
+                    continue
+                elif info["direction"] == "INPUT":
+                    expected = f"{group}_tie_{kinds[short]['inputs']}"
+                    if net != expected:
+                        fail("change", f"{function} on {instance}: {pin}, which the row leaves tied, "
+                             f"is on {net or 'no net'}, expected {expected}")
+                elif info["direction"] == "OUTPUT" and net is not None and loads(instance, pin, net):
+                    fail("change", f"{function} on {instance}: {pin}, which the row leaves open, "
+                         f"drives {net} ({' '.join(loads(instance, pin, net)[:3])})")
+
+        for name in sorted(in_use):
+            if name not in named:
+                fail("change", f"spare {name} is in use ({', '.join(in_use[name])}), "
+                     "but the change's list names it for no function")
 
     # CLOCKS
     # A leaf is traced upward through buffers, inverters and clock gates to a
@@ -272,15 +466,7 @@ def main():
                                         (components[name][2] + components[name][4]) / 2]
                                        for name in groups[group]], axis=0) for group in group_names]).reshape(-1, 2)
     points = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2] for _, box in cells]).reshape(-1, 2)
-    nearest = numpy.full(len(points), numpy.inf)
-    owner = numpy.zeros(len(points), dtype=int)
-    chunk = 65536
-    for start in range(0, len(points), chunk):
-        block = points[start:start + chunk]
-        if len(centres):
-            distances = numpy.hypot(block[:, None, 0] - centres[None, :, 0], block[:, None, 1] - centres[None, :, 1])
-            owner[start:start + chunk] = distances.argmin(axis=1)
-            nearest[start:start + chunk] = distances.min(axis=1)
+    nearest, owner = nearest_centre(points, centres)
     if not len(points):
         fail("reach", "no standard cells to reach")
     worst = int(nearest.argmax()) if len(points) else None
@@ -339,9 +525,54 @@ def main():
         else:
             say(f"share floor (for information): not read, no netlist {args.synth}")
 
+    # SPARES AFTER THE CHANGE
+    # Coverage is for information. A kind counts at a group while the group
+    # keeps a free spare of it, and the group's centre stays where it was.
+    if args.change:
+        function_of = {entry["instance"]: function for function, entry in placed.items()}
+        say()
+        say(f"Spares in use against {args.change} and {args.used}")
+        say()
+        rows = []
+        for group in group_names:
+            for short in logic:
+                for name in sorted(name for name, found in groups[group].items() if found == short and name in in_use):
+                    function = function_of.get(name, "-")
+                    distance = f"{placed[function]['distance']:.1f}" if function in placed else "-"
+                    rows.append([group, short, name, function, distance])
+        lines.extend(table(["group", "kind", "instance", "function", "from taps um"], rows) if rows
+                     else ["(no spare in use)"])
+        say()
+        say("Free spares by group and kind")
+        say()
+        free = {group: [sum(1 for name, found in groups[group].items() if found == short and name not in in_use)
+                        for short in logic] for group in group_names}
+        rows = [[group] + [str(count) for count in free[group]] for group in group_names]
+        rows.append(["total"] + [str(sum(free[group][index] for group in group_names)) for index in range(len(logic))])
+        lines.extend(table(["group"] + logic, rows))
+        say()
+        say(f"Coverage of the free spares, reach {args.reach:g} um, {len(cells)} standard cells")
+        say()
+        rows = []
+        for index, short in enumerate(logic):
+            keeping = [number for number, group in enumerate(group_names) if free[group][index]]
+            if not keeping or not len(points):
+                rows.append([short, str(len(keeping)), "0", "0.00", "-", "-", "-"])
+                continue
+            distances, nearest_group = nearest_centre(points, centres[keeping])
+            far = int(distances.argmax())
+            within = int((distances <= args.reach).sum())
+            rows.append([short, str(len(keeping)), str(within), f"{100.0 * within / len(points):.2f}",
+                         f"{distances[far]:.2f}", cells[far][0], group_names[keeping[nearest_group[far]]]])
+        lines.extend(table(["kind", "groups", "cells in reach", "share %", "farthest um", "farthest cell", "group"],
+                           rows))
+        say()
+        say(f"change: {len(change)} rows, {len(in_use)} spares in use, "
+            f"{sum(1 for name in in_use if name in function_of)} of them on the list")
+
     say()
     count = 0
-    for check in ("nets", "groups", "inputs", "outputs", "clocks", "reach"):
+    for check in ("nets", "groups", "inputs", "outputs", "change", "clocks", "reach"):
         for text in failures[check][:SHOWN_PER_CHECK]:
             say(f"FAIL spare_report {args.level} {check}: {text}")
         if len(failures[check]) > SHOWN_PER_CHECK:
