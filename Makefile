@@ -173,6 +173,7 @@ clean-tile:
 include eco.mk
 include eco/queue_proof.mk
 include eco2.mk
+include spare_reach.mk
 -include ci.mk
 include signoff.mk
 include handoff.mk

@@ -8,17 +8,7 @@ source tools/hooks/eco.tcl
 # tile's abstract, which setup.tcl has read with that tile's timing views.
 set prefix spare_
 set spare_layers M2-M3
-read_def $::env(START_DEF)
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-set_routing_layers -signal $signal_layers -clock $clock_layers
-flow_read_sdc $sdc_file
-flow_set_rc
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_worst_slack -max
-set ::clock_tree_built 1
-flow_read_sdc $sdc_file
+flow_read_routed_top $::env(START_DEF) $sdc_file
 set block [ord::get_db_block]
 
 # TILE ABSTRACT

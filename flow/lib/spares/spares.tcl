@@ -428,3 +428,21 @@ proc flow_finish_spares {nets build_dir report_dir signal_layers fill_cells} {
     }
 }
 
+# Reads a routed top from its DEF under the tile views that setup.tcl has
+# read. The first timing of the top warns of the tile model's grouped and tied
+# pins, which would fail the constraint check, so the constraints are read and
+# timed once with ideal clocks and then read again with the clocks propagated.
+proc flow_read_routed_top {def sdc} {
+    read_def $def
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    flow_read_sdc $sdc
+    flow_set_rc
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set ::clock_tree_built 1
+    flow_read_sdc $sdc
+}
+
