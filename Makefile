@@ -173,6 +173,9 @@ clean-tile:
 include eco.mk
 include eco/queue_proof.mk
 include eco2.mk
+include eco3.mk
+include eco/cancel_mutants.mk
+
 include spare_reach.mk
 -include ci.mk
 include signoff.mk

@@ -1,11 +1,13 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: the sign-off command's lock, design, bench and mutant
-# checks of the top and of the release 1.1 ECO, the proof of its queue clear,
-# the project's own model, unit and tile tests, the tile's flow through
+# checks of the top and of the release 1.1 and 1.3 ECOs, the proof of the
+# queue clear, the cancel's mutants, the project's own model, unit and tile
+# tests, the tile's flow through
 # placement with its equivalence and floorplan checks, and the early
 # sign-off run of both levels.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-model ci-unit ci-eco1-unit ci-tile-test ci-tile-flow ci-tile-early ci-top-early
+CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-mutants ci-model ci-unit ci-eco1-unit ci-eco3-unit \
+            ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -28,6 +30,12 @@ ci-eco1-bench: $(ECO1_SRC)/.patched
 
 ci-eco1-queue-proof: eco1-queue-proof
 
+# The release 1.3 ECO's checks on its patched RTL and bench
+ci-eco3-bench: $(ECO3_SRC)/.patched
+	signoff run signoff/varna_dwc_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco3
+
+ci-eco3-mutants: eco3-cancel-mutants
+
 ci-model:
 	python3 model/check_schedule.py
 
@@ -36,6 +44,9 @@ ci-unit:
 
 ci-eco1-unit: $(ECO1_SRC)/.patched
 	BUILD_DIR=$(abspath $(CI_OUT))/eco1_unit $(ECO1_SRC)/tests/unit/run_apb_cdc.sh
+
+ci-eco3-unit: $(ECO3_SRC)/.patched
+	BUILD_DIR=$(abspath $(CI_OUT))/eco3_unit $(ECO3_SRC)/tests/unit/run_apb_cdc.sh
 
 ci-tile-test:
 	BUILD_DIR=$(CI_OUT)/tile_test tests/tile/run.sh

@@ -7,11 +7,12 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SDC = $(HANDOFF)/sdc
 HANDOFF_MODES = func shift
 
-# Both levels of the current release, release 1.2's. Release 1.1 comes with
+# The current release, release 1.3: its top with the release 1.2 tile. Release
+# 1.2 comes with HANDOFF_TOP=build/varna_dwc_eco2, release 1.1 with
 # HANDOFF_TILE=build/dwc_tile HANDOFF_TOP=build/varna_dwc_eco1, and release
 # 1.0 with HANDOFF_TILE=build/dwc_tile HANDOFF_TOP=build/varna_dwc.
 HANDOFF_TILE ?= $(TILE_ECO2)
-HANDOFF_TOP ?= $(TOP_ECO2)
+HANDOFF_TOP ?= $(ECO3)
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE)/views
 TOP_VIEWS ?= $(HANDOFF_TOP)/views
 

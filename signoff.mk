@@ -10,12 +10,15 @@ CHECK_TILE ?= $(TILE)
 OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew clock-tree
 ECO1_OWN_CHECKS := $(addprefix eco1-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
 ECO2_OWN_CHECKS := $(addprefix eco2-,$(OWN_CHECKS) pin-order spare-report)
-SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 \
-                 signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 \
-                 $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS)
+ECO3_SHARED_CHECKS := $(addprefix eco3-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
+ECO3_OWN_CHECKS := $(ECO3_SHARED_CHECKS) eco3-spare-report eco3-mask-list
+SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 \
+                 signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
+                 $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) spare-reach
 
-.PHONY: signoff build-tile build-top build-eco1 build-eco2 signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 \
-        pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS)
+.PHONY: signoff build-tile build-top build-eco1 build-eco2 build-eco3 \
+        signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
+        pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS)
 signoff:
 	@mkdir -p $(CHECKS)
 	@summary=""; failed=0; \
@@ -33,6 +36,7 @@ build-tile: tile-final tile-views
 build-top: top-final top-views
 build-eco1: eco1-src eco1-synth eco1-final eco1-views
 build-eco2: eco2-tile eco2-top
+build-eco3: eco3-src eco3-synth eco3
 
 # $(call signoff_level,NAME): the whole sign-off run of one level, whose own
 # folder is build/signoff/NAME
@@ -59,6 +63,9 @@ signoff-tile-eco2:
 signoff-eco2:
 	$(call signoff_level,varna_dwc_eco2)
 
+signoff-eco3:
+	$(call signoff_level,varna_dwc_eco3)
+
 # The project's own checks of the ECO top are the top's, run on the ECO's
 # build folder and patched RTL. The register-file report is the tile's.
 $(ECO1_OWN_CHECKS): eco1-%:
@@ -67,6 +74,11 @@ $(ECO1_OWN_CHECKS): eco1-%:
 # Release 1.2 runs them all on both of its levels, with the release 1.1 RTL.
 $(ECO2_OWN_CHECKS): eco2-%:
 	@$(MAKE) --no-print-directory $* CHECK_TOP=$(TOP_ECO2) CHECK_TILE=$(TILE_ECO2) CHECKS=$(CHECKS)/eco2 DESIGN_JSON=eco/varna_dwc_eco1.json
+
+# Release 1.3 runs the top's on its top beside the release 1.2 tile, with
+# its own RTL.
+$(ECO3_SHARED_CHECKS): eco3-%:
+	@$(MAKE) --no-print-directory $* CHECK_TOP=$(ECO3) CHECK_TILE=$(TILE_ECO2) CHECKS=$(CHECKS)/eco3 DESIGN_JSON=eco/varna_dwc_eco3.json
 
 # PIN ORDER
 # The routed top's south-edge pins against the pin table.
@@ -157,4 +169,37 @@ spare-report:
 	    --clock clk --work $(CHECKS)/spare_bad_tile | tail -2 || status=1; \
 	python3 tests/spares/run_bad_inputs.py $(CHECK_TOP)/6_final.def --level varna_dwc --lef $(CHECK_TILE)/views/dwc_tile.lef \
 	    --reach $(TOP_SPARE_REACH) --clock clk --clock pclk --work $(CHECKS)/spare_bad_top | tail -2 || status=1; \
+	exit $$status
+
+# The release 1.3 top against the change's list of spares, and the same
+# report on bad copies of the top and of the change's files.
+eco3-spare-report:
+	@mkdir -p $(CHECKS)/eco3
+	@set -o pipefail; status=0; \
+	python3 scripts/spare_report.py --def $(ECO3)/6_final.def --level varna_dwc --lef $(TOP_ECO2_VIEWS)/dwc_tile.lef \
+	    --reach $(TOP_SPARE_REACH) --clock clk --clock pclk --units $(TOP_ECO2)/reports/spare_groups.txt \
+	    --change $(ECO3_SPARES) --used $(ECO3)/reports/spares_used.csv --taps $(ECO3)/logs/6_eco.log \
+	    --out $(CHECKS)/eco3/spare_report_top.txt | tail -3 || status=1; \
+	python3 tests/spares/run_change_inputs.py $(ECO3)/6_final.def --level varna_dwc --lef $(TOP_ECO2_VIEWS)/dwc_tile.lef \
+	    --reach $(TOP_SPARE_REACH) --clock clk --clock pclk --change $(ECO3_SPARES) \
+	    --used $(ECO3)/reports/spares_used.csv --taps $(ECO3)/logs/6_eco.log \
+	    --work $(CHECKS)/eco3/spare_change | tail -2 || status=1; \
+	exit $$status
+
+# MASK LIST
+# The release 1.2 and 1.3 tops compared layer by layer, and the same script
+# on bad copies of the release 1.2 top. The stream-out numbers the DEF
+# reader's placement blockage and region layers itself, so those numbers are
+# named here.
+MASK_ANNOTATIONS := 31/0:PLACEMENT_BLK 31/0:REGIONS 32/0:REGIONS
+
+eco3-mask-list: $(ECO3)/6_final.gds
+	@mkdir -p $(CHECKS)/eco3
+	@status=0; \
+	klayout -zz -r scripts/mask_list.py -rd old=$(TOP_ECO2)/6_final.gds -rd new=$(ECO3)/6_final.gds \
+	    -rd report=$(CHECKS)/eco3/mask_list.txt -rd threads=4 -rd annotations="$(MASK_ANNOTATIONS)" \
+	    > $(CHECKS)/eco3/mask_list.log 2>&1 || status=1; \
+	tail -12 $(CHECKS)/eco3/mask_list.txt; \
+	python3 tests/masks/run_bad_input.py $(TOP_ECO2)/6_final.gds $(CHECKS)/eco3/mask_bad \
+	    --annotations "$(MASK_ANNOTATIONS)" | tail -8 || status=1; \
 	exit $$status
