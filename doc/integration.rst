@@ -37,6 +37,45 @@ packs both release 1.2 levels, and its read of their views passed 25 of 25
 checks on the working build at commit 770587b. ``HANDOFF_TILE`` and ``HANDOFF_TOP`` give
 the views of an earlier release.
 
+Release 1.3 adds the cancel of a queued start to the APB block by a
+metal-only change of the routed release 1.2 top, with seven of its spares
+(the record Release 1.3 cancel in the run records). The tile is the release
+1.2 tile. No cell is added, removed, moved or resized, and the ports, pins,
+pin order, outline, placement, clock tree and every layer from V5 up are
+those of release 1.2, so the views and figures of release 1.2 hold for it
+apart from its own timing views and the points of section Cancel below.
+``make handoff`` now packs the release 1.3 top with the release 1.2 tile.
+
+Cancel (release 1.3)
+--------------------
+
+``ID`` reads 0x56440003 in release 1.3. To withdraw a queued layer, the
+driver writes 0x2 to ``START``:
+
+- no ``pslverr``: the queued layer was removed. It gives no result word and is
+  not counted, so its streams must not be sent, or must be sent again for a
+  later start. The running layer goes on, and the shape registers take
+  writes again.
+- ``pslverr``: nothing was queued, or the queue had already sent the start.
+  The driver compares ``STATUS[31:16]`` with a reading taken before the
+  cancel, and counts the result words, to learn whether the layer ran.
+
+The driver writes exactly 0x1 to start and 0x2 to cancel. A write of 0x3 or
+of all ones answers ``pslverr`` and does nothing, which a release 1.1 driver
+that set the reserved bits of ``START`` must allow for. It reads ``ID`` to
+learn whether the cancel exists.
+
+The change needs new masks for V1 to V4 and M2 to M5 only. No layer under M1
+and no layer from V5 up differs from release 1.2.
+
+The scan chains are those of release 1.2. The new flop (``spare_01_SDFHx1_1``,
+``pwdata[1]`` of the access) is off the chains, so it is a non-scan flop in
+the capture cones of 98 flops of chain 8 (the configuration and command
+registers, the queue flop and the crossing's toggles) and of ``pslverr``. The
+scan test controls it only through ``pwdata[1]``. The capture logic of chain
+8 has changed, so the scan patterns must be regenerated for release 1.3. We
+have no pattern generator, and no patterns were made.
+
 Views
 -----
 
@@ -697,6 +736,13 @@ Open items and known weaknesses
   flops run on the clock gate of their leaf, which is gated in most of the
   tile, and are off the scan chains. A change that uses one stitches it in
   metal or lists it off-chain, and the scan patterns are regenerated.
+- The spares' reach measured on the routed layouts (the Varna-DWC
+  specification, section Measured reach) is 6.3 um in the tile and 104 um at
+  the top. 40% of the tile's cells lie beyond it, so a tile fix there on a
+  tight path needs all masks, and the next all-layer build must add tile
+  groups. Only 10 of the tile's 40 spare flops run on an ungated leaf, and a
+  fix that needs a free-running state bit finds one within the measured
+  reach of 19.1% of the tile's cells (48.5% at the model's 14 um).
 - The top's hold margin at the ports is 10.3 ps at sign-off (FF,
   ``pwdata[17]``) and 7.2 ps in flat timing (FF, ``act_data[13]``), see
   Port budgets.

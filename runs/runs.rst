@@ -250,8 +250,22 @@ made the run.
      - 1,957 release 1.2 tile, 3,694 release 1.2 top
      - 770587b
 
+   * - eco3-1
+     - release 1.3 top on the working build, the cancel made with seven
+       spares of the routed release 1.2 top, with ``--record``
+     - GDS, views, full sign-off PASS of ``varna_dwc_eco3`` (30 checks),
+       cells added, removed, resized and moved 0, 19 nets routed
+     - +96.1 top
+     - 0
+     - +10.5 top
+     - 0
+     - 0
+     - 3,694 top
+     - 29d963f
+
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
 tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
-(runs eco1-1, eco1-2 and clean-3) and Release 1.2 spare cells (runs eco2-1,
-eco2-2 and clean-4), each in a file of its own in this folder.
+(runs eco1-1, eco1-2 and clean-3), Release 1.2 spare cells (runs eco2-1,
+eco2-2 and clean-4) and Release 1.3 cancel (runs eco3-1 and clean-5), each
+in a file of its own in this folder.

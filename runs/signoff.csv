@@ -74,3 +74,19 @@ varna_dwc_eco2,setup_slack_ns,0.09611
 varna_dwc_eco2,synth_cells,15073
 varna_dwc_eco2,timed_endpoints,31849
 varna_dwc_eco2,wire_length_um,226970
+varna_dwc_eco3,bench_dw_cycles_per_output,8.9288
+varna_dwc_eco3,bench_layer_gap_cycles,95
+varna_dwc_eco3,bench_pw_macs_per_cycle,128
+varna_dwc_eco3,cell_area_um2,3694.37
+varna_dwc_eco3,core_area_um2,73448.2
+varna_dwc_eco3,die_area_um2,74157.5
+varna_dwc_eco3,excepted_endpoints,760
+varna_dwc_eco3,exceptions,13
+varna_dwc_eco3,hold_slack_ns,0.010484
+varna_dwc_eco3,max_delays_ns,0.941
+varna_dwc_eco3,period_ns,0.941
+varna_dwc_eco3,power_mw,113.669
+varna_dwc_eco3,setup_slack_ns,0.09611
+varna_dwc_eco3,synth_cells,15112
+varna_dwc_eco3,timed_endpoints,31851
+varna_dwc_eco3,wire_length_um,227027
