@@ -44,7 +44,10 @@ metal-only change of the routed release 1.2 top, with seven of its spares
 pin order, outline, placement, clock tree and every layer from V5 up are
 those of release 1.2, so the views and figures of release 1.2 hold for it
 apart from its own timing views and the points of section Cancel below.
-``make handoff`` now packs the release 1.3 top with the release 1.2 tile.
+Release 1.3 was signed off from a clean checkout in run clean-5, with setup
++96.1 ps at SS, hold +10.5 ps at FF and 113.7 mW. ``make handoff`` now packs
+the release 1.3 top with the release 1.2 tile, and its read of their views
+passed 25 of 25 checks on the working build at commit 2890eab.
 
 Cancel (release 1.3)
 --------------------

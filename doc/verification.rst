@@ -771,3 +771,50 @@ access phase that spans the fall answer either way, so no test can tell this
 change from the design. We did not prove this. ``make eco3-cancel-mutants``
 (in CI) reruns every patch and the unchanged sources and fails unless each
 ends as listed, this change with a passing bench.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran whole on the release 1.3 top (run eco3-1), so its
+coverage, mutant and gate-level checks ran on release 1.3 too. Its own
+mutants fall anywhere in the design, and the cancel's mutants above are the
+ones aimed at the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - check
+     - result
+     - run
+   * - bench, twelve runs
+     - all pass, 8.4 s of RTL simulation, ``layer_gap_cycles`` 95
+     - sign-off of ``varna_dwc_eco3``, run eco3-1
+   * - coverage
+     - 99.7% of 620 lines, 99.7% of 289 branches (``rtl/top/dwc_seq.sv``
+       lines 457 and 458 not reached, as in release 1.0)
+     - run eco3-1
+   * - mutants, whole top
+     - 30 of 30 caught (one more proved equivalent), 20 of 20 in control
+     - run eco3-1
+   * - gate-level simulation
+     - all twelve runs on the synthesized and the final netlist, from three
+       random starts and from all ones
+     - run eco3-1
+   * - equivalence of the routed top with the synthesis of the patched RTL
+     - proved, every output and all 5,305 registers
+     - run eco3-1
+   * - cancel mutants
+     - the design passes, nine changes fail (``queue``, and every run for
+       ``START[1]`` taken from ``pwdata[0]``), the tenth passes as allowed
+     - ``make eco3-cancel-mutants`` in CI at commit 29d963f
+   * - unit test
+     - 933,826 to 936,577 checks at seeds 1 to 3, none failed
+     - ``make ci`` at commit 29d963f
+   * - scan shift, four-state reset, flat timing, clock slew and tree
+     - all pass on the release 1.3 top, with chains of the release 1.2
+       lengths
+     - ``make signoff`` steps eco3-*
+
+The tile-level test and the schedule check do not change with release 1.3
+and were not run for it.

@@ -10,6 +10,20 @@ before. The stage is ``flow/varna_dwc/eco_cancel.tcl`` with the change's list
 ``signoff/varna_dwc_eco3.toml``. Runs eco3-1 (working build, ``--record``) and
 clean-5 (clean checkout) made the figures below.
 
+Run clean-5 built all six configurations from a clean checkout of commit
+2890eab and passed all 44 steps of ``make signoff`` at the release bars in 96
+minutes. ``varna_dwc_eco3`` gave SIGNOFF PASS with 30 checks, and its routed
+DEF equals that of run eco3-1 byte for byte, as do those of the release 1.2
+levels.
+
+.. code-block:: text
+
+    SIGNOFF PASS varna_dwc_eco3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    eco3-spare-report  PASS
+    eco3-mask-list     PASS
+    spare-reach        PASS
+    signoff: 44 passed, 0 failed
+
 Spares and nets
 ---------------
 

@@ -262,6 +262,18 @@ made the run.
      - 0
      - 3,694 top
      - 29d963f
+   * - clean-5
+     - all six configurations, clean checkout, at the release bars
+       (``SIGNOFF_OPTIONS=--release``)
+     - GDS, full sign-off PASS of all six, 44 of 44 steps in 96 minutes
+     - +47.7 tile, +94.8 top, +94.8 ECO top, +47.2 release 1.2 tile, +96.1
+       release 1.2 top, +96.1 release 1.3 top
+     - 0
+     - +10.6, +10.3, +10.3, +10.3, +10.4, +10.5
+     - 0
+     - 0
+     - 1,957 release 1.2 tile, 3,694 release 1.3 top
+     - 2890eab
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs

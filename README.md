@@ -16,19 +16,21 @@ The picture is the routed `varna_dwc` of release 1.2 (513.4 x 144.5 um) of
 run eco2-2, drawn without the supply grid, with the spare groups in red. It
 shows the eight tiles along the north edge, the output banks in the west
 column, the input-row banks and the kernel buffer above the south band, and
-the lane fences (blue) along the south edge.
+the lane fences (blue) along the south edge. Release 1.3 changes only wires
+beside the APB block in the west column, which `runs/eco3.png` shows with
+the spares that it uses in red.
 
 ## Targets and results
 
-Every figure is of release 1.2 and comes from run clean-4 of the runs table
-in `runs/`, in which a clean checkout of commit 770587b was built and signed
-off in one `make signoff` run. The figures of releases 1.0 and 1.1 are in
-their own sections below.
+Every figure is of release 1.3, whose tile is release 1.2's, and comes from
+run clean-5 of the runs table in `runs/`, in which a clean checkout of commit
+2890eab was built and signed off in one `make signoff` run. The figures of
+releases 1.0 to 1.2 are in their own sections below.
 
 | target | specification | dwc_tile | varna_dwc |
 |---|---|---|---|
 | setup at SS, 941 ps | slack >= 0 | +47.2 ps | +96.1 ps |
-| hold at FF | slack >= 0 | +10.3 ps | +10.4 ps |
+| hold at FF | slack >= 0 | +10.3 ps | +10.5 ps |
 | flat timing across both levels | slack >= 0 | | setup +43.6 ps, hold +7.3 ps |
 | partial-sum hop between tiles (flat) | slack >= 0 | | setup +214.9 ps, hold +30.5 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
@@ -45,17 +47,20 @@ their own sections below.
 | register-file box | at most a third of the tile | 32.4% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | spare groups, farthest cell from a group | within the reach, 14 um tile, 65 um top | 11.9 um | 59.6 um |
-| spare cells | at least 1.5% of synthesized cells | 340 (3.2%) | 357 (2.4%) |
+| spare reach measured on the routed layouts | the model's 14 um tile, 65 um top | 6.3 um, 59.6% of cells in reach (open) | 104.1 um, every cell |
+| spare cells | at least 1.5% of synthesized cells | 340 (3.2%) | 357 (2.4%), 7 in use |
+| release 1.3 change in metal | no cell added, removed, moved or resized | | 0 / 0 / 0 / 0, 8 masks (V1 to V4, M2 to M5) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,073 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,112 (synthesized) |
 
 ## Status
 
-Release 1.2 adds spare-cell groups to the routed tile and to the routed
-release 1.1 top, for a later change in the metal layers alone (below). A
-clean checkout of commit 770587b passed all 32 steps of `make signoff` in
-84 minutes (run clean-4), with SIGNOFF PASS for all five configurations and every one
-of the project's own checks and the spare report on the release 1.2 levels.
+Release 1.3 adds the cancel of a queued start to the APB block as a change in
+the metal layers alone, with seven spares of the routed release 1.2 top
+(below). A clean checkout of commit 2890eab passed all 44 steps of
+`make signoff` at the release bars (`SIGNOFF_OPTIONS=--release`) in 96
+minutes (run clean-5), with SIGNOFF PASS for all six configurations and every one of the project's own checks, the spare
+reports and the mask list.
 
 Closed:
 
@@ -63,31 +68,40 @@ Closed:
   self-checking testbench. All twelve bench runs pass, with a simulation
   model of synchronizer metastability in the reset and APB runs. The
   tile-level test passes at `RF_DEPTH` 12, 16, 20 and 24.
-- Releases 1.0, 1.1 and 1.2, each built and signed off from a clean
+- Releases 1.0, 1.1, 1.2 and 1.3, each built and signed off from a clean
   checkout, below.
-- The two start-queue faults of release 1.1 that the bench did not catch.
-  The queue flop kept through `rst_n` is now caught by the `reset_core` run,
-  and the flop cleared only on the APB side's view of the core in reset is
-  proved to give the same outputs (`make eco1-queue-proof`, the Varna-DWC
-  verification plan, section Queue clear at reset).
-- The review of the spare plan (DR-20 to DR-25): DR-20, DR-23, DR-24 and
-  DR-25 fixed, DR-22 documented.
+- The two start-queue faults of release 1.1 that the bench did not catch
+  (`make eco1-queue-proof`, the Varna-DWC verification plan, section Queue
+  clear at reset).
+- The reviews of the spare plan (DR-20 to DR-25) and of the cancel (DR-26
+  to DR-32). DR-21 is settled by measurement (`make spare-reach`).
 
 Open:
 
-- DR-21: the reach of a spare group rests on a wire and gate model that was
-  not checked with spares routed and extracted. A fix is timed on the routed
-  database before use.
+- DR-21 restated: measured on the routed layouts, a spare in the tile costs
+  50.2 ps + 3.14 ps/um, a reach of 6.3 um at the tile's budget, and 40% of
+  the tile's cells lie beyond it. Groups cannot be added in metal, so the next
+  all-layer build must add tile groups. The top's groups reach every cell
+  (104 um measured).
+- DR-22: only 10 of the tile's 40 spare flops run on an ungated clock leaf,
+  within the measured reach of 19.1% of the tile's cells (48.5% at the
+  model's 14 um), so a tile fix that needs a free-running state bit has a
+  flop near only a fifth of the tile. A limit for the next all-layer build.
+- DR-29: the scan patterns of release 1.3 must be regenerated (its spare flop
+  is off the chains, in the capture cones of 98 `pclk` flops). The project
+  has no pattern generator, and none were made.
+- The mutant `cancel_ignores_core_reset` survives the bench, since it changes
+  only an outcome that the interface leaves free. This is argued, not proved.
 - The spare groups hold 3.2% of the tile's synthesized cells and 2.4% of
   the top's, above the 1.5% asked for, because every cell must lie within
-  the reach of a group. No change has yet been made with them.
+  the reach of a group.
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
   margin, with 7.3 ps flat at FF and 10.3 ps in the tile.
 - The deck runs on a drawn share of the windows of each die, so windows
   outside the draw were not checked.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
-  macro 99,277 synthesized cells against about 222,000. No logic is added to
+  macro 99,249 synthesized cells against about 222,000. No logic is added to
   reach a size, so the top's outline is 513 x 144 um instead of about
   624 x 178 um.
 - Figures that involve the SRAMs (their timing, power and IR drop) rest on
@@ -167,6 +181,37 @@ at commit 770587b, whose only uncommitted changes were documents. The
 record is Release 1.2 spare cells in `runs/`, with the pictures
 `runs/tile_spares.png` and `runs/top_spares.png`.
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with the cancel of a queued start (the Varna-DWC
+interface, section Cancel of a queued start). `ID` reads 0x56440003, and a
+write of 0x2 to `START` removes a queued start, which is never sent to the
+core, while the running layer goes on. It answers `pslverr` if nothing was
+queued or the queue sent its start in the same cycle. The change is made in
+the metal layers alone on the routed release 1.2 top, with seven spares of
+its APB group (a flop for `pwdata[1]`, a buffer for its hold, and five gates),
+mapped from the patched RTL and proved by the sign-off equivalence against
+its synthesis. No cell is added, removed, moved or resized, 19 nets are
+routed again on M2 to M4, and the mask list finds eight changed masks (V1 to
+V4, M2 to M5) and no change under M1. The tile is the release 1.2 tile.
+
+Release 1.3 is built from the files of commit 2890eab. Run clean-5 built all
+six configurations from a clean checkout of that commit and signed them off
+in one `make signoff` run at the release bars: `varna_dwc_eco3` SIGNOFF PASS
+with 30 checks, its goal met (95 of at most 100 idle cycles), setup +96.1 ps
+at SS and hold +10.5 ps at FF, flat +43.6 / +7.3 ps, and the project's own
+checks, the spare report against the change's list and the mask list passed
+on it. Every configuration passed the release bars in that run: `dwc_tile`
+(27 checks), `varna_dwc` (29), `varna_dwc_eco1` (30), `dwc_tile_eco2` (28),
+`varna_dwc_eco2` (30) and `varna_dwc_eco3` (30), with the lock check not
+applicable in the clone. Its routed DEFs equal the working build's byte for
+byte, and there `signoff lock` gives LOCK PASS and `varna_dwc_eco3` SIGNOFF
+PASS at the release bars with the lock included (31 checks). `make handoff`
+packed the release 1.3 top with the release 1.2 tile (18 files) and read
+them as the NPU would (25 of 25 checks) on the working build at commit
+2890eab, whose only uncommitted changes were documents. The record is
+Release 1.3 cancel in `runs/`, with the picture `runs/eco3.png`.
+
 ## Use
 
 The test command of the repository is
@@ -174,32 +219,36 @@ The test command of the repository is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of the top and of the release 1.1 ECO (on the patched copy), the proof of the
-start queue's clear at reset, the schedule check of the model, the APB and
-crossing unit test of both releases, the tile-level test, the tile's flow
-through placement with its equivalence and floorplan checks, and the early
-sign-off run of both levels. `.ci/run` calls it.
+of the top and of the release 1.1 and 1.3 ECOs (on their patched copies), the
+proof of the start queue's clear at reset, the release 1.3 cancel mutants,
+the schedule check of the model, the APB and crossing unit test of all three
+releases, the tile-level test, the tile's flow through placement with its
+equivalence and floorplan checks, and the early sign-off run of both levels.
+`.ci/run` calls it.
 
-`make signoff` builds both levels to GDS and views, the release 1.1 ECO top
-and the release 1.2 tile and top, runs the sign-off command on each and then
-the project's own checks on every top, and the spare report on release 1.2.
-It runs outside the landing checks (`SIGNOFF_OPTIONS=--release` gives the
-release bars). `make handoff` builds the hand-off folder `build/handoff` of
-the release 1.2 tile and top (`HANDOFF_TILE` and `HANDOFF_TOP` give an
-earlier release's) with its manifest and reads the views as the NPU would.
-Other targets: `make tile-final` and `make top-final` build each level,
-`make eco2-tile` and `make eco2-top` the release 1.2 levels, `make pictures`
-draws the layout pictures, and `python3 model/gen_cases.py` regenerates the
-testbench cases. `build/` may be a link to a folder elsewhere. Every stage
-runs again when the content of its inputs changes.
+`make signoff` builds both levels to GDS and views, the release 1.1 ECO top,
+the release 1.2 tile and top and the release 1.3 top, runs the sign-off
+command on each and then the project's own checks on every top, the spare
+reports on releases 1.2 and 1.3, the mask list of release 1.3 and the spare
+reach trials. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
+gives the release bars). `make handoff` builds the hand-off folder
+`build/handoff` of the release 1.3 top with the release 1.2 tile
+(`HANDOFF_TILE` and `HANDOFF_TOP` give an earlier release's) with its
+manifest and reads the views as the NPU would. Other targets: `make
+tile-final` and `make top-final` build each level, `make eco2-tile`, `make
+eco2-top` and `make eco3` the release 1.2 and 1.3 levels, `make spare-reach`
+the reach trials, `make eco3-cancel-mutants` the cancel mutants, `make
+pictures` draws the layout pictures, and `python3 model/gen_cases.py`
+regenerates the testbench cases. `build/` may be a link to a folder
+elsewhere. Every stage runs again when the content of its inputs changes.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its checks are the
-project's sign-off), Verilator, OpenROAD, KLayout, Python 3 and the ASAP7
-platform of OpenROAD-flow-scripts. The synthesis, layout, simulation and
-equivalence tools and their command lines are described in the README of
-`tools/`.
+project's sign-off), Verilator, OpenROAD, KLayout, Yosys with SBY (for the
+proof of the queue clear), Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts. The synthesis, layout, simulation and equivalence
+tools and their command lines are described in the README of `tools/`.
 
 ## Layout of the repository
 
@@ -212,6 +261,6 @@ equivalence tools and their command lines are described in the README of
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library (with the spare groups in `flow/lib/spares`) and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | release 1.1 patches, the ECO's gates, its design description and the proof of its queue clear |
+| `eco/` | release 1.1 and 1.3 patches, the release 1.1 ECO's gates, the release 1.3 change's list of spares and its mutants, the design descriptions and the proof of the queue clear |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
