@@ -48,6 +48,9 @@ TILE_RTL ?= $(sort $(wildcard rtl/tile/*_pkg.sv)) \
             $(sort $(filter-out %_pkg.sv,$(wildcard rtl/tile/*.sv))) \
             rtl/common/dwc_clock_gate.sv
 TILE_SDC := constraints/dwc_tile.func.sdc
+# A speed grade's layout settings, read by the flow after its own
+TILE_SETTINGS ?=
+TILE_ABSTRACT_OPTIONS ?=
 TILE_FLOW := flow/dwc_tile
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
@@ -67,32 +70,32 @@ $(TILE)/1_synth.v: $(TILE)/.stamp/synth
 	@rm -rf $(TILE)/stages
 	$(call timed,$(TILE)/logs/1_synth.log,$(call synthesize,dwc_tile,$(TILE_RTL),RF_DEPTH=$(RF_DEPTH),$(TILE_SDC),$@,$(TILE)/stages,$(TILE)/reports,$(TILE)/logs/1_synth.log))
 
-$(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+$(TILE)/.stamp/floorplan: $(TILE)/1_synth.v $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) FORCE
 	$(call stamp)
 
 $(TILE)/2_floorplan.odb: $(TILE)/.stamp/floorplan
-	$(call timed,$(TILE)/logs/2_floorplan.log,$(call layout,$(TILE_FLOW)/floorplan.tcl,$(TILE),$(TILE)/logs/2_floorplan.log))
+	$(call timed,$(TILE)/logs/2_floorplan.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout,$(TILE_FLOW)/floorplan.tcl,$(TILE),$(TILE)/logs/2_floorplan.log))
 
-$(TILE)/.stamp/place: $(TILE)/2_floorplan.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+$(TILE)/.stamp/place: $(TILE)/2_floorplan.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/place.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) FORCE
 	$(call stamp)
 
 $(TILE)/3_place.odb: $(TILE)/.stamp/place
-	$(call timed,$(TILE)/logs/3_place.log,$(call layout,$(TILE_FLOW)/place.tcl,$(TILE),$(TILE)/logs/3_place.log))
+	$(call timed,$(TILE)/logs/3_place.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout,$(TILE_FLOW)/place.tcl,$(TILE),$(TILE)/logs/3_place.log))
 
 $(TILE)/3_place.def $(TILE)/3_place.v: $(TILE)/3_place.odb
 
-$(TILE)/.stamp/cts: $(TILE)/3_place.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/cts.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+$(TILE)/.stamp/cts: $(TILE)/3_place.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/cts.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) FORCE
 	$(call stamp)
 
 $(TILE)/4_cts.odb: $(TILE)/.stamp/cts
-	$(call timed,$(TILE)/logs/4_cts.log,$(call layout,$(TILE_FLOW)/cts.tcl,$(TILE),$(TILE)/logs/4_cts.log))
+	$(call timed,$(TILE)/logs/4_cts.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout,$(TILE_FLOW)/cts.tcl,$(TILE),$(TILE)/logs/4_cts.log))
 
 # Global and detailed routing, fill and the final database, DEF and netlist.
-$(TILE)/.stamp/route: $(TILE)/4_cts.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/route.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
+$(TILE)/.stamp/route: $(TILE)/4_cts.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/route.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) FORCE
 	$(call stamp)
 
 $(TILE)/6_final.odb: $(TILE)/.stamp/route
-	$(call timed,$(TILE)/logs/5_route.log,$(call layout,$(TILE_FLOW)/route.tcl,$(TILE),$(TILE)/logs/5_route.log))
+	$(call timed,$(TILE)/logs/5_route.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout,$(TILE_FLOW)/route.tcl,$(TILE),$(TILE)/logs/5_route.log))
 
 $(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/6_final.odb
 
@@ -112,17 +115,17 @@ runs/tile.png: $(TILE)/.stamp/picture
 
 # Views for the top: the abstract and one timing model for each corner, each
 # corner in a session of its own.
-$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl flow/lib/abstract_pins.py $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) FORCE
-	$(call stamp)
+$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl flow/lib/abstract_pins.py $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) FORCE
+	$(call stamp,$(TILE_ABSTRACT_OPTIONS))
 
 # $(call tile_views,BUILD_DIR): the views of the routed tile in that folder
 define tile_views
 	@mkdir -p $(1)/views
 	@sed '/set_driving_cell/d' $(TILE_SDC) > $(1)/views/dwc_tile.views.sdc
-	$(call timed,$(1)/logs/7_views_ss.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(1)/views/dwc_tile.lef --def $(1)/6_final.def --out $(1)/views/dwc_tile.lef > $(1)/logs/7_abstract_pins.log
-	$(call timed,$(1)/logs/7_views_tt.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
-	$(call timed,$(1)/logs/7_views_ff.log,$(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
+	$(call timed,$(1)/logs/7_views_ss.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
+	python3 flow/lib/abstract_pins.py $(1)/views/dwc_tile.lef --def $(1)/6_final.def $(TILE_ABSTRACT_OPTIONS) --out $(1)/views/dwc_tile.lef > $(1)/logs/7_abstract_pins.log
+	$(call timed,$(1)/logs/7_views_tt.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
+	$(call timed,$(1)/logs/7_views_ff.log,FLOW_SETTINGS=$(TILE_SETTINGS) $(call layout_corner,$(TILE_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
 endef
 
 $(TILE)/views/dwc_tile.lef: $(TILE)/.stamp/views
@@ -175,6 +178,8 @@ include eco/queue_proof.mk
 include eco2.mk
 include eco3.mk
 include eco/cancel_mutants.mk
+
+include grade_flow.mk
 
 include spare_reach.mk
 -include ci.mk

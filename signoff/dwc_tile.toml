@@ -1,4 +1,4 @@
-include = ["signoff/dwc_tile.limits.toml", "signoff/dwc_tile.common.toml"]
+include = ["signoff/dwc_tile.limits.toml", "signoff/dwc_tile.common.toml", "signoff/dwc_tile.timing.toml"]
 design = "designs/dwc_tile.json"
 
 [files]

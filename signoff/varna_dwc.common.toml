@@ -1,13 +1,5 @@
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/varna_dwc.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/varna_dwc.shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

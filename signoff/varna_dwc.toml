@@ -1,4 +1,4 @@
-include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml"]
+include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml", "signoff/varna_dwc.timing.toml"]
 design = "design.json"
 
 [files]

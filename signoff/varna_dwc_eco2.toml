@@ -1,4 +1,4 @@
-include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml"]
+include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml", "signoff/varna_dwc.timing.toml"]
 design = "eco/varna_dwc_eco1.json"
 
 # The release 1.2 top: spare groups added to the routed release 1.1 top,

@@ -1,4 +1,4 @@
-include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml"]
+include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml", "signoff/varna_dwc.timing.toml"]
 design = "eco/varna_dwc_eco3.json"
 
 # The release 1.3 top: the cancel of a queued start, made in the metal

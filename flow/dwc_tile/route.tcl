@@ -9,6 +9,47 @@ set_wire_rc -clock -layer M5
 layout_aim_signoff
 unset_dont_use $sized_from_cts
 
+# EDGE KEEP-OUT
+# Where edge_keepout is set, signal wires stay that far from the east and west
+# edges on M5 and M6, beside which the top runs its straps, and on M4 reach
+# each edge pin along the pin's own track, so that the abstract gives the top
+# the pin and its wire as one shape to land on.
+if {$edge_keepout > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set keep [expr {round($edge_keepout * $dbu)}]
+    set strips [list [list [$die xMin] [expr {[$die xMin] + $keep}]] [list [expr {[$die xMax] - $keep}] [$die xMax]]]
+    foreach name {M5 M6} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        foreach strip $strips {
+            lassign $strip x0 x1
+            odb::dbObstruction_create $block $layer $x0 [$die yMin] $x1 [$die yMax]
+        }
+    }
+    set layer [[ord::get_db_tech] findLayer M4]
+    set space [expr {3 * [$layer getSpacing]}]
+    foreach strip $strips {
+        lassign $strip x0 x1
+        set cuts {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne "M4" || [$box xMax] < $x0 || [$box xMin] > $x1} continue
+                    lappend cuts [list [expr {[$box yMin] - $space}] [expr {[$box yMax] + $space}]]
+                }
+            }
+        }
+        set low [$die yMin]
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut bottom top
+            if {$bottom > $low} { odb::dbObstruction_create $block $layer $x0 $low $x1 $bottom }
+            set low [expr {max($low, $top)}]
+        }
+        if {$low < [$die yMax]} { odb::dbObstruction_create $block $layer $x0 $low $x1 [$die yMax] }
+    }
+}
+
 # GLOBAL ROUTE
 # Signals stay on M2 to M6 and clock trunks on M4 to M6, nothing above the M6
 # supply pins. Global routing stops with an error where overflow is left, so

@@ -45,6 +45,7 @@ set pin_layer_horizontal M4
 
 # PLACEMENT
 set place_density 0.65
+set spare_reach 0                   ;# reach of the spare groups placed with the cells, none at 0
 set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
@@ -67,10 +68,18 @@ set hold_margin 10
 
 # ROUTING AND FILL
 set route_adjustment 0.25           ;# share of each layer's tracks kept from global routing
+set edge_keepout 0                  ;# microns of the east and west edges kept from signal wires
 # Each threshold has its own fill, so that the implant stays whole beside its cells.
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
+}
+
+# SPEED GRADE
+# A speed grade of the level is this flow with its own settings, which
+# FLOW_SETTINGS names and which change the values above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

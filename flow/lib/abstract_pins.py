@@ -14,6 +14,7 @@ import sys
 
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 EPSILON = 1e-6
+M4_SPACING = 0.024
 TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
                         "asap7_tech_1x_201209.lef")
 
@@ -67,6 +68,9 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--out", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the block")
+    parser.add_argument("--edge-keepout", type=float, default=0.0,
+                        help="microns of the east and west edges that the block kept from its M4 "
+                             "but for each pin's own track")
     args = parser.parse_args()
 
     lines = open(args.lef).read().split("\n")
@@ -124,13 +128,53 @@ def main():
             covers.setdefault(above, []).append(pin)
     end = next(index for index in range(start + 1, len(lines)) if lines[index].split() == ["END"])
 
+    # EDGE STRIPS
+    # The block kept its M4 that far from the east and west edges but for a
+    # band around each pin's track, which the abstract's merged obstruction
+    # covers too. Within the strips the obstruction is cut back to what the
+    # block kept, so that a wire of the level above can land on a pin.
+    if args.edge_keepout > 0:
+        size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", "\n".join(lines), re.M)
+        if not size:
+            sys.exit(f"abstract_pins: no SIZE in {args.lef}")
+        width, height = float(size.group(1)), float(size.group(2))
+        keep = args.edge_keepout
+        margin = 3 * M4_SPACING
+        layer = None
+        for index in range(start + 1, end):
+            words = lines[index].split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+                continue
+            match = RECT.match(lines[index])
+            if layer != "M4" or not match or index in moved:
+                continue
+            x0, y0, x1, y1 = (float(value) for value in match.groups()[1:])
+            x0, x1 = max(x0, keep), min(x1, width - keep)
+            indent = match.group(1)
+            lines[index] = f"{indent}RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" if x1 > x0 + EPSILON else ""
+        strips = []
+        for low, high in ((0.0, keep), (width - keep, width)):
+            cuts = sorted((p["box"][1] - margin, p["box"][3] + margin) for p in pins
+                          if p["layer"] == "M4" and p["box"][2] > low - EPSILON and p["box"][0] < high + EPSILON)
+            bottom = 0.0
+            for cut_low, cut_high in cuts:
+                if cut_low > bottom + EPSILON:
+                    strips.append((low, bottom, high, cut_low))
+                bottom = max(bottom, cut_high)
+            if bottom < height - EPSILON:
+                strips.append((low, bottom, high, height))
+        obstruction = next(index for index in range(start + 1, end) if lines[index].split() == ["LAYER", "M4", ";"])
+        lines[obstruction] += "".join(f"\n     RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in strips)
+        print(f"abstract_pins: M4 cut back to {len(strips)} obstructions within {keep:g} um of the east and west edges")
+
     # REWRITE
     after = {}
     for index, owner in moved.items():
         after.setdefault(owner["line"], []).append(lines[index].strip())
     out = []
     for index, line in enumerate(lines):
-        if index in moved:
+        if index in moved or (start < index < end and line == ""):
             continue
         if index == end:
             for metal in sorted(covers):

@@ -46,8 +46,8 @@ write_db $build_dir/5_1_grt.odb
 # The tiles' abstracts cover some of their own pins with obstructions, so
 # that a wire which ends on such a pin breaks the end-of-line spacing to
 # them unless it stops short, and the wires around may leave the router no
-# such way in. Nets near a marker are therefore routed again, twice at most.
-flow_detailed_route $report_dir/5_2_route_drc.rpt $signal_layers 2
+# such way in. Nets near a marker are therefore routed again.
+flow_detailed_route $report_dir/5_2_route_drc.rpt $signal_layers $route_rounds
 flow_check_antennas $report_dir/5_2_route_antenna.rpt detailed
 write_db $build_dir/5_2_route.odb
 

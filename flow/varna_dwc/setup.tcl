@@ -72,6 +72,7 @@ set pin_layer_west M4
 
 # PLACEMENT
 set place_density 0.60
+set spare_reach 0                   ;# reach of the spare groups placed with the cells, none at 0
 set lane_pattern {g_lane\\\[*\\\].u_skid.*}  ;# the fenced skid slices, brackets escaped
 
 # SCAN
@@ -97,9 +98,17 @@ set hold_margin 10
 
 # ROUTING AND FILL
 set route_adjustment 0.25           ;# share of each layer's tracks kept from global routing
+set route_rounds 2                  ;# rounds of detailed routing again around its markers
 set fill_cells {}
 foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
+}
+
+# SPEED GRADE
+# A speed grade of the level is this flow with its own settings, which
+# FLOW_SETTINGS names and which change the values above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -8,6 +8,8 @@ TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) \
            $(sort $(wildcard rtl/top/*_pkg.sv)) \
            $(sort $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)))
 TOP_SDC := constraints/varna_dwc.func.sdc
+# A speed grade's layout settings, read by the flow after its own
+TOP_SETTINGS ?=
 TOP_FLOW := flow/varna_dwc
 TOP_PINS := doc/pin_order.csv
 export TILE_VIEWS ?= $(TILE)/views
@@ -28,7 +30,7 @@ top-route: $(TOP)/6_final.odb
 top-final: $(TOP)/6_final.gds runs/top.png runs/top_placed.png
 
 # Every layout stage of the top reads these beside its own script.
-TOP_FLOW_LIB = $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/procs.tcl $(LAYOUT_HOOKS) $(TOP_SDC)
+TOP_FLOW_LIB = $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/procs.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(TOP_SETTINGS)
 
 $(TOP)/.stamp/synth: $(TOP_RTL) $(TOP_MACRO_LIBS) tools/synth.tcl tools/varna_dwc.mk $(TOP_SDC) FORCE
 	$(call stamp,$(TOP_RTL))
@@ -43,13 +45,13 @@ $(TOP)/.stamp/floorplan: $(TOP)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/
 	$(call stamp)
 
 $(TOP)/2_floorplan.odb: $(TOP)/.stamp/floorplan
-	$(call timed,$(TOP)/logs/2_floorplan.log,$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP),$(TOP)/logs/2_floorplan.log))
+	$(call timed,$(TOP)/logs/2_floorplan.log,FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP),$(TOP)/logs/2_floorplan.log))
 
 $(TOP)/.stamp/place: $(TOP)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW_LIB) FORCE
 	$(call stamp)
 
 $(TOP)/3_place.odb: $(TOP)/.stamp/place
-	$(call timed,$(TOP)/logs/3_place.log,$(call layout,$(TOP_FLOW)/place.tcl,$(TOP),$(TOP)/logs/3_place.log))
+	$(call timed,$(TOP)/logs/3_place.log,FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP),$(TOP)/logs/3_place.log))
 
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb
 
@@ -59,14 +61,14 @@ $(TOP)/.stamp/cts: $(TOP)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW_LIB) $(TILE
 	$(call stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/.stamp/cts
-	$(call timed,$(TOP)/logs/4_cts.log,$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP),$(TOP)/logs/4_cts.log))
+	$(call timed,$(TOP)/logs/4_cts.log,FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP),$(TOP)/logs/4_cts.log))
 
 # Global and detailed routing, fill and the final database, DEF and netlist.
 $(TOP)/.stamp/route: $(TOP)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW_LIB) $(TILE_VIEWS)/dwc_tile_ff.lib FORCE
 	$(call stamp)
 
 $(TOP)/6_final.odb: $(TOP)/.stamp/route
-	$(call timed,$(TOP)/logs/5_route.log,$(call layout,$(TOP_FLOW)/route.tcl,$(TOP),$(TOP)/logs/5_route.log))
+	$(call timed,$(TOP)/logs/5_route.log,FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP),$(TOP)/logs/5_route.log))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
@@ -102,10 +104,10 @@ $(TOP)/.stamp/views: $(TOP)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.
 define top_views
 	@mkdir -p $(1)/views
 	@sed '/set_driving_cell/d' $(TOP_SDC) > $(1)/views/varna_dwc.views.sdc
-	$(call timed,$(1)/logs/7_views_ss.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
+	$(call timed,$(1)/logs/7_views_ss.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
 	python3 flow/lib/abstract_pins.py $(1)/views/varna_dwc.lef --def $(1)/6_final.def --out $(1)/views/varna_dwc.lef > $(1)/logs/7_abstract_pins.log
-	$(call timed,$(1)/logs/7_views_tt.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
-	$(call timed,$(1)/logs/7_views_ff.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
+	$(call timed,$(1)/logs/7_views_tt.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
+	$(call timed,$(1)/logs/7_views_ff.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
 endef
 
 $(TOP)/views/varna_dwc.lef: $(TOP)/.stamp/views

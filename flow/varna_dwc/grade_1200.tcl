@@ -1,0 +1,3 @@
+# CONSTRAINTS
+set sdc_file constraints/varna_dwc_1200.func.sdc
+

@@ -1,0 +1,15 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/dwc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwc_tile.shift.sdc"]
+
+# The chain hop: 270 ps in, 200 ps from the mean clock arrival out.
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.27]
+output_ns = [0.0, 0.741]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,16 @@
+include = ["signoff/varna_dwc_1200.limits.toml", "signoff/varna_dwc.common.toml", "signoff/varna_dwc_1200.timing.toml"]
+design = "grade/varna_dwc_1200.json"
+
+# The top of the 1.2 GHz grade, built on all layers by the top's flow with
+# the grade's constraints and settings, around the grade's tile.
+[files]
+synth = "build/varna_dwc_1200/1_synth.v"
+def = "build/varna_dwc_1200/6_final.def"
+gds = "build/varna_dwc_1200/6_final.gds"
+
+# The grade's tile
+[[macro]]
+name = "dwc_tile"
+lef = "build/dwc_tile_1200/views/dwc_tile.lef"
+gds = "build/dwc_tile_1200/6_final.gds"
+lib = { slow = "build/dwc_tile_1200/views/dwc_tile_ss.lib", typical = "build/dwc_tile_1200/views/dwc_tile_tt.lib", fast = "build/dwc_tile_1200/views/dwc_tile_ff.lib" }
