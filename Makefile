@@ -178,6 +178,7 @@ include eco/queue_proof.mk
 include eco2.mk
 include eco3.mk
 include eco/cancel_mutants.mk
+include eco/cancel_proof.mk
 
 include grade_flow.mk
 

@@ -768,9 +768,95 @@ the fall of ``rst_n``. The queue is cleared at the first ``pclk`` edge that
 sees the core in reset, so a cancel whose access phase begins later finds
 nothing queued and is refused by the cancel's own term. The interface lets an
 access phase that spans the fall answer either way, so no test can tell this
-change from the design. We did not prove this. ``make eco3-cancel-mutants``
-(in CI) reruns every patch and the unchanged sources and fails unless each
-ends as listed, this change with a passing bench.
+change from the design. Cancel at the fall of rst_n below proves that the two
+differ nowhere else. ``make eco3-cancel-mutants`` (in CI) reruns every patch
+and the unchanged sources and fails unless each ends as listed, this change
+with a passing bench.
+
+Cancel at the fall of rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We proved that the change that leaves the cancel out of the refusal while the
+core is in reset differs from the design only in ``pslverr`` of that one
+access. The miter is the one of the queue proof, built from the release 1.3
+sources: two copies of the APB block, the clock crossing and the reset
+control, one of them with the change. Every input is free, both clocks and
+both resets included, and both copies start from one free power-up state that
+is equal in the two. The reset control is part of the scope because the window
+is defined on ``rst_n`` at the port and not on the APB side's view of it. SBY
+with ``abc pdr`` proves three assertions in every step:
+
+- every flop of the two copies is equal (all 56 registers of the three units)
+- every output other than ``pslverr`` is equal (``prdata``, ``pready``, the
+  core's two resets, the command, the start, the interrupt clear and the
+  interrupt enable)
+- ``pslverr`` is equal outside the window
+
+A step lies in the window when the APB block holds a write to ``START`` with
+bit 1 set in its access-phase flops (``access_q``, ``write_q``, ``word_q`` and
+``bit1_q``) and ``rst_n`` has fallen since the ``pclk`` edge that began that
+access phase. Fallen means that this edge sampled ``rst_n`` high and that
+``rst_n`` has been low in some step since, so a pulse that ends before the
+next edge counts too. This is a cancel, or a write of both bits, whose access
+phase spans the fall of ``rst_n``. Power-up up to the second ``pclk`` edge
+also counts, because a free start state can lie just after a fall that the
+trace does not show. The ``pclk`` synchronizer of ``rst_n`` can start at 0
+with ``rst_n`` high and a start queued, as after a short pulse of ``rst_n``.
+It can also start with its first stage at 0 and its second at 1, which no
+reset reaches, and its output then falls at the first ``pclk`` edge while a
+start is queued.
+
+The state never differs, because the changed block accepts the cancel and
+empties the queue at the edge that ends the access phase, and the design
+empties it at the same edge since it sees the core in reset. A host can
+therefore see only the answer of that one access, which the Varna-DWC
+interface, section Resets, leaves free.
+
+Each run compares the release 1.3 APB block with a changed copy and must end
+as listed. The second and third runs take one part of the window away, and
+the last two use changes whose difference lies outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 36 14
+
+   * - change
+     - window
+     - result
+     - time
+   * - cancel left out of the refusal while the core is in reset
+     - as above
+     - proved (PASS)
+     - 5 to 9 s
+   * - the same
+     - without the fall of ``rst_n``
+     - counterexample (FAIL). ``rst_n`` falls in the step of the ``pclk``
+       edge that begins a cancel's access phase, with a start queued behind
+       a busy engine, and only the design answers ``pslverr``
+     - 3 to 5 s
+   * - the same
+     - without power-up
+     - counterexample (FAIL) before the first edge, from a start state with
+       the ``pclk`` synchronizer of ``rst_n`` at 0, ``rst_n`` high and a
+       start queued
+     - 1 to 2 s
+   * - every write to ``START`` left out of the refusal while the core is in
+       reset (``eco/cancel_proof/start_ignores_core_reset.patch``)
+     - as above
+     - counterexample (FAIL), a write of 0 to ``START`` during ``rst_n``
+     - 1 s
+   * - cancel accepted while busy with nothing queued
+     - as above
+     - counterexample (FAIL), with both resets high
+     - 5 to 6 s
+
+``make eco3-cancel-proof`` runs all five and fails unless each ends as
+listed. The times are the range over three runs of that target. The
+synchronizers are the plain two-flop stages, without the simulation's
+metastability model. The core is left out, and its busy, done pending and
+counts are free inputs, which covers whatever it can do. The proof covers the
+RTL and not the routed netlist, and it says nothing about which answer the
+design gives in the window.
 
 Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~

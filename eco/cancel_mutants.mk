@@ -5,7 +5,7 @@
 # patch. Every run must end with the verdict named here. The patch
 # cancel_ignores_core_reset changes only the answer to a cancel whose access
 # phase spans the fall of rst_n, which the interface leaves free, so the bench
-# must pass on it.
+# must pass on it. make eco3-cancel-proof proves that it differs nowhere else.
 CANCEL_MUTANTS := $(ECO3)/cancel_mutants
 CANCEL_MUTANT_RUNS := design:PASS cancel_idle_accepted:FAIL send_loses:FAIL \
     cancel_without_write_done:FAIL bit1_from_bit0:FAIL id_unchanged:FAIL \
@@ -27,7 +27,7 @@ eco3-cancel-mutants: $(ECO3_SRC)/.patched $(CANCEL_MUTANT_PATCHES)
 	        patch -p1 --quiet --no-backup-if-mismatch -d $$work/src < eco/cancel_mutants/$$variant.patch || exit 1; \
 	    fi; \
 	    sed 's#build/varna_dwc_eco3/src/#'$$work'/src/#' eco/varna_dwc_eco3.json > $$work/design.json; \
-	    printf 'include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml"]\ndesign = "%s"\n' $$work/design.json > $$work/bench.toml; \
+	    printf 'include = ["signoff/varna_dwc.limits.toml", "signoff/varna_dwc.common.toml", "signoff/varna_dwc.timing.toml"]\ndesign = "%s"\n' $$work/design.json > $$work/bench.toml; \
 	    start=$$(date +%s); \
 	    signoff run -j $(SIGNOFF_JOBS) $$work/bench.toml --only bench --out $$work/signoff > $$work/signoff.log 2>&1; \
 	    verdict=$$(sed -n 's/^\(PASS\|FAIL\)  *bench .*/\1/p' $$work/signoff.log); \

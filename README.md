@@ -91,7 +91,9 @@ Open:
   is off the chains, in the capture cones of 98 `pclk` flops). The project
   has no pattern generator, and none were made.
 - The mutant `cancel_ignores_core_reset` survives the bench, since it changes
-  only an outcome that the interface leaves free. This is argued, not proved.
+  only an outcome that the interface leaves free. `make eco3-cancel-proof`
+  proves that it differs from the design only in `pslverr` of a cancel whose
+  access phase spans the fall of `rst_n`.
 - The spare groups hold 3.2% of the tile's synthesized cells and 2.4% of
   the top's, above the 1.5% asked for, because every cell must lie within
   the reach of a group.
