@@ -71,14 +71,25 @@ $(ECO3)/.stamp/views: $(ECO3)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/view
 $(ECO3)/views/varna_dwc.lef: $(ECO3)/.stamp/views
 	$(call top_views,$(ECO3),$(TOP_ECO2_VIEWS))
 
-# The used spares marked on the routed top around the APB block
-ECO3_WINDOW := 0 88 24 114
+# PICTURES
+# The whole top and a window on the APB block, both with the change's spares
+# and the nets that it routed. The stage names those nets only in its log,
+# so the rule reads them from there, and the spares from its report.
+ECO3_WINDOW := 0 84 15 124
+ECO3_NETS = $$(sed -n 's/^ECO: [0-9]* nets routed, [0-9]* of them anew: //p' $(ECO3)/logs/6_eco.log)
+ECO3_USED = $$(tail -n +2 $(ECO3)/reports/spares_used.csv | cut -d, -f2 | paste -sd'|')
+ECO3_MARKS = -rd groups="APB block=3a78d8=^u_apb_regs\.;spare cells=f0a040=^spare_;used spares=d01010=^($(ECO3_USED))$$" \
+    -rd nets="$(ECO3_NETS)" -rd nets_label="touched nets" \
+    -rd note="nets from logs/6_eco.log, spares from reports/spares_used.csv"
 
 $(ECO3)/.stamp/picture: $(ECO3)/6_final.def flow/lib/picture.py $(TOP_ECO2_LEFS) FORCE
 	$(call stamp,$(ECO3_WINDOW))
 
-runs/eco3.png: $(ECO3)/.stamp/picture
-	$(call timed,$(ECO3)/logs/6_picture.log,$(call picture,$(ECO3)/6_final.def,$@,500,$(TOP_ECO2_LEFS),M2 M3 M4,$(ECO3)/logs/6_picture.log) -rd mark="^($$(tail -n +2 $(ECO3)/reports/spares_used.csv | cut -d, -f2 | paste -sd'|'))$$" -rd window="$(ECO3_WINDOW)")
+runs/eco3.png runs/eco3_zoom.png &: $(ECO3)/.stamp/picture
+	$(call timed,$(ECO3)/logs/6_picture.log,$(call picture,$(ECO3)/6_final.def,runs/eco3.png,1600,$(TOP_ECO2_LEFS),M2 M3 M4,$(ECO3)/logs/6_picture.log) \
+	    $(ECO3_MARKS) -rd net_pixels=3 -rd title="varna_dwc release 1.3: cancel of a queued start" -rd frames="eco3_zoom.png=$(ECO3_WINDOW)")
+	$(call timed,$(ECO3)/logs/6_picture_zoom.log,$(call picture,$(ECO3)/6_final.def,runs/eco3_zoom.png,640,$(TOP_ECO2_LEFS),M2 M3 M4,$(ECO3)/logs/6_picture_zoom.log) \
+	    $(ECO3_MARKS) -rd title="varna_dwc release 1.3: APB block" -rd window="$(ECO3_WINDOW)")
 
 eco3-signoff: $(ECO3)/6_final.gds $(ECO3)/1_synth.v $(ECO3_SRC)/.patched
 	@mkdir -p $(ECO3)/logs
