@@ -180,6 +180,7 @@ include eco3.mk
 include eco/cancel_mutants.mk
 include eco/cancel_proof.mk
 
+include grade.mk
 include grade_flow.mk
 
 include spare_reach.mk

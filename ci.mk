@@ -1,12 +1,13 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: the sign-off command's lock, design, bench and mutant
 # checks of the top and of the release 1.1 and 1.3 ECOs, the proof of the
-# queue clear, the cancel's mutants and the proof of its survivor, the
-# project's own model, unit and tile tests, the tile's flow through
+# queue clear, the cancel's mutants and the proof of its survivor, the 1.2
+# GHz grade's lock, design and bench checks and the proof of its queued
+# send, the project's own model, unit and tile tests, the tile's flow through
 # placement with its equivalence and floorplan checks, and the early
 # sign-off run of both levels.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-mutants ci-eco3-cancel-proof ci-model ci-unit ci-eco1-unit ci-eco3-unit \
+CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-mutants ci-eco3-cancel-proof ci-grade-bench ci-grade-send-proof ci-model ci-unit ci-eco1-unit ci-eco3-unit \
             ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -37,6 +38,12 @@ ci-eco3-bench: $(ECO3_SRC)/.patched
 ci-eco3-mutants: eco3-cancel-mutants
 
 ci-eco3-cancel-proof: eco3-cancel-proof
+
+# The 1.2 GHz grade's checks on its patched RTL and the locked bench at 833 ps
+ci-grade-bench: $(GRADE_SRC)/.patched
+	signoff run signoff/varna_dwc_1200.toml --only lock,design,bench --out $(CI_OUT)/signoff_grade
+
+ci-grade-send-proof: grade-send-proof
 
 ci-model:
 	python3 model/check_schedule.py

@@ -306,6 +306,35 @@ cycle. Where it meets another event, the outcome is this:
   nothing queued and answers ``pslverr``. After ``rst_n`` it first answers
   ``pslverr`` for the reset window, as any core access does
 
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+The 1.2 GHz grade runs ``clk`` at 833 ps. It has the registers of release 1.3,
+``ID`` (0x56440003) included, and every outcome that this document lists for
+release 1.3, under Resets and Contention and order as well. Only the time at
+which the queue sends its start differs:
+
+- the queued start is sent once the core has taken the start before it and
+  has since been seen idle through a synchronizer, without waiting for the
+  status copy, so usually before a START written by the host would be
+  accepted. ``STATUS[2]`` reads 0 from the send on, and ``STATUS[0]`` reads 1
+  until the copy shows the queued layer done, so a poll still never sees the
+  engine idle between queued layers.
+- the core starts the queued layer at most four ``pclk`` periods and six
+  ``clk`` periods after the edge that follows the previous layer's last result
+  word, which is 54 core cycles. Release 1.3 takes up to nine ``pclk`` and
+  five ``clk`` periods, 113 core cycles at 833 ps.
+- ``WORD_COUNT`` shows the ended layer's count only until the queued layer
+  starts, within the time above. That window can be shorter than one renewal
+  of the status copy, so it can happen that no read shows the ended layer's
+  final count. A host that needs every layer's count counts the words at the
+  result port.
+
+A cancel, a START write or ``presetn`` therefore meets the send earlier after
+the last result word than in release 1.3, and the outcome is the one listed
+for release 1.3. A START that waits through ``presetn`` alone and is queued in
+the first ready cycle is sent once the running layer has ended, as there.
+
 Interrupt
 ---------
 

@@ -936,6 +936,157 @@ build must add tile groups, or a fix there on a path with less slack than
 that needs all masks. The top's groups reach every cell. The figures come
 from ``make spare-reach``.
 
+Queued send of the 1.2 GHz grade (release 2.0)
+----------------------------------------------
+
+The 1.2 GHz grade runs ``clk`` at 833 ps and ``pclk`` at 10 ns with the
+function of release 1.3. It is an all-layer build of both levels
+(``dwc_tile_1200`` and ``varna_dwc_1200``), and its RTL is release 1.3's with
+one more patch, ``grade/queue_send_rtl.patch``, which changes only the cycle in
+which the queue sends its start. ``ID`` reads 0x56440003, as in release 1.3.
+The Varna-DWC interface, section 1.2 GHz grade, gives what a host sees.
+
+With release 1.3's RTL the bound of section Start queue (release 1.1) comes to
+``9 Tp / Tc + 5`` = 113 cycles at 833 ps, against the grade's limit of 100, and
+eight of its nine ``pclk`` periods are the wait for the status copy to show the
+layer done. The grade therefore sends a queued start on a synchronized level of
+the core's own idle state, and takes from the copy only the acknowledgement of
+the start before it.
+
+Function
+~~~~~~~~
+
+The crossing unit holds a ``clk`` flop ``idle_level_q``, which takes
+``~core_busy & ~core_start`` at every edge and is cleared by the ``clk``
+handshake reset. A two-flop synchronizer ``u_idle_level_sync``, cleared by the
+``pclk`` handshake reset, brings it into ``pclk`` as ``core_idle_seen``. The APB
+block sends on it:
+
+::
+
+   send_ready     = ~start_busy & core_idle_seen
+   start_send     = start_queued_q & send_ready
+   cancel_refused = write_q & select_start & bit1_q & (bit0_q | ~start_queued_q | send_ready)
+
+A cancel is refused under exactly the condition that sends, so a cancel in the
+cycle of the send is refused and the send wins, as in release 1.3. A START
+written by the host still goes out at once or into the queue on
+``engine_busy``, the status copy that ``STATUS[0]`` shows, so a write is queued
+exactly when the host would read the engine busy. The ``STATUS`` bits keep
+their definitions.
+
+The level shows the core idle rather than busy. A reset clears the flop and
+both synchronizer stages to 0, which reads busy, so a reset of either end can
+only delay a send. A busy level would read idle after a reset until the
+synchronizer had passed its first sample. After ``presetn`` alone, a START
+whose access phase waits through the reset completes in the first cycle after
+the release and is queued behind the running layer, and with a busy level the
+queue would send it at the next edge to a core that drops it, since the
+sequencer takes a start only while busy is low. The proof of the Varna-DWC
+verification plan, section 1.2 GHz grade queued send, found this case.
+
+The level includes ``core_start`` so that it reads busy from the first edge
+after the core takes a start, the edge at which busy rises. Without that term
+the snapshot that acknowledges a start can be taken at that edge while the
+level still shows the idle of the layer before.
+
+Order of edges
+~~~~~~~~~~~~~~
+
+Let the core take a start at the ``clk`` edge ``Et``, at which ``start_seen_q``
+takes the new toggle and ``core_start`` rises. Busy rises at ``Et + 1`` and
+stays high until the layer ends, so ``idle_level_q`` reads 0 from ``Et + 1``
+until the edge after busy falls.
+
+- ``start_busy`` falls when the copy brings the snapshot's acknowledgement. The
+  snapshot takes ``start_seen_q`` as it stood before its edge, so the first
+  snapshot with the new value is taken at an edge ``Es`` of ``Et + 1`` or
+  later, and ``status_ack_q`` flips at that edge.
+- The first stage of the acknowledge synchronizer takes the flip at a ``pclk``
+  edge ``Pm`` after ``Es``, the second stage at ``Pm + 1``, and the copy is
+  loaded at ``Pm + 2``. A flip that passes the first stage one edge late only
+  moves ``Pm``. ``start_busy`` is 0 from ``Pm + 2`` on.
+- In the cycle after ``Pm + 2``, ``core_idle_seen`` shows what the first stage
+  of ``u_idle_level_sync`` held after ``Pm + 1``. That is its sample at
+  ``Pm + 1``, or its sample at ``Pm`` if the stage went metastable at
+  ``Pm + 1`` and settled to the old value. A sample at ``Pm`` that settled old
+  is replaced at ``Pm + 1``, so one of the two is the value held.
+- Both edges come after ``Es``, so the value shown is ``idle_level_q`` as a
+  ``clk`` edge at or after ``Es`` left it. If it reads 1, busy has fallen since
+  ``Et + 1``, the layer of that start has ended, and no start is in flight.
+  Every later cycle shows a later sample.
+
+A queued send therefore never sees the idle of the layer before, and the start
+that it sends reaches a core with busy low, which takes it. A start written by
+the host waits for the copy to show the engine idle, and since the copy takes
+busy and the acknowledgement from one snapshot, the same order of edges holds
+for it. The argument orders edges only, so it holds for any ratio of the two
+clocks.
+
+The resets act on the new level as follows:
+
+- ``rst_n`` alone: both handshake ends are cleared at the fall, as in release
+  1.3, the queue is emptied while the APB side sees the core in reset, and
+  ``core_idle_seen`` reads busy at once. After the release the queue is empty,
+  and ``core_idle_seen`` shows the core idle again on the second or third
+  ``pclk`` edge after both ends have left reset.
+- ``presetn`` alone: the core runs on. The queue is emptied and both toggle
+  pairs are cleared, as in release 1.3. The level reads busy while the ``clk``
+  end is in reset, and the synchronizer while the ``pclk`` end is. A START
+  queued in the first cycle after the release is therefore sent only once the
+  synchronizer has passed a sample, taken after the ``clk`` end left reset,
+  that shows the running layer ended.
+- both resets: as ``rst_n`` alone, with the register reset of ``presetn``.
+
+The new crossing is a level from a flop into a ``dwc_sync2``, as for
+``IRQ_ENABLE``, under the one-period bound of section Crossings and resets (833
+ps in the grade). A sample that misses an edge delays the send by one ``pclk``
+cycle and never makes it early. The change adds three flops, the level and the
+two synchronizer stages. The stages have an asynchronous clear and stay off the
+scan chains, like every synchronizer (section Scan).
+
+Idle bound
+~~~~~~~~~~
+
+The idle time is counted as in section Start queue (release 1.1), from the edge
+at which the sequencer drops busy to the edge at which it raises busy for the
+queued layer. When the copy has already acknowledged the start before, it is
+bounded as follows:
+
+- ``idle_level_q`` rises at the next ``clk`` edge (one ``clk`` edge)
+- ``core_idle_seen`` rises on the second or third ``pclk`` edge after that, the
+  queue sends in that cycle, and the start toggle flips one ``pclk`` edge later
+  (at most four ``pclk`` edges, 40 ns)
+- the start synchronizer, ``core_start`` and busy take five ``clk`` edges, as in
+  release 1.1
+
+This gives at most ``4 Tp / Tc + 6`` cycles. The acknowledgement itself comes
+at most eight ``pclk`` edges after the edge ``Et`` at which the core took the
+start before, so a layer that holds busy high for ``L`` cycles can also wait
+``9 Tp / Tc + 4 - L`` cycles. The bound is the larger of the two terms.
+
+=========  ===========  ==================  ============  =====================
+``clk``    ``Tp / Tc``  ``4 Tp / Tc + 6``   whole cycles  first term holds for
+=========  ===========  ==================  ============  =====================
+941 ps     10.627       48.5                48            ``L`` >= 52
+833 ps     12.005       54.0                54            ``L`` >= 59
+=========  ===========  ==================  ============  =====================
+
+Every layer holds busy high for longer than that. The shortest is a depthwise
+layer of 3 x 3 pixels, which reads and flushes for at least 54 advances before
+its only output bank is handed to the drain at the layer's end, and then
+transfers its 40 result words. The idle time of the grade is therefore at most
+54 cycles, and it would be 48 with the same RTL at 941 ps. The bench's
+back-to-back run measures it as ``FIGURE layer_gap_cycles``, which the grade's
+sign-off configuration holds to 100.
+
+The 941 ps releases keep the send on the status copy. Their bound of 100.6
+cycles meets the limit of 100 in whole cycles. Releases 1.1 to 1.3 are changes
+of frozen routed databases whose RTL must stay as it is for make to rebuild
+them, and release 1.3 is a metal-only change, in which a synchronizer cannot be
+made from the spare groups (section Using a spare). The grade is a new
+all-layer build and takes the three flops without such a cost.
+
 Scan
 ----
 

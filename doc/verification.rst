@@ -904,3 +904,224 @@ ones aimed at the change.
 
 The tile-level test and the schedule check do not change with release 1.3
 and were not run for it.
+
+1.2 GHz grade queued send
+-------------------------
+
+The grade's RTL is release 1.3's with ``grade/queue_send_rtl.patch``, which
+sends a queued start on a synchronized idle level of the core (the Varna-DWC
+specification, section Queued send of the 1.2 GHz grade (release 2.0)).
+``make grade-src`` builds the copy of the sources with the release 1.3 bench
+unchanged. The runs are the twelve ``plusargs`` of release 1.3, each with
+``+period_ns=0.833`` added, in ``grade/varna_dwc_1200.json``. The bench reads
+``period_ns`` for ``clk`` and keeps ``pclk`` at 10 ns, and its limit of 100
+idle cycles is the grade's.
+
+Bench
+~~~~~
+
+The sign-off command ran only its design and bench checks, on scratch
+configurations that include the grade's locked limits and the common
+configuration and name a copy of the grade's design file that points at the
+copy of the sources under test. The grade's own sign-off configuration was not
+run. The release 1.3 column runs the release 1.3 sources under the same twelve
+runs, which is the case that the grade's change answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - check
+     - release 1.3 RTL at 833 ps
+     - grade RTL at 833 ps
+     - runs
+   * - design, bench (twelve runs)
+     - ``queue`` fails, the other eleven pass
+     - all pass
+     - runs grade-bench-1.3 and grade-bench-1
+   * - ``layer_gap_cycles``, ``queue`` at seed 11
+     - 102
+     - 50
+     - the same
+   * - idle time of the 12 queued transitions at seed 11
+     - 57 to 102
+     - 33 to 50
+     - the same
+   * - ``layer_gap_cycles``, ``queue`` at seeds 1 to 10, 12 and 13
+     - 94 to 111, nine of twelve above 100
+     - 46 to 54, all pass
+     - runs grade-seeds-1.3 and grade-seeds-1
+   * - the 46 cancels against the send, seed 11
+     - 19 accepted, 27 refused
+     - 6 accepted, up to 24.4 ns after the last word, and 40 refused, from
+       36.7 ns
+     - runs grade-bench-1.3 and grade-bench-1
+
+The bound of the specification is 54 cycles at 833 ps. Seed 10 measured 54,
+which the bound allows, since the bench's measure never understates the idle
+time and can exceed it by one cycle. The figure therefore shows no margin
+below the bound, while it lies 46 cycles below the limit.
+
+Because the send comes earlier, the rounds of START writes across the end of a
+layer see fewer writes refused after the last word (16 against 30 at seed 11),
+and the clear against a queued layer's end still meets both orders (19 kept
+and 12 cleared).
+
+Proof
+~~~~~
+
+We proved with SBY and ``abc pdr`` that a queued send never reaches a core
+that is busy with the layer sent before it, and never comes before the core
+has taken that layer's start. The scope is the grade's APB block, clock
+crossing and reset control at RTL (``grade/send_proof/send_check.sv``) and a
+model of the sequencer's busy flop, which rises on ``core_start`` only while
+low, as in the sequencer, and falls on a free input, so a layer may take any
+number of cycles. The APB inputs, both clocks and both resets are free, and
+every flop starts free.
+
+Two models replace RTL units in the proof only. In ``dwc_sync2`` a change may
+pass the first stage one edge late, chosen freely at every edge, which is the
+simulation's metastability model with a free choice. In ``dwc_reset_sync`` a
+release may take one edge more in the same way. The proof assumes one rule
+about the resets: the proof starts with both resets low, and each reset, once
+low, stays low over three ``clk`` edges and then two ``pclk`` edges. The
+minimum length of the Varna-DWC interface, section Resets (40 ns, which is 42
+``clk`` and four ``pclk`` cycles), holds every reset far longer.
+
+Three assertions are proved in every step:
+
+- in a cycle in which the queue sends with the ``pclk`` handshake end out of
+  reset, ``start_seen_q`` equals the start toggle (the core has taken the
+  start before)
+- in the same cycle the model's busy and ``core_start`` are both low
+- ``start_send`` and an accepted cancel never meet (the send wins)
+
+The task ``reach`` covers a queued send after the model's busy has been high
+after a reset, so the assumptions do not rule that case out. The task ``ratio``
+adds that every ``pclk`` period spans at least three ``clk`` edges, which the
+real ratio of 12 exceeds, to show that a variant does not fail only because
+``pclk`` outruns ``clk``. The variants are patches of
+``grade/queue_send_mutants``. ``make grade-send-proof`` runs all eleven and
+fails unless each ends as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 34 14
+
+   * - variant
+     - task
+     - result
+     - time
+   * - the grade's RTL
+     - ``reach``
+     - covered, in 27 steps
+     - 2 to 3 s
+   * - the grade's RTL
+     - ``prove``
+     - proved (PASS)
+     - 12 to 18 s
+   * - send on the acknowledgement alone (``send_on_start_busy``)
+     - both
+     - counterexample (FAIL), a send into the running layer
+     - 5 to 29 s
+   * - send on the idle level alone (``send_without_ack``)
+     - both
+     - counterexample (FAIL), a send before the core took the start before
+     - 1 to 7 s
+   * - level without ``core_start`` (``level_without_start``)
+     - both
+     - counterexample (FAIL), a send into the layer just started
+     - 5 to 32 s
+   * - busy level, first proposed, reset to idle (``busy_level``)
+     - both
+     - counterexample (FAIL), a send into the running layer after
+       ``presetn`` alone
+     - 8 to 33 s
+   * - cancel refused on ``engine_busy`` as in release 1.3
+       (``cancel_on_engine_busy``)
+     - ``prove``
+     - counterexample (FAIL), an accepted cancel in the send cycle
+     - 7 to 11 s
+
+The times are the range over four runs of ``make grade-send-proof``, both
+tasks together where a variant runs in both. The same variants fail under
+``ratio`` as without it, so none of the failures rests on ``pclk`` outrunning
+``clk``. The busy level of the first proposal fails after ``presetn`` alone:
+its synchronizer reads idle for two ``pclk`` edges after the release, and a
+START queued there is sent into the running layer.
+
+Without the reset rule the grade's RTL fails too, on a ``rst_n`` pulse shorter
+than one ``pclk`` period. The ``clk`` end leaves reset and takes the start
+toggle before the ``pclk`` end has cleared it, so the start toggle pair, which
+the grade does not change, starts a layer from a toggle that the ``pclk`` end
+then clears. The interface rules that pulse out.
+
+Mutants
+~~~~~~~
+
+We wrote eight changes of the new logic, one patch each in
+``grade/queue_send_mutants``, applied on top of the grade's sources. The bench
+ran through the sign-off command's bench check at 833 ps on a scratch
+configuration as above, one change at a time, with
+``make grade-send-mutants``, which also runs the unchanged sources and fails
+unless each ends as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - change
+     - bench runs that fail
+     - proof
+   * - send on the acknowledgement alone (``send_on_start_busy``)
+     - ``apb``, ``reset_core``, ``reset_apb``, ``reset_start``,
+       ``reset_clear``, ``queue`` (a queued start is not seen queued)
+     - fails
+   * - send on the idle level alone (``send_without_ack``)
+     - ``queue`` (a START across the send is sent at once instead of queued)
+     - fails
+   * - level without ``core_start`` (``level_without_start``)
+     - none
+     - fails
+   * - level without ``core_busy`` (``level_without_busy``)
+     - the same six runs as the first change
+     - not run
+   * - busy level reset to idle, as first proposed (``busy_level``)
+     - ``reset_apb`` (a START as first access after ``presetn`` with a layer
+       running is not queued)
+     - fails
+   * - send on the status copy, as in release 1.3 (``send_on_status_copy``)
+     - ``queue`` (idle time of 102 cycles)
+     - not run
+   * - cancel refused on ``engine_busy``, as in release 1.3
+       (``cancel_on_engine_busy``)
+     - ``queue`` (a cancel against the send accepted, and its layer run and
+       counted)
+     - fails
+   * - cancel refused on the acknowledgement alone (``cancel_on_ack_only``)
+     - ``queue`` (a cancel in mid-layer refused)
+     - not run
+
+The change that leaves ``core_start`` out of the level survives the bench.
+It errs only when the snapshot that acknowledges a start is taken at the edge
+after the core took it, a ``pclk`` edge follows within that ``clk`` cycle, and
+the idle synchronizer passes the level's fall one edge late. The queued send
+then sees the idle of the previous layer and sends into the one just started.
+No bench run lines up those three, and the bench is locked, so the proof is the
+check that catches it, with and without the clock ratio.
+
+Not run
+~~~~~~~
+
+Coverage, the sign-off command's own mutants, the gate-level runs and the
+equivalence check were not run on the grade, nor were the tile-level test and
+the schedule check, which the change does not touch. The crossing check needs
+the routed top of the grade and was not run, and the grade's sign-off
+configuration must list the new crossing (``u_cdc.idle_level_q``). The
+unit test instantiates the APB block and the crossing directly and does not
+connect ``core_idle_seen``, so it cannot run on the grade's sources as it
+stands. With that port connected in a scratch copy, it passed at seeds 1 to 3
+(937,700, 935,957 and 938,237 checks) with a worst idle time of 41 cycles at
+its own ``clk`` of 941 ps, within the 48 of the specification's bound there.
+The proof covers the RTL and not the synthesized or routed netlist, and its
+core model is the busy flop alone.

@@ -14,3 +14,10 @@ name = "dwc_tile"
 lef = "build/dwc_tile_1200/views/dwc_tile.lef"
 gds = "build/dwc_tile_1200/6_final.gds"
 lib = { slow = "build/dwc_tile_1200/views/dwc_tile_ss.lib", typical = "build/dwc_tile_1200/views/dwc_tile_tt.lib", fast = "build/dwc_tile_1200/views/dwc_tile_ff.lib" }
+
+# The grade's queued send waits for the core's idle level, which crosses
+# beside the status copy.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.idle_level_q"]
+reason = "the core's idle level, on which the queue sends a queued start, into a dwc_sync2; the queue also waits for the status copy to acknowledge its last start, and a reset or a late sample reads busy and only delays the send (the Varna-DWC specification, section Queued send of the 1.2 GHz grade)"
