@@ -60,7 +60,10 @@ set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 380 $scan_core_in
+# The tiles' chains enter tile 0 at the far east end, so the grade takes
+# the controller's chain flops beside the pins, 100 ps of clock to output and
+# a repeater, and leaves the rest of the cycle to the wire across the die.
+set_input_delay {*}$core_outside -max 200 $scan_core_in
 set_input_delay {*}$core_outside -min 0 $scan_core_in
 set_output_delay {*}$core_outside -max 380 $scan_core_out
 set_output_delay {*}$core_outside -min 0 $scan_core_out

@@ -38,7 +38,7 @@ set apb_outside [at_mean_arrival pclk]
 # The test controller's budgets, as in functional mode.
 set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 380 $scan_core_in
+set_input_delay {*}$core_outside -max 200 $scan_core_in
 set_input_delay {*}$core_outside -min 0 $scan_core_in
 set_output_delay {*}$core_outside -max 380 $scan_core_out
 set_output_delay {*}$core_outside -min 0 $scan_core_out

@@ -120,9 +120,9 @@ modes = ["shift"]
 output_ns = [0.0, 5.5]
 
 # The test controller drives the scan ports from flops beside the west
-# edge: core-clock chains with the data ports' budget, the pclk chain with
-# the APB budget. scan_en, which is held in shift, gets the clock to output
-# of its flop.
+# edge: the pclk chain with the APB budget and the core-clock chains as each
+# grade's timing file gives. scan_en, which is held in shift, gets the clock
+# to output of its flop.
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
@@ -135,14 +135,6 @@ input_ns = [0.0, 5.5]
 [[timing.port]]
 name = "scan_out[8]"
 output_ns = [0.0, 5.5]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 0.38]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 0.38]
 
 # DRIVERS AND LOADS
 # The clocks come from the NPU's tree, every other input from a flop or a
