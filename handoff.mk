@@ -15,6 +15,9 @@ HANDOFF_TILE ?= $(TILE_ECO2)
 HANDOFF_TOP ?= $(ECO3)
 HANDOFF_TILE_VIEWS = $(HANDOFF_TILE)/views
 TOP_VIEWS ?= $(HANDOFF_TOP)/views
+# The grade's constraint files end in HANDOFF_GRADE, and its clk period in ps
+HANDOFF_GRADE ?=
+HANDOFF_PERIOD ?= 941
 
 HANDOFF_FILES = \
     --file dwc_tile gds - $(HANDOFF_TILE)/6_final.gds \
@@ -37,7 +40,7 @@ HANDOFF_FILES = \
     --file varna_dwc sdc mode=shift $(HANDOFF_SDC)/varna_dwc.shift.sdc
 
 HANDOFF_ORIGINS = $(foreach level,dwc_tile varna_dwc,$(foreach mode,$(HANDOFF_MODES),\
-    --origin $(HANDOFF_SDC)/$(level).$(mode).sdc constraints/$(level).$(mode).sdc))
+    --origin $(HANDOFF_SDC)/$(level).$(mode).sdc constraints/$(level)$(HANDOFF_GRADE).$(mode).sdc))
 
 .PHONY: handoff handoff-sdc handoff-pack handoff-read
 handoff: handoff-read
@@ -59,7 +62,7 @@ handoff-sdc: $(HANDOFF_TILE)/6_final.def $(HANDOFF_TILE)/6_final.v $(HANDOFF_TOP
 	for level in dwc_tile varna_dwc; do \
 	    case $$level in dwc_tile) build=$(HANDOFF_TILE) ;; varna_dwc) build=$(HANDOFF_TOP) ;; esac; \
 	    for mode in $(HANDOFF_MODES); do \
-	        options="--level $$level --mode $$mode --build $$build --original constraints/$$level.$$mode.sdc \
+	        options="--level $$level --mode $$mode --build $$build --original constraints/$${level}$(HANDOFF_GRADE).$$mode.sdc \
 	            --liberty $(HANDOFF_SDC)/liberty --tile-views $(HANDOFF_TILE_VIEWS) --out $(HANDOFF_SDC)"; \
 	        python3 scripts/handoff_sdc.py write $$options && \
 	        python3 scripts/handoff_sdc.py compare $$options --written $(HANDOFF_SDC)/$$level.$$mode.sdc || status=1; \
@@ -75,7 +78,13 @@ handoff-pack: handoff-sdc $(HANDOFF_TILE)/6_final.gds $(HANDOFF_TILE_VIEWS)/dwc_
 # box. Its verdict and the files that it read go into the manifest.
 handoff-read: handoff-pack
 	@mkdir -p $(HANDOFF)/read
-	@HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads 2 -exit scripts/handoff_read.tcl \
+	@HANDOFF_DIR=$(HANDOFF) HANDOFF_PERIOD=$(HANDOFF_PERIOD) openroad -no_init -no_splash -threads 2 -exit scripts/handoff_read.tcl \
 	    > $(HANDOFF)/read/handoff_read.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|figure|outline|handoff_read)' $(HANDOFF)/read/handoff_read.log; \
 	python3 scripts/handoff_manifest.py read --out $(HANDOFF) --log $(HANDOFF)/read/handoff_read.log --status $$status
+
+# The 1.2 GHz grade: both of its levels, in a folder of their own.
+.PHONY: grade-handoff
+grade-handoff: grade-top
+	@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1200 HANDOFF_TILE=$(GRADE_TILE) HANDOFF_TOP=$(GRADE_TOP) \
+	    HANDOFF_GRADE=_1200 HANDOFF_PERIOD=833

@@ -193,6 +193,31 @@ def shape_text(shape):
     return f"{layer} POLYGON {' '.join(f'{x} {y}' for x, y in values)}"
 
 
+def split_inner(ports, size):
+    """Takes off each pin shape that lies inside the outline and continues a
+    shape on the outline along its own track: the macro's own wire, which
+    the abstract joins to the pin. Returns the ports left and those wires."""
+    width, height = size
+    kept, inner = [], []
+    for port in ports:
+        edge = [shape for shape in port if shape[1] == "RECT" and
+                (shape[2][0] == 0 or shape[2][1] == 0 or shape[2][2] == width or shape[2][3] == height)]
+        rest = []
+        for shape in port:
+            if shape in edge:
+                rest.append(shape)
+                continue
+            layer, kind, box = shape
+            joined = kind == "RECT" and any(
+                other[0] == layer and (
+                    (other[2][1] == box[1] and other[2][3] == box[3] and (other[2][2] == box[0] or other[2][0] == box[2])) or
+                    (other[2][0] == box[0] and other[2][2] == box[2] and (other[2][3] == box[1] or other[2][1] == box[3])))
+                for other in edge)
+            (inner if joined else rest).append(shape)
+        kept.append(tuple(sorted(rest)))
+    return kept, inner
+
+
 def compare_ports(name, reference, candidate):
     """Returns the differences of two pins' ports, naming the pin."""
     differences = []
@@ -234,6 +259,7 @@ def compare(reference, candidate):
             differences.append(f"{keyword} differs: {shown[0]} in the reference, {shown[1]} in the candidate")
 
     equal = 0
+    inner = []
     for name in sorted(set(reference["pins"]) | set(candidate["pins"])):
         if name not in candidate["pins"]:
             differences.append(f"pin {name}: missing from the candidate")
@@ -247,10 +273,14 @@ def compare(reference, candidate):
             if ours[keyword] != theirs[keyword]:
                 found.append(f"pin {name}: {keyword} {text(ours[keyword])} in the reference, "
                              f"{text(theirs[keyword])} in the candidate")
-        found += compare_ports(name, ours["ports"], theirs["ports"])
+        our_ports, our_inner = split_inner(ours["ports"], reference["SIZE"])
+        their_ports, their_inner = split_inner(theirs["ports"], candidate["SIZE"])
+        found += compare_ports(name, our_ports, their_ports)
         differences += found
         equal += not found
-    return equal, differences
+        if sorted(our_inner) != sorted(their_inner):
+            inner.append(name)
+    return equal, differences, inner
 
 
 def main():
@@ -269,9 +299,12 @@ def main():
         sys.exit(2)
 
     print(f"check_dropin: reference {args.reference}, candidate {args.candidate}")
-    equal, differences = compare(reference, candidate)
+    equal, differences, inner = compare(reference, candidate)
     for line in differences:
         print(line)
+    if inner:
+        print(f"check_dropin: note: {len(inner)} pins carry another length of the macro's own wire, joined to the "
+              f"pin inside the outline along the pin's track, such as {' '.join(inner[:5])}")
     for label, macro in (("reference", reference), ("candidate", candidate)):
         layers = " ".join(sorted({shape[0] for shape in macro["obstructions"]}))
         print(f"check_dropin: {label} obstructions read, not compared: {len(macro['obstructions'])} shapes on {layers}")

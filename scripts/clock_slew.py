@@ -9,6 +9,7 @@ import sys
 
 CORNERS = ["SS", "TT", "FF"]
 LEVELS = ["dwc_tile", "varna_dwc"]
+GRADES = ["", "_1200"]
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_slew.tcl")
 RESULT = re.compile(r"^result (\S+) (\S+) pins (\d+) over (\d+) worst (.+) kinds (.+)$")
 
@@ -79,6 +80,8 @@ def main():
         parser.add_argument(f"--{level.replace('_', '-')}-netlist", dest=f"{level}_netlist", required=True)
         parser.add_argument(f"--{level.replace('_', '-')}-spef", dest=f"{level}_spef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", default="", choices=GRADES,
+                        help="the speed grade whose constraints are read: none for 941 ps, _1200 for 833 ps")
     args = parser.parse_args()
 
     # LIMITS
@@ -90,10 +93,14 @@ def main():
         return 1
     runs = []
     for sdc in sdcs:
-        level, mode = os.path.basename(sdc).split(".")[:2]
-        if level not in LEVELS:
+        name, mode = os.path.basename(sdc).split(".")[:2]
+        grades = [grade for grade in GRADES if name in (level + grade for level in LEVELS)]
+        if not grades:
             print(f"FAIL clock_slew: {sdc} names no level of the design")
             return 1
+        if grades[0] != args.grade:
+            continue
+        level = name[:len(name) - len(args.grade)]
         try:
             limits = clock_path_limits(sdc)
         except ValueError as error:

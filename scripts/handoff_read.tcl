@@ -256,7 +256,7 @@ read_verilog $wrapper
 link_design varna_dwc_wrapper
 judge [expr {[llength [get_cells -quiet u_macro]] == 1}] "wrapper: u_macro linked as [get_property [get_cells u_macro] ref_name]"
 
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period [expr {[info exists ::env(HANDOFF_PERIOD)] ? $::env(HANDOFF_PERIOD) : 941}] [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 # With ideal clocks the timer takes the model's insertion delay out of its
 # arcs, as it would for a register at the pin. Propagated clocks keep it,
