@@ -184,6 +184,7 @@ include grade.mk
 include grade_flow.mk
 
 include spare_reach.mk
+include grade_spares.mk
 -include ci.mk
 include signoff.mk
 include handoff.mk

@@ -169,6 +169,10 @@ def main():
     parser.add_argument("--used", help="spares_used.csv of the change's ECO stage")
     parser.add_argument("--taps", help="log of the change's ECO stage, for the taps' nets")
     parser.add_argument("--prefix", default=CHANGE_PREFIX, help="prefix of the change's own nets")
+    parser.add_argument("--own-leaves", action="store_true",
+                        help="a spare flop may be on a leaf without registers, as the tree builds where spares "
+                             "are placed with the cells")
+    parser.add_argument("--spread", type=float, help="um, farthest that a spare may lie from its group's centre")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     change_files = [args.change, args.used, args.taps]
@@ -446,7 +450,7 @@ def main():
                          and masters[components[component][0]]["class"].startswith("CORE")
                          and not CLOCK_GATE.match(components[component][0])
                          and pin_of(component, other).get("use") == "CLOCK"]
-            if not registers:
+            if not registers and not args.own_leaves:
                 fail("clocks", f"spare flop {name}/{pin} is on {net}, which carries no register clock pin")
             port, gated, problem = clock_root(net)
             if problem:
@@ -466,6 +470,19 @@ def main():
                                         (components[name][2] + components[name][4]) / 2]
                                        for name in groups[group]], axis=0) for group in group_names]).reshape(-1, 2)
     points = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2] for _, box in cells]).reshape(-1, 2)
+
+    # SPREAD
+    # Reach is measured from a group's centre, so its cells must stay near it.
+    spread = (0.0, None)
+    for index, group in enumerate(group_names):
+        for name in sorted(groups[group]):
+            _, x0, y0, x1, y1 = components[name]
+            distance = float(numpy.hypot((x0 + x1) / 2 - centres[index][0], (y0 + y1) / 2 - centres[index][1]))
+            if distance > spread[0]:
+                spread = (distance, name)
+            if args.spread is not None and distance > args.spread:
+                fail("groups", f"{name} lies {distance:.2f} um from the centre of {group}, "
+                     f"over the spread of {args.spread:g} um")
     nearest, owner = nearest_centre(points, centres)
     if not len(points):
         fail("reach", "no standard cells to reach")
@@ -516,6 +533,8 @@ def main():
     if worst is not None:
         say(f"largest distance: {nearest[worst]:.2f} um from {cells[worst][0]} to "
             f"{group_names[owner[worst]] if len(centres) else 'no group'}, reach {args.reach:g} um")
+    if args.spread is not None and spread[1]:
+        say(f"largest spread: {spread[0]:.2f} um from {spread[1]} to its group's centre, limit {args.spread:g} um")
     if args.synth and args.share is not None:
         if os.path.isfile(args.synth):
             synthesized = synthesized_cells(args.synth)

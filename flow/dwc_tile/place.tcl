@@ -27,6 +27,15 @@ set flops [lmap inst [[ord::get_db_block] getInsts] {
 set chain_lengths [flow_scan_stitch $flops $scan_inputs $scan_outputs east west turn]
 puts "scan chains of [join $chain_lengths {, }] flops"
 
+# SPARE GROUPS
+# A level that sets spare_reach places its spare groups here, off the chains
+# and before repair and legalization, which then take them in.
+if {$spare_reach > 0} {
+    source flow/lib/spares/place_groups.tcl
+    spare_place_groups $spare_units $spare_reach $spare_share_pct $spare_fences spare_ \
+        $build_dir/1_synth.v $report_dir/spare_groups.txt
+}
+
 # PORT BUFFERS
 # Both directions are named, so that ports whose outside the constraints give
 # get a buffer too.

@@ -22,6 +22,15 @@ set apb_chains [flow_scan_stitch [flow_clock_registers pclk SDFH*] $scan_apb_inp
 puts "scan chains of [join [concat $clock_chains $apb_chains] {, }] flops"
 puts "[flow_unfence_others $lane_pattern] buffers taken out of the lane fences"
 
+# SPARE GROUPS
+# A level that sets spare_reach places its spare groups here, off the chains
+# and before repair and legalization, which then take them in.
+if {$spare_reach > 0} {
+    source flow/lib/spares/place_groups.tcl
+    spare_place_groups $spare_units $spare_reach $spare_share_pct $spare_fences spare_ \
+        $build_dir/1_synth.v $report_dir/spare_groups.txt
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, also where its register
 # stands next to the pin. Both directions are named, so that ports whose

@@ -116,9 +116,13 @@ class Edit:
                                           + match.group(3) + match.group(4), line, count=1)
 
 
-def report_command(args, def_file, out, reach, clocks):
+def report_command(args, def_file, out, reach, clocks, own_leaves=None):
     command = [sys.executable, REPORT, "--def", def_file, "--level", args.level, "--reach", str(reach),
                "--out", out]
+    if args.own_leaves if own_leaves is None else own_leaves:
+        command.append("--own-leaves")
+    if args.spread is not None:
+        command += ["--spread", str(args.spread)]
     for clock in clocks or args.clock:
         command += ["--clock", clock]
     for lef in args.lef:
@@ -126,11 +130,11 @@ def report_command(args, def_file, out, reach, clocks):
     return command
 
 
-def run_case(args, folder, name, def_file, reach, expected, clocks=None):
+def run_case(args, folder, name, def_file, reach, expected, clocks=None, own_leaves=None):
     out = os.path.join(folder, f"{name}.txt")
     environment = dict(os.environ, OMP_NUM_THREADS="1", OPENBLAS_NUM_THREADS="1")
-    result = subprocess.run(report_command(args, def_file, out, reach, clocks), capture_output=True, text=True,
-                            env=environment)
+    result = subprocess.run(report_command(args, def_file, out, reach, clocks, own_leaves), capture_output=True,
+                            text=True, env=environment)
     text = result.stdout + result.stderr
     summary = next((line for line in text.splitlines() if line.startswith("spare_report ")),
                    f"no verdict (exit {result.returncode})")
@@ -153,6 +157,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--work", help="folder for the bad copies, a new temporary folder by default")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--own-leaves", action="store_true", help="passed to the report")
+    parser.add_argument("--spread", type=float, help="um, passed to the report")
     args = parser.parse_args()
 
     masters = read_masters(kit_lefs())
@@ -280,6 +286,36 @@ def main():
         cases.append(("groups_far", edit, args.reach,
                       rf"reach: .* over the reach of {re.escape(f'{args.reach:g}')} um"))
 
+        # FLOP ON A LEAF OF ITS OWN
+        # A copy of the buffer that drives a spare flop's leaf drives that
+        # flop alone. The report must refuse it unless leaves of their own
+        # are allowed.
+        own_leaf = None
+        if args.own_leaves:
+            leaf = layout.tokens[(f"{group}_{short[flop]}_0", clock_pin)][2]
+            buffer = next(component for component, pin_name in net_pins[leaf]
+                          if component in layout.components
+                          and masters[layout.components[component][1]]["pins"][pin_name]["direction"] == "OUTPUT")
+            buffer_master = layout.components[buffer][1]
+            buffer_input = pin(buffer_master, "INPUT")
+            buffer_output = pin(buffer_master, "OUTPUT")
+            edit = Edit(layout)
+            edit.copy_component(buffer, "own_leaf_buffer")
+            edit.add_token(layout.tokens[(buffer, buffer_input)][2], "own_leaf_buffer", buffer_input)
+            edit.remove_token(f"{group}_{short[flop]}_0", clock_pin)
+            edit.add_net("own_leaf", [("own_leaf_buffer", buffer_output),
+                                            (f"{group}_{short[flop]}_0", clock_pin)])
+            own_leaf = edit
+
+        # CELL AWAY FROM ITS GROUP
+        # A spare flop moves 10 um east, past the spread allowed.
+        if args.spread is not None:
+            edit = Edit(layout)
+            edit.move_component(f"{group}_{short[flop]}_0", round(10000 + 1000 * args.spread))
+            cases.append(("cell_spread", edit, args.reach,
+                          rf"groups: {group}_{short[flop]}_0 lies \S+ um from the centre of {group}, "
+                          rf"over the spread of {re.escape(f'{args.spread:g}')} um"))
+
         # RUNS
         # The untouched DEF runs again at the tight reach, and with a clock
         # list that names no port of the level.
@@ -290,6 +326,13 @@ def main():
             path = os.path.join(folder, f"{name}.def")
             layout.write(path, edit.edits)
             runs.append((name, path, reach, expected))
+        if own_leaf is not None:
+            path = os.path.join(folder, "own_leaf.def")
+            layout.write(path, own_leaf.edits)
+            runs.append(("own_leaf_refused", path, args.reach,
+                         rf"clocks: spare flop {group}_{short[flop]}_0/{clock_pin} is on own_leaf, "
+                         "which carries no register clock pin", None, False))
+            runs.append(("own_leaf_allowed", path, args.reach, None))
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda run: run_case(args, folder, *run), runs))
 

@@ -10,6 +10,7 @@ set reach_spare_kinds {{BUFx2 A} {AND2x2 A} {OR2x2 A}}
 set reach_gate_ps 25.0
 set reach_wire_ps_per_um 3.13
 set reach_control_limit_ps 5.0
+set reach_control_distance 10.0
 
 proc reach_um {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -197,12 +198,27 @@ proc reach_trials {level prefix reach fractions clock signal_layers spare_layers
 
     # Untouched endpoints keep their arrival but for coupling to the new
     # wires. A change above the limit means that the second extraction was
-    # not read in full.
+    # not read in full. They stand at least reach_control_distance from every
+    # trial's register and group, out of reach of the new wires' coupling.
+    set near [expr {$::reach_control_distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set trial_points {}
+    foreach trial $trials {
+        lassign $trial stem kind - inst
+        lappend trial_points [spare_center $inst]
+        set spare [[ord::get_db_block] findInst ${stem}${kind}_0]
+        if {$spare ne "NULL"} { lappend trial_points [spare_center $spare] }
+    }
     set controls {}
     foreach register $registers {
         if {[llength $controls] >= 10} break
-        set inst [lindex $register 0]
+        lassign $register inst x y
         if {[lsearch -exact -index 3 $trials $inst] >= 0} continue
+        set close 0
+        foreach point $trial_points {
+            lassign $point px py
+            if {hypot($px - $x, $py - $y) < $near} { set close 1 }
+        }
+        if {$close} continue
         set path [reach_register_path [$inst getName]/D $clock]
         if {[llength $path]} { lappend controls [list [$inst getName]/D {*}$path] }
     }

@@ -147,8 +147,9 @@ proc spare_region_group {x y} {
 # A group goes to the centroid of each unit's cells, then where it reaches
 # the most cells left until none is within 2 um of the reach, and then
 # to the cell farthest from every group until the groups hold the share
-# asked for. Distances are straight lines between centres.
-proc spare_targets {units cells sites registers reach minimum default_clock per_group} {
+# asked for. Distances are straight lines between centres. A caller whose
+# cells are not yet legalized may give their expected centres as points.
+proc spare_targets {units cells sites registers reach minimum default_clock per_group {points {}}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set targets {}
     foreach unit $units {
@@ -157,7 +158,7 @@ proc spare_targets {units cells sites registers reach minimum default_clock per_
         lappend targets [list $name $clock {*}[spare_centroid $insts]]
     }
 
-    set points [lmap inst $cells { spare_center $inst }]
+    if {![llength $points]} { set points [lmap inst $cells { spare_center $inst }] }
     set nearest [lmap point $points { expr {1e12} }]
     set update {{nearest points target} {
         lassign $target - - tx ty
