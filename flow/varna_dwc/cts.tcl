@@ -24,7 +24,7 @@ set detached [flow_detach_pins $srams $sram_clock_pins]
 # views, so that their registers are clocked with the top's.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[layout_clock_tree_bounds $clock_max_skew $clock_max_slew]
-flow_attach_beside_leaves $detached
+flow_attach_beside_leaves $detached $sram_clock_buffer
 global_connect
 estimate_parasitics -placement
 repair_clock_nets

@@ -64,11 +64,11 @@ proc flow_detach_pins {masters pins} {
 }
 
 # Gives each detached pin a buffer of its own beside the driver of the
-# nearest leaf of the tree under its old net, of the same master and fed
-# from the same net. The pin is then clocked with the leaf's registers, and
-# their leaf keeps its load. A leaf is a net that reaches register clock
-# pins. Returns the new buffers.
-proc flow_attach_beside_leaves {detached} {
+# nearest leaf of the tree under its old net, of the same master unless one
+# is named, and fed from the same net. The pin is then clocked with the
+# leaf's registers, and their leaf keeps its load. A leaf is a net that
+# reaches register clock pins. Returns the new buffers.
+proc flow_attach_beside_leaves {detached {master ""}} {
     set block [ord::get_db_block]
     set buffers {}
     foreach pair $detached {
@@ -104,7 +104,8 @@ proc flow_attach_beside_leaves {detached} {
 
         set driver [[$best getFirstOutput] getInst]
         set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
-        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+        if {$master eq ""} { set master_of_buffer [$driver getMaster] } else { set master_of_buffer [[ord::get_db] findMaster $master] }
+        set buffer [odb::dbInst_create $block $master_of_buffer ${name}_buffer]
         $buffer setLocation {*}[$driver getLocation]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect [[$driver findITerm A] getNet]

@@ -91,6 +91,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30               ;# register and tile pins, insertion delays counted
 set clock_max_slew 54               ;# at the register clock pins at SS, nine tenths of the SDC's limit
 set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer {}            ;# master of the buffer that takes an SRAM clock pin, else that of its leaf
 
 # REPAIR
 set setup_margin 10
