@@ -37,3 +37,41 @@ grade-top: grade-tile
 
 grade-top-place: grade-tile
 	+$(GRADE_TOP_MAKE) $(GRADE_TOP)/3_place.def
+
+# PICTURES
+# Each routed level of the grade, with the spare groups and the cells that
+# a reader looks for marked.
+GRADE_TOP_LEFS = $(foreach sram,fakeregfile_128x64 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
+                 $(GRADE_TILE)/views/dwc_tile.lef
+GRADE_TILE_MARKS := -rd groups="register file=3a78d8=^u_rf\.;spare cells=d01010=^spare_"
+GRADE_TOP_MARKS := -rd groups="APB block=3a78d8=^u_apb_regs\.;spare cells=d01010=^spare_"
+
+.PHONY: grade-pictures
+grade-pictures: grade-top
+	$(call timed,$(GRADE_TILE)/logs/6_picture.log,$(call picture,$(GRADE_TILE)/6_final.def,runs/tile_1200.png,800,,M2 M3 M4 M5 M6,$(GRADE_TILE)/logs/6_picture.log) \
+	    $(GRADE_TILE_MARKS) -rd title="dwc_tile of the 1.2 GHz grade")
+	$(call timed,$(GRADE_TOP)/logs/6_picture.log,$(call picture,$(GRADE_TOP)/6_final.def,runs/top_1200.png,1600,$(GRADE_TOP_LEFS),M2 M3 M4 M5 M6 M7,$(GRADE_TOP)/logs/6_picture.log) \
+	    $(GRADE_TOP_MARKS) -rd title="varna_dwc of the 1.2 GHz grade (release 2.0)")
+
+# WORST PATHS BY CLASS
+# Each level of release 1.3 (the release 1.2 tile) and of the grade, timed at
+# SS with the grade's constraints, for the grade's record.
+GRADE_CLASS_RUNS := tile_before:dwc_tile:$(TILE_ECO2):: tile_after:dwc_tile:$(GRADE_TILE):: \
+    top_before:varna_dwc:$(ECO3):$(TILE_ECO2) top_after:varna_dwc:$(GRADE_TOP):$(GRADE_TILE)
+
+.PHONY: grade-path-classes
+grade-path-classes:
+	@mkdir -p $(CHECKS)/grade
+	@status=0; \
+	for run in $(GRADE_CLASS_RUNS); do \
+	    IFS=: read name level build tile <<< "$$run"; \
+	    out=$(CHECKS)/grade/path_classes_$$name.txt; \
+	    CHECK_DESIGN=$$level CHECK_NETLIST=$$build/6_final.v CHECK_SPEF=$$build/6_final.spef \
+	    CHECK_TILE_NETLIST=$$tile/6_final.v CHECK_TILE_SPEF=$$tile/6_final.spef \
+	    CHECK_SDC=constraints/$${level}_1200.func.sdc \
+	    sta -no_init -no_splash -exit scripts/path_classes.tcl > $$out.log 2>&1; \
+	    grep '^class ' $$out.log > $$out; \
+	    if grep -q '^FAIL\|^Error' $$out.log || [ $$(wc -l < $$out) -lt 6 ]; then echo "FAIL path classes $$name, see $$out.log"; status=1; fi; \
+	    sed "s/^class /$$name /" $$out; \
+	done; \
+	exit $$status

@@ -12,13 +12,19 @@ ECO1_OWN_CHECKS := $(addprefix eco1-,$(filter-out rf-report,$(OWN_CHECKS)) pin-o
 ECO2_OWN_CHECKS := $(addprefix eco2-,$(OWN_CHECKS) pin-order spare-report)
 ECO3_SHARED_CHECKS := $(addprefix eco3-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
 ECO3_OWN_CHECKS := $(ECO3_SHARED_CHECKS) eco3-spare-report eco3-mask-list
-SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 \
+GRADE_SHARED_CHECKS := $(addprefix grade-,$(OWN_CHECKS) pin-order)
+GRADE_OWN_CHECKS := $(GRADE_SHARED_CHECKS) grade-spares-tile grade-spares-top grade-dropin dropin-bad-input
+SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 build-grade \
                  signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
-                 $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) spare-reach
+                 signoff-tile-1200 signoff-top-1200 \
+                 $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) spare-reach \
+                 $(GRADE_OWN_CHECKS) grade-path-classes grade-send-proof grade-send-mutants
 
-.PHONY: signoff build-tile build-top build-eco1 build-eco2 build-eco3 \
+.PHONY: signoff build-tile build-top build-eco1 build-eco2 build-eco3 build-grade \
         signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
-        pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS)
+        signoff-tile-1200 signoff-top-1200 grade-dropin dropin-bad-input \
+        pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) \
+        $(GRADE_SHARED_CHECKS)
 signoff:
 	@mkdir -p $(CHECKS)
 	@summary=""; failed=0; \
@@ -37,6 +43,7 @@ build-top: top-final top-views
 build-eco1: eco1-src eco1-synth eco1-final eco1-views
 build-eco2: eco2-tile eco2-top
 build-eco3: eco3-src eco3-synth eco3
+build-grade: grade-src grade-top grade-pictures
 
 # $(call signoff_level,NAME): the whole sign-off run of one level, whose own
 # folder is build/signoff/NAME
@@ -66,6 +73,12 @@ signoff-eco2:
 signoff-eco3:
 	$(call signoff_level,varna_dwc_eco3)
 
+signoff-tile-1200:
+	$(call signoff_level,dwc_tile_1200)
+
+signoff-top-1200:
+	$(call signoff_level,varna_dwc_1200)
+
 # The project's own checks of the ECO top are the top's, run on the ECO's
 # build folder and patched RTL. The register-file report is the tile's.
 $(ECO1_OWN_CHECKS): eco1-%:
@@ -79,6 +92,27 @@ $(ECO2_OWN_CHECKS): eco2-%:
 # its own RTL.
 $(ECO3_SHARED_CHECKS): eco3-%:
 	@$(MAKE) --no-print-directory $* CHECK_TOP=$(ECO3) CHECK_TILE=$(TILE_ECO2) CHECKS=$(CHECKS)/eco3 DESIGN_JSON=eco/varna_dwc_eco3.json
+
+# The 1.2 GHz grade runs them all on both of its levels, with its own RTL
+# and constraints.
+$(GRADE_SHARED_CHECKS): grade-%:
+	@$(MAKE) --no-print-directory $* CHECK_TOP=$(GRADE_TOP) CHECK_TILE=$(GRADE_TILE) CHECKS=$(CHECKS)/grade \
+	    DESIGN_JSON=grade/varna_dwc_1200.json TOP_SDC=constraints/varna_dwc_1200.func.sdc \
+	    TILE_SDC=constraints/dwc_tile_1200.func.sdc CHECK_GRADE=_1200
+
+# DROP-IN
+# The grade's top must take the release 1.3 top's place with the same macro,
+# outline and pins, shape for shape. The comparison must also fail on bad
+# copies of the release 1.3 abstract.
+grade-dropin: $(ECO3)/views/varna_dwc.lef
+	@mkdir -p $(CHECKS)/dropin
+	@status=0; python3 scripts/check_dropin.py $(ECO3)/views/varna_dwc.lef $(GRADE_TOP)/views/varna_dwc.lef \
+	    > $(CHECKS)/dropin/grade_dropin.txt || status=1; \
+	tail -20 $(CHECKS)/dropin/grade_dropin.txt; exit $$status
+
+dropin-bad-input: $(ECO3)/views/varna_dwc.lef
+	@mkdir -p $(CHECKS)/dropin
+	@set -o pipefail; python3 tests/dropin/run_bad_input.py $(ECO3)/views/varna_dwc.lef $(CHECKS)/dropin/bad | tail -8
 
 # PIN ORDER
 # The routed top's south-edge pins against the pin table.
@@ -145,7 +179,7 @@ clock-slew:
 	python3 scripts/clock_slew.py \
 	    --dwc-tile-netlist $(CHECK_TILE)/6_final.v --dwc-tile-spef $(CHECK_TILE)/6_final.spef \
 	    --varna-dwc-netlist $(CHECK_TOP)/6_final.v --varna-dwc-spef $(CHECK_TOP)/6_final.spef \
-	    --out $(CHECKS)/clock_slew
+	    $(if $(CHECK_GRADE),--grade $(CHECK_GRADE)) --out $(CHECKS)/clock_slew
 
 clock-tree:
 	python3 scripts/clock_tree.py \

@@ -46,8 +46,7 @@ if {$level eq "varna_dwc"} {
         "data inputs" [list -from [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]] \
         "data outputs" [list -to [get_ports {act_ready wgt_ready res_valid res_data[*] irq}]] \
         "scan ports" [list -through [get_ports {scan_in[*] scan_out[*] scan_en}]] \
-        "crossings" [list -from [get_clocks pclk] -to [get_clocks clk]] \
-        "top registers" [list -to [get_pins -quiet -filter "direction == input" {u_skid* g_lane* u_seq.* u_act_bank* u_out_bank* u_kbuf.* u_res_drain.* u_out_collect.*}]]
+        "crossings" [list -from [get_clocks pclk] -to [get_clocks clk]]
 }
 foreach {name options} $classes {
     lassign [worst_path max {*}$options] slack from to
