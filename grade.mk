@@ -31,13 +31,15 @@ $(GRADE_RTL): $(GRADE_SRC)/.patched
 # with the verdict named here. The task reach shows that a queued send after
 # a layer can happen under the proof's assumptions, and the task ratio holds
 # every pclk period to at least three clk edges, so that a variant failing
-# there does not rest on pclk outrunning clk. TMPDIR is set to /tmp because
+# there does not rest on pclk outrunning clk. The task late lets the four
+# synchronizers into clk pass a change up to two edges late, which the
+# crossings' bound of one clk period allows. TMPDIR is set to /tmp because
 # ABC can hang under a long TMPDIR.
 GRADE_SEND_PROOF := $(GRADE_TOP)/send_proof
 GRADE_SEND_PROOF_FILES := $(addprefix grade/send_proof/,dwc_sync2.sv dwc_reset_sync.sv reset_length.v \
     reset_length_stub.sv clock_ratio.v clock_ratio_stub.sv send_check.sv send_proof.sby)
 GRADE_SEND_PROOF_RTL = $(addprefix $(GRADE_SRC)/rtl/top/,dwc_reset_ctrl.sv dwc_apb_regs.sv dwc_cdc.sv)
-GRADE_SEND_PROOF_RUNS := design:reach:PASS design:prove:PASS \
+GRADE_SEND_PROOF_RUNS := design:reach:PASS design:prove:PASS design:late:PASS \
     send_on_start_busy:prove:FAIL send_without_ack:prove:FAIL level_without_start:prove:FAIL \
     busy_level:prove:FAIL cancel_on_engine_busy:prove:FAIL \
     send_on_start_busy:ratio:FAIL send_without_ack:ratio:FAIL level_without_start:ratio:FAIL \
@@ -59,6 +61,11 @@ grade-send-proof: $(GRADE_SRC)/.patched $(GRADE_SEND_PROOF_FILES) $(GRADE_SEND_P
 	    cp $(GRADE_SEND_PROOF_FILES) $$work/ || exit 1; \
 	    if [ $$variant != design ]; then \
 	        patch -p1 --quiet --no-backup-if-mismatch -d $$work/src < grade/queue_send_mutants/$$variant.patch || exit 1; \
+	    fi; \
+	    if [ $$task = late ]; then \
+	        sed -i 's/dwc_sync2 u_\(start\|clear\|status_req\|irq_enable\)_sync (/dwc_sync2 #(.LATE(2)) u_\1_sync (/' \
+	            $$work/src/rtl/top/dwc_cdc.sv; \
+	        test $$(grep -c 'LATE(2)' $$work/src/rtl/top/dwc_cdc.sv) -eq 4 || exit 1; \
 	    fi; \
 	    start=$$(date +%s); \
 	    (cd $$work && TMPDIR=/tmp timeout 600 sby -f send_proof.sby $$task > sby.log 2>&1); \

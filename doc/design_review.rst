@@ -282,6 +282,20 @@ column says.
        top's slope. The top's groups stand. The tile's cells beyond 6.3 um are
        an open item for the next all-layer build, since groups cannot be
        added in metal.
+
+       In release 2.0 the 1.2 GHz grade places its groups with the cells, from
+       this cost and its own budget at 833 ps (run grade-spares-0). The
+       tile's 57.0 ps gives a reach of 2.2 um, which no sensible count of
+       groups covers, so its ten groups come from the share floor and leave
+       every cell within 16.4 um, where a fix costs 102 ps and 82% of the
+       endpoints have that slack. The top's 167.0 ps gives 69.8 um, which 21
+       groups cover. With the spares in place (run grade-1) trials on the
+       grade's routed levels measured 51.4 ps + 4.35 ps/um in the tile and
+       32.7 ps + 2.05 ps/um at the top, so 2.5% of the tile's cells lie within
+       the 2.0 um that its 60.1 ps budget gives, and every cell of the top
+       within the 66.6 um that its 169.2 ps gives. ``make grade-spares-tile``
+       and ``make grade-spares-top`` give these figures (the Varna-DWC
+       specification, section Spare cells of the 1.2 GHz grade).
      - ``make spare-reach``, the Varna-DWC specification, section Measured
        reach
    * - DR-22
@@ -304,6 +318,17 @@ column says.
        so a fix can pick a group whose flops suit it. A free-running state
        bit is within the reach of 48.5% of the tile's cells at the model's
        14 um and of 19.1% at the measured 6.3 um (``make spare-reach``).
+
+       In release 2.0 the 1.2 GHz grade joins every spare flop's clock pin to
+       its clock port's net before the tree is built, so the tree gives all
+       of them ungated leaves, the 20 of the tile and the 42 of the top (run
+       grade-1). A state bit on a gated branch is held with the group's AO22
+       and an inverter. Four flops of the tile have leaves of their own, since
+       its free-running registers stand along the south edge only. 3.3% of
+       the tile's cells and every cell of the top lie within the measured
+       reach of an ungated spare flop. Clock slew and tree bounds hold on both
+       levels (the Varna-DWC specification, section Spare cells of the 1.2 GHz
+       grade).
      - ``make signoff`` step eco2-spare-report (clock table)
    * - DR-23
      - Legalization scatters groups, while coverage is measured to the mean
@@ -422,3 +447,77 @@ the masks and the documents.
        release 1.3 top itself, it stops at the first tap.
      - the stage, run once on a bad start (Release 1.3 in the run records)
 
+
+Queued send of the 1.2 GHz grade (release 2.0)
+----------------------------------------------
+
+The grade's queued send (the Varna-DWC specification, section Queued send of
+the 1.2 GHz grade) got a review of its own from a reviewer who had not seen
+it. The reviewer had the requirements, the interface and the change, read the
+patch, the proof, the mutants and the crossing entry, ran the proof with four
+more assertions and with slower synchronizer models, simulated a late START
+against the proof's harness at 833 ps and 10 ns, and recomputed the idle bound
+at both clocks (48.5 and 54.0 cycles, as the specification gives). It found no
+fault in the RTL: no case in which a queued start is lost, sent twice, sent to
+a busy core or sent before the core took the start before it, and no outcome
+that differs from the interface. The rows below are what it found in the
+documents and the proof. It did not rerun the bench or the mutants' bench
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - The interface gave the 54-cycle bound without its condition. A START
+       written after the last result word, while ``STATUS[0]`` still reads 1,
+       is queued and sent in the next cycle, so its idle time follows the
+       write: 70 and 82 cycles for writes 20 and 30 ns after the end, up to
+       the 113 of release 1.3.
+     - low
+     - Fixed in the interface and the specification, which bound a start
+       queued before the last word and state when a later one starts.
+     - the proof's harness simulation of the review; the locked bench has
+       no such case, so it stays a documented rule
+   * - DR-34
+     - The proof checked the state in the cycle of a send, not what the send
+       does: that no start ever reaches a busy core, that the start
+       synchronizer is empty at a send, and that each acknowledged start
+       began exactly one layer.
+     - low
+     - Fixed. Four assertions were added (``start_to_busy_core``,
+       ``send_pipe_empty``, ``ack_means_begun``, ``at_most_one_outstanding``).
+       Each fails on one of the mutants without the three earlier ones. That
+       a queued start is sent at all is argued, not proved.
+     - ``make grade-send-proof``, tasks prove and ratio
+   * - DR-35
+     - The proof let a synchronizer pass a change one edge late, while the
+       crossings' bound of one ``clk`` period lets a change into ``clk``
+       arrive up to two edges late.
+     - low
+     - Fixed. The proof's synchronizer takes a number of late edges, and the
+       task late gives the four synchronizers into ``clk`` two. The design
+       passes.
+     - ``make grade-send-proof``, task late
+   * - DR-36
+     - The specification said that the order of edges holds for any ratio of
+       the clocks. With every synchronizer two edges late, as if a change
+       into ``pclk`` took a whole ``pclk`` period, the proof fails: the idle
+       level shows the layer before one cycle too long.
+     - low
+     - Fixed in the specification: the argument needs each crossing to settle
+       within a ``pclk`` period, which the bound of one ``clk`` period gives
+       at 10 ns against 833 ps. The idle bound notes the extra ``clk`` edge
+       that a late toggle can take, which the count absorbs.
+     - the review's run with every synchronizer late (failing as expected)
+   * - DR-37
+     - The reset length of the interface, 40 ns, was also given as 42 ``clk``
+       cycles, which holds at 941 ps; at 833 ps it is 48.
+     - low
+     - Fixed in the interface's section on the grade.
+     - the bench's reset runs, which hold each reset for 40 ns

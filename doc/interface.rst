@@ -320,10 +320,16 @@ which the queue sends its start differs:
   accepted. ``STATUS[2]`` reads 0 from the send on, and ``STATUS[0]`` reads 1
   until the copy shows the queued layer done, so a poll still never sees the
   engine idle between queued layers.
-- the core starts the queued layer at most four ``pclk`` periods and six
-  ``clk`` periods after the edge that follows the previous layer's last result
-  word, which is 54 core cycles. Release 1.3 takes up to nine ``pclk`` and
-  five ``clk`` periods, 113 core cycles at 833 ps.
+- for a start queued before the previous layer's last result word, the core
+  starts the queued layer at most four ``pclk`` periods and six ``clk``
+  periods after the edge that follows that word, which is 54 core cycles.
+  Release 1.3 takes up to nine ``pclk`` and five ``clk`` periods, 113 core
+  cycles at 833 ps.
+- a START written after that word, while ``STATUS[0]`` still reads 1, is
+  queued as in release 1.3 and sent in the cycle after its write, since the
+  core has then been seen idle. The core starts it within one ``pclk`` period
+  and five ``clk`` periods of the edge that ends the write, so the idle time
+  follows the host's write, at most 113 core cycles as in release 1.3.
 - ``WORD_COUNT`` shows the ended layer's count only until the queued layer
   starts, within the time above. That window can be shorter than one renewal
   of the status copy, so it can happen that no read shows the ended layer's
@@ -333,7 +339,9 @@ which the queue sends its start differs:
 A cancel, a START write or ``presetn`` therefore meets the send earlier after
 the last result word than in release 1.3, and the outcome is the one listed
 for release 1.3. A START that waits through ``presetn`` alone and is queued in
-the first ready cycle is sent once the running layer has ended, as there.
+the first ready cycle is sent once the running layer has ended, as there. The
+minimum reset length of section Resets is 40 ns, which at 833 ps is 48
+``clk`` cycles.
 
 Interrupt
 ---------

@@ -1020,8 +1020,11 @@ A queued send therefore never sees the idle of the layer before, and the start
 that it sends reaches a core with busy low, which takes it. A start written by
 the host waits for the copy to show the engine idle, and since the copy takes
 busy and the acknowledgement from one snapshot, the same order of edges holds
-for it. The argument orders edges only, so it holds for any ratio of the two
-clocks.
+for it. The argument orders edges, so it holds for any ratio of the two
+clocks at which a crossing settles within a ``pclk`` period. The bound of one
+``clk`` period on the crossings gives that at 833 ps against 10 ns. If a
+change into ``pclk`` could arrive two of its edges late, the idle level could
+show the layer before for one cycle too long (design review DR-36).
 
 The resets act on the new level as follows:
 
@@ -1060,7 +1063,11 @@ bounded as follows:
 - the start synchronizer, ``core_start`` and busy take five ``clk`` edges, as in
   release 1.1
 
-This gives at most ``4 Tp / Tc + 6`` cycles. The acknowledgement itself comes
+This gives at most ``4 Tp / Tc + 6`` cycles. The edge counts assume that a
+crossing settles within its bound of one ``clk`` period. A toggle that arrives
+that late can pass the start synchronizer one ``clk`` edge later, but then
+reaches it within three ``pclk`` periods and two ``clk`` periods of the level,
+so the total stays below the bound. The acknowledgement itself comes
 at most eight ``pclk`` edges after the edge ``Et`` at which the core took the
 start before, so a layer that holds busy high for ``L`` cycles can also wait
 ``9 Tp / Tc + 4 - L`` cycles. The bound is the larger of the two terms.
@@ -1076,7 +1083,11 @@ Every layer holds busy high for longer than that. The shortest is a depthwise
 layer of 3 x 3 pixels, which reads and flushes for at least 54 advances before
 its only output bank is handed to the drain at the layer's end, and then
 transfers its 40 result words. The idle time of the grade is therefore at most
-54 cycles, and it would be 48 with the same RTL at 941 ps. The bench's
+54 cycles for a start queued before the previous layer's last result word, and
+it would be 48 with the same RTL at 941 ps. A START that the host writes after
+that word, while ``STATUS[0]`` still reads 1, is queued and sent in the next
+cycle, so its idle time follows the write, up to the 113 cycles of release 1.3
+(design review DR-33). The bench's
 back-to-back run measures it as ``FIGURE layer_gap_cycles``, which the grade's
 sign-off configuration holds to 100.
 
@@ -1086,6 +1097,255 @@ of frozen routed databases whose RTL must stay as it is for make to rebuild
 them, and release 1.3 is a metal-only change, in which a synchronizer cannot be
 made from the spare groups (section Using a spare). The grade is a new
 all-layer build and takes the three flops without such a cost.
+
+Timing of the 1.2 GHz grade (release 2.0)
+-----------------------------------------
+
+The grade's levels are built by the same flow as the 941 ps levels, from the
+same tile RTL and the grade's top RTL, with constraint files of their own
+(``constraints/*_1200.*.sdc``) and a settings file for each level
+(``flow/dwc_tile/grade_1200.tcl``, ``flow/varna_dwc/grade_1200.tcl``) that the
+flow reads after its own. The outline, the pins and the pin order are release
+1.3's, so the grade's top drops into the same place on the die. The SRAM
+figures stay typical-only estimates, and their power is the specification's
+scaled with the access rate to 4.52, 3.39 and 5.65 mW.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The 28 ps of setup uncertainty leave 805 ps of each cycle. The tile's port
+budgets keep their derivation, and only what is left of the period changes.
+
+=================================  ============  ============  ===================
+budget                             941 ps        833 ps        reason
+=================================  ============  ============  ===================
+``psum_out``, ``wgt_out``,         200 ps        200 ps        clock to output,
+``scan_out`` after the mean                                    port buffer, OCV,
+arrival                                                        30 ps of spread
+output delay of those ports        741 ps        633 ps        the period less 200
+chain inputs after the mean        270 ps        270 ps        200 ps and 70 ps of
+arrival                                                        channel
+south inputs after the mean        400 ps        400 ps        the top's flop one
+arrival                                                        hop away, near 300
+                                                                ps, with 100 ps of
+                                                                margin
+left to the tile after the south   513 ps        433 ps        the period less 400
+inputs
+bound on crossings and resets      941 ps        833 ps        one core period
+=================================  ============  ============  ===================
+
+The partial-sum hop keeps its split. ``psum_in`` arrives 270 ps after the mean,
+which leaves 535 ps of the 805, and the capturing flop's setup time and spread
+take about 80 ps, so about 455 ps remain for the adder, against 560 ps at
+941 ps.
+
+The top's ``scan_in`` ports of chains 0 to 3 are the one budget of the top
+that changes. Those chains enter tile 0 at the east end of the die, about
+450 um from the pins on the west edge, and the 941 ps levels gave the test
+controller the data ports' 380 ps. The first grade tops missed that wire by 12
+to 79 ps, with 13 to 16 repeaters in it (runs top-1200-a to top-1200-c). The
+grade takes the controller's chain flops to stand beside the pins, so that
+``scan_in`` arrives within 200 ps of the mean (about 100 ps of clock to output,
+a repeater and the spread), and the wire gets the rest of the cycle. The
+functional data ports keep their budgets, and ``scan_en`` is 0 in functional
+mode.
+
+The clock-tree bounds of section Clock-tree bounds do not depend on the
+period. The skew bounds follow the 30 ps of spread that the port budgets
+count and the hold margins at FF, and the insertion-delay bounds follow the
+top's tree, which the grade's top builds as release 1.3's did. The grade
+keeps them. Its tile builds leaves of at most 32 register clock pins, since
+with 40 the register file's gated leaves came 11 ps after the mean and 46 free
+control flops 18 ps before it, 29.7 ps in all.
+
+Synthesis at the grade's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis builds each sum's carry network for the clock that it is given. At
+941 ps it built the row-to-row add of the partial sums as a ripple of twelve
+full-adder cells with their inverters (811 ps of data path, +51.5 ps at SS),
+which misses by about 57 ps at 833 ps. Given the grade's constraints, the same
+RTL synthesizes with a faster carry network where the 833 ps clock needs it,
+and more SLVT cells on those paths, so the grade changes no RTL of the tile.
+The record of the grade's runs gives the worst paths by class before and
+after.
+
+Spare cells of the 1.2 GHz grade (release 2.0)
+----------------------------------------------
+
+The grade is an all-layer build, so its spare groups are placed with the
+standard cells instead of being added to a routed database. A group holds the
+cells of section Spare cells (release 1.2) with the same ties, open outputs
+and dont_touch mark on its gates. The place stage of each level calls one
+procedure of the flow library after global placement and scan stitching, so
+the spare flops stay off the chains, and repair, legalization, the tree and
+routing take the groups in like any other cells. The grade settings of each
+level give the units, the reach and the share floor. Releases 1.0 to 1.3 set
+no reach and place no groups.
+
+Placement
+~~~~~~~~~
+
+The targets follow section Spare cells (release 1.2): a group at the centroid
+of each unit, then groups where they reach the most cells left, then groups at
+the farthest cell until the share floor is met, each where a register of its
+clock lies within 28 um. Two things differ.
+
+- The groups cover every point of the rows to the reach less 2 um, as well as
+  the cells placed so far. Repair, the tree and routing add cells after this
+  step and move repeaters far, so a plan that covered the cells of global
+  placement alone left cells of the routed top beyond the reach.
+- A cell that global placement left off the rows, such as a repeater over a
+  tile, counts at the nearest point of a row, where legalization takes it.
+
+The 19 cells of a group stand in eight neighbouring rows about its target, at
+three quarters of the row, and the legalizer then moves them. Where the
+target lies on a macro, or in a fence that the group may not join, the group
+goes to the nearest rows outside. In the tile the group of the register
+file's muxes joins the register-file fence. At the top the lane fences are
+emptied of every other cell before legalization, so the skid-slice groups
+stand just above the fences or in the gaps between them. Placement
+improvement drew the spare flops out of their groups towards the other sinks
+of the clock root, so the tie nets carry a placement weight of 10. On the
+routed level every spare must lie within 5 um of its group's centre.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+Each level takes the cost of a fix that release 1.3 measured (section Measured
+reach) and its own budget, the 10th percentile of functional endpoint slack at
+SS on the routed grade level without spares (run grade-spares-0, extracted
+parasitics). The share floor stays at 1.5% of the synthesized cells.
+
+=============  ====================  ========  ========  ===========  ======  ===========  ========
+level          cost of a fix         budget    reach     placed for   groups  spare cells  farthest
+=============  ====================  ========  ========  ===========  ======  ===========  ========
+``dwc_tile``   50.2 ps + 3.14 ps/um  57.0 ps   2.2 um    20 um        10      170          16.4 um
+``varna_dwc``  37.2 ps + 1.86 ps/um  167.0 ps  69.8 um   69.8 um      21      357          56.7 um
+=============  ====================  ========  ========  ===========  ======  ===========  ========
+
+In the tile a fix at the budget reaches 2.2 um, and disks of that radius
+cover the 3,599 um2 core only with some 290 groups. The tenth of the endpoints
+with the least slack are mostly the output ports, which flops drive
+(``psum_out``, ``wgt_out``, ``scan_out``, 201 of the 266), and the partial
+sums and products of the PEs, and a fix there needs all masks. The share
+floor therefore sets the count, ten groups (163 cells asked for), because the
+grade tile without spares already fills 55.1% of its core, against at most
+56%. They stand at the six units of release 1.2, three more cover the core to
+18 um, and the floor adds a tenth at the south-east corner. The farthest cell
+lies 16.4 um from a group, where a fix costs 102 ps by the release 1.3 cost,
+and 82% of the tile's endpoints have that much slack in both runs.
+
+At the top the budget gives 69.8 um. The 13 unit groups of release 1.2 leave
+the channels between the tiles, the east gap and the gap west of
+``u_tile7`` beyond it, and eight more groups stand there, 80 to 115 um from the
+south edge. Coverage sets the count, 357 cells against a floor of 227.
+
+The figures of both levels come from ``make grade-spares-tile`` and ``make
+grade-spares-top`` on run grade-spares-1, the grade with these settings.
+
+======================================  ==============  ==============
+figure (run grade-spares-1)             ``dwc_tile``    ``varna_dwc``
+======================================  ==============  ==============
+groups at units, for coverage, floor    6, 3, 1         13, 8, 0
+spare cells, tie cells                  170, 20         357, 42
+spare cells over standard cells         1.35%           1.49%
+spare cells over synthesized cells      1.57%           2.36%
+spare area                              22.3 um2        46.9 um2
+largest distance of a spare from its    1.4 um          2.2 um
+group's centre
+======================================  ==============  ==============
+
+Clocks
+~~~~~~
+
+Every spare flop's clock pin is joined to the net of its clock port before the
+tree is built (``clk``, or ``pclk`` for the groups of the APB block and the
+crossing), so the tree gives it an ungated leaf. A fix that needs a state bit
+on a gated branch holds it with the group's ``AO22x1``, the gate's enable
+selecting the new value or the flop's output through an inverter, since the
+flops have only ``QN``. All 20 spare flops of the tile and all 42 of the top
+(38 on ``clk``, 4 on ``pclk``) have ungated leaves (run grade-1). The tile's
+free-running registers stand along its south edge only, so the tree gives 4
+of its spare flops leaves of their own. The spare report accepts such leaves
+for the grade and still traces each through clock buffers to its port.
+
+In run grade-spares-1 the top's clock-path slew failed at eight pins, the
+clock pins of the output banks and of input-row bank 3 and the buffers that
+drive them (89.6 ps at SS). The top's tree gives each SRAM clock pin a copy of
+the driver of the nearest register leaf, and the spare flops had changed the
+tree so that those drivers were ``BUFx4`` cells. The grade's top therefore
+gives these pins a ``BUFx12`` (section Timing of the 1.2 GHz grade), and in run
+grade-1 the clock-slew and tree checks pass on both levels: worst slew 53.8 ps
+at SS, tile skew 13.9 ps, top skew within its bound of 40 ps.
+
+Measured reach
+~~~~~~~~~~~~~~
+
+The trials of section Measured reach ran on copies of both routed levels of
+run grade-1, in three rounds from the same database, since a trial takes a
+group of its own. The budget is measured again on the level with its spares.
+The trials' own check takes its ten untouched endpoints at least 10 um from
+every trial, since in the first tile trials a trial's wires moved a control in
+the crowded south-east corner by 9.4 ps.
+
+================================================  ====================  ====================
+figure (run grade-1)                              ``dwc_tile``          ``varna_dwc``
+================================================  ====================  ====================
+trials                                            30, 1.7 to 31.5 um    45, 6.9 to 113.2 um
+fitted cost                                       51.4 ps + 4.35 ps/um  32.7 ps + 2.05 ps/um
+fit                                               r2 0.43, rms 47 ps    r2 0.93, rms 18 ps
+budget, with the spares                           60.1 ps               169.2 ps
+reach of the fitted cost                          2.0 um                66.6 um
+cells within the reach of a group                 2.5%                  100%
+cells within the reach of an ungated spare flop   3.3%                  100%
+================================================  ====================  ====================
+
+In the tile the trials scatter widely and the fitted gate alone nearly uses up
+the budget, so a group serves a fix on the tenth of the endpoints with the
+least slack only right beside it. The tile's groups serve fixes on paths with
+more slack: 82% of its endpoints have the 102 ps that a fix costs at the
+farthest cell by release 1.3's cost. At the top the 45 trials fit well, and
+every standard cell lies within the measured reach of a group and of a spare
+flop on an ungated leaf. ``make grade-spares-tile`` and ``make
+grade-spares-top`` give these figures.
+
+Effect on timing
+~~~~~~~~~~~~~~~~
+
+The flow is deterministic (two builds of the tile with the same inputs gave
+the same DEF), and runs grade-spares-0 and grade-spares-1 differ only in the
+spare groups.
+
+======================================  ==============  ==============  ==============  ==============
+figure                                  ``dwc_tile``    ``dwc_tile``    ``varna_dwc``   ``varna_dwc``
+                                        without         with            without         with
+======================================  ==============  ==============  ==============  ==============
+setup WNS                               +27.8 ps        +29.9 ps        -26.6 ps        +25.6 ps
+hold WNS                                +7.7 ps         +9.8 ps         +7.7 ps         +10.2 ps
+10th percentile of endpoint slack       57.0 ps         60.1 ps         167.0 ps        165.2 ps
+utilization                             55.07%          55.74%          52.41%          52.48%
+======================================  ==============  ==============  ==============  ==============
+
+The groups move cells, so every slack moves. The grade top without spares
+failed setup on the ``res_ready`` paths into the result slice of lane group 0
+(-26.6 ps), which the build with spares met. The tile's utilization rises by
+0.67 points, of which the spares' own area is 0.62, and stays within
+54 +/- 2%. The final build (run grade-1) adds the SRAM clock buffer and the
+15 ps setup margin of the top's settings to run grade-spares-1. Its top reads
++25.4 ps of setup and +7.6 ps of hold at sign-off.
+
+Open items
+~~~~~~~~~~
+
+- In the tile a spare reaches about 2 um at the budget of the tenth of the
+  endpoints with the least slack (2.5% of the cells), so a metal-only fix
+  on those paths needs its group right beside it.
+- The spare report's acceptance of leaves of their own and its 5 um limit on
+  a spare's distance from its group's centre are options of the report that
+  only the grade's make steps use.
+- No metal-only change has been made with the grade's spares, and the scan
+  patterns with a spare flop stitched in are not generated.
 
 Scan
 ----

@@ -923,8 +923,9 @@ Bench
 The sign-off command ran only its design and bench checks, on scratch
 configurations that include the grade's locked limits and the common
 configuration and name a copy of the grade's design file that points at the
-copy of the sources under test. The grade's own sign-off configuration was not
-run. The release 1.3 column runs the release 1.3 sources under the same twelve
+copy of the sources under test. The grade's own sign-off configuration then
+ran the same bench in run grade-1 (all twelve runs pass, ``layer_gap_cycles``
+50), and ``make ci`` runs it on every landing. The release 1.3 column runs the release 1.3 sources under the same twelve
 runs, which is the case that the grade's change answers.
 
 .. list-table::
@@ -988,20 +989,33 @@ low, stays low over three ``clk`` edges and then two ``pclk`` edges. The
 minimum length of the Varna-DWC interface, section Resets (40 ns, which is 42
 ``clk`` and four ``pclk`` cycles), holds every reset far longer.
 
-Three assertions are proved in every step:
+Seven assertions are proved in every step:
 
 - in a cycle in which the queue sends with the ``pclk`` handshake end out of
   reset, ``start_seen_q`` equals the start toggle (the core has taken the
   start before)
 - in the same cycle the model's busy and ``core_start`` are both low
 - ``start_send`` and an accepted cancel never meet (the send wins)
+- after reset, ``core_start`` and the model's busy are never high together,
+  so no start, written by the host or sent by the queue, reaches a busy core
+- at a queued send both stages of the start synchronizer equal the toggle
+- while both handshake ends are out of reset and no start is in flight, the
+  starts sent equal the layers begun, and they never differ by more than one
+
+The last four came from the review of the change (design review DR-34). That
+a queued start is sent at all, once the layer ends, is argued and not proved:
+the queue flop clears only on a send, an accepted cancel or a reset, and both
+terms of the send condition come true once the layer ends, since the status
+copy is renewed all the time.
 
 The task ``reach`` covers a queued send after the model's busy has been high
 after a reset, so the assumptions do not rule that case out. The task ``ratio``
 adds that every ``pclk`` period spans at least three ``clk`` edges, which the
 real ratio of 12 exceeds, to show that a variant does not fail only because
-``pclk`` outruns ``clk``. The variants are patches of
-``grade/queue_send_mutants``. ``make grade-send-proof`` runs all eleven and
+``pclk`` outruns ``clk``. The task ``late`` lets the four synchronizers into
+``clk`` pass a change up to two edges late, which the crossings' bound of one
+``clk`` period allows (DR-35). The variants are patches of
+``grade/queue_send_mutants``. ``make grade-send-proof`` runs all twelve and
 fails unless each ends as listed.
 
 .. list-table::
@@ -1018,8 +1032,12 @@ fails unless each ends as listed.
      - 2 to 3 s
    * - the grade's RTL
      - ``prove``
-     - proved (PASS)
-     - 12 to 18 s
+     - proved (PASS), seven assertions
+     - 20 s
+   * - the grade's RTL
+     - ``late``
+     - proved (PASS), seven assertions
+     - 29 s
    * - send on the acknowledgement alone (``send_on_start_busy``)
      - both
      - counterexample (FAIL), a send into the running layer

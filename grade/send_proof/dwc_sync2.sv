@@ -1,6 +1,7 @@
 // Proof model of the two-flop synchronizer, in which a change may pass one edge late.
 module dwc_sync2 #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int LATE = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,19 +17,23 @@ module dwc_sync2 #(
   logic [WIDTH-1:0] meta_q;
   logic [WIDTH-1:0] sync_q;
   logic [WIDTH-1:0] held_q;
+  logic [WIDTH-1:0] held2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta_q <= '0;
       sync_q <= '0;
       held_q <= '0;
+      held2_q <= '0;
     end else begin
       for (int i = 0; i < WIDTH; i++) begin
-        if (d[i] != meta_q[i] && !held_q[i] && late[i]) begin
-          held_q[i] <= 1'b1;
+        if (d[i] != meta_q[i] && (LATE == 2 ? !held2_q[i] : !held_q[i]) && late[i]) begin
+          held_q[i]  <= 1'b1;
+          held2_q[i] <= held_q[i];
         end else begin
-          meta_q[i] <= d[i];
-          held_q[i] <= 1'b0;
+          meta_q[i]  <= d[i];
+          held_q[i]  <= 1'b0;
+          held2_q[i] <= 1'b0;
         end
       end
       sync_q <= meta_q;

@@ -199,4 +199,46 @@ module send_check (
     send_after_layer: cover (queued_send && core_was_busy);
   end
 
+
+  // EFFECT OF A SEND
+  // No start reaches a busy core, at any time after reset
+  always_comb begin
+    if (core_rst_n)
+      start_to_busy_core: assert (!(core_start && core_busy));
+  end
+
+  // The start synchronizer is empty at a queued send
+  always_comb begin
+    if (queued_send)
+      send_pipe_empty: assert (u_cdc.u_start_sync.meta_q == u_cdc.start_toggle_q
+                               && u_cdc.u_start_sync.sync_q == u_cdc.start_toggle_q
+                               && !u_cdc.start_take);
+  end
+
+  // Every acknowledged start began exactly one layer
+  logic [1:0] flips = 2'd0;
+  logic [1:0] begins = 2'd0;
+  logic       queued_flip_seen = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_handshake_rst_n)
+      flips <= 2'd0;
+    else if (start_req)
+      flips <= flips + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_handshake_rst_n)
+      begins <= 2'd0;
+    else if (core_start && !core_busy && core_rst_n)
+      begins <= begins + 2'd1;
+  end
+
+  always_comb begin
+    if (apb_handshake_rst_n && core_handshake_rst_n && !start_busy)
+      ack_means_begun: assert (flips == begins);
+    if (apb_handshake_rst_n && core_handshake_rst_n)
+      at_most_one_outstanding: assert (flips == begins || flips == begins + 2'd1);
+  end
+
 endmodule
