@@ -79,6 +79,47 @@ scan test controls it only through ``pwdata[1]``. The capture logic of chain
 8 has changed, so the scan patterns must be regenerated for release 1.3. We
 have no pattern generator, and no patterns were made.
 
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is a second grade of the macro beside the 941 ps one, for a
+``clk`` of 833 ps, with the function of release 1.3 (``ID`` 0x56440003, start
+queue and cancel). It is a new all-layer build of both levels, with its own
+views, and drops into the same place: the outline, every pin's shape on the
+outline and the pin order are release 1.3's, which ``make grade-dropin``
+checks. What differs for the NPU:
+
+- Views: ``make grade-handoff`` packs the grade's tile and top (GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode, written
+  standalone) into ``build/handoff_1200`` and reads them as the NPU would.
+  They are not interchangeable with release 1.3's views, since the timing
+  models and the macro's inner wiring differ. The pins' own wire inside the
+  outline, which the abstract joins to 21 of the pins, has other lengths.
+- Clock: ``clk`` at 833 ps with the same uncertainty, port budgets in ns and
+  insertion allowance; ``pclk`` stays at 10 ns.
+- Scan: the chains enter on the same pins, but the grade takes ``scan_in`` of
+  chains 0 to 7 within 200 ps of the clock (the test controller's chain flops
+  beside the pins), where the 941 ps grade allowed 380 ps. The top's own
+  chains 4 to 8 hold 1,280, 1,280, 1,280, 1,280 and 165 flops (release 1.3:
+  1,279, 1,280, 1,280, 1,280 and 164), since the cancel's access flop and
+  the queued send's idle flop are scan flops of the grade's RTL, and its spare
+  flops are off the chains. Scan patterns must be generated for each grade;
+  we have no pattern generator, and none were made for either.
+- Power: 129.1 mW at TT on the bench's workload against 113.7 mW for
+  release 1.3 (runs grade-1 and clean-5), with the SRAMs at the specification's figures scaled to the
+  access rate (4.52, 3.39 and 5.65 mW, estimates).
+- Idle time: a queued layer starts at most 4 Tp/Tc + 6 core cycles after the
+  layer before it ends, 54 at 833 ps, where release 1.3 needs up to 9 Tp/Tc +
+  5 (113 at 833 ps, 100 at 941 ps). The bench measured 50. A driver sees the
+  queued start leave ``STATUS[2]`` earlier, and ``WORD_COUNT`` may show the
+  ended layer's count for a shorter time (the Varna-DWC interface, section
+  1.2 GHz grade).
+- Spares: the grade's groups are placed with the cells, ten in the tile and
+  21 at the top, with every spare flop on an ungated leaf (the Varna-DWC
+  specification, section Spare cells of the 1.2 GHz grade).
+
+The record is Release 2.0, the 1.2 GHz grade in the run records.
+
 Views
 -----
 

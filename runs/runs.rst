@@ -274,10 +274,88 @@ made the run.
      - 0
      - 1,957 release 1.2 tile, 3,694 release 1.3 top
      - 2890eab
+   * - top-1200-a
+     - first grade top on the first grade tile (1.2 GHz grade), routed
+       once the tile kept its wires off its edges, sign-off slack only
+     - GDS; one setup miss, ``scan_in[3]`` into tile 0
+     - -12.3 top
+     - -0.012
+     - +8.7 top
+     - 0
+     - 0
+     -
+     - 25284d3
+   * - top-1200-b
+     - as top-1200-a with the tile taking ``scan_in`` within 405 ps, full
+       sign-off of ``varna_dwc_1200``
+     - GDS; every check passed but levels and record (the tile's run had no
+       record row yet)
+     - +15.4 top
+     - 0
+     - +9.6 top
+     - 0
+     - 0
+     - 3,709 top
+     - f28cfb3
+   * - top-1200-c
+     - tile leaves of 32 pins and ``scan_in`` within 305 ps, the flow's own
+       timing
+     - route; the ``scan_in`` wire came out longer (16 repeaters)
+     - -79.3 top
+     -
+     - +8.8 top
+     - 0
+     - 0
+     -
+     - f28cfb3
+   * - grade-spares-0, grade-spares-1
+     - the grade without and with spare groups placed with the cells, built
+       back to back
+     - route; tile and top clock checks, spare budget
+     - +27.8, +29.9 tile; -26.6, +25.6 top (flow)
+     -
+     - +7.7, +9.8 tile; +7.7, +10.2 top (flow)
+     - 0
+     - 0
+     - 1,982, 2,006 tile
+     - 3b3ffcd
+   * - top-1200-d
+     - grade top with spares, repair margin 10 ps, sign-off slack only
+     - route; one setup miss, ``res_ready`` to lane group 0
+     - -0.5 top
+     - -0.0005
+     - +9.5 top
+     - 0
+     - 0
+     -
+     - 3b3ffcd
+   * - top-1200-e
+     - as top-1200-d with a repair margin of 15 ps, sign-off slack only
+     - route
+     - +11.3 top
+     - 0
+     - +10.0 top
+     - 0
+     - 0
+     -
+     - 3b3ffcd
+   * - grade-1
+     - both levels of the 1.2 GHz grade on the working build, with
+       ``--record``
+     - GDS, views, full sign-off PASS of ``dwc_tile_1200`` (27 checks) and
+       ``varna_dwc_1200`` (29 checks)
+     - +45.9 tile, +25.4 top
+     - 0
+     - +11.3 tile, +7.6 top
+     - 0
+     - 0
+     - 1,986 tile, 3,743 top
+     - 3b3ffcd
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
 tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
 (runs eco1-1, eco1-2 and clean-3), Release 1.2 spare cells (runs eco2-1,
-eco2-2 and clean-4) and Release 1.3 cancel (runs eco3-1 and clean-5), each
-in a file of its own in this folder.
+eco2-2 and clean-4), Release 1.3 cancel (runs eco3-1 and clean-5) and Release
+2.0, the 1.2 GHz grade (runs top-1200-a to grade-1), each in a file of its own
+in this folder.

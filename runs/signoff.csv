@@ -13,6 +13,20 @@ dwc_tile,setup_slack_ns,0.047662
 dwc_tile,synth_cells,10523
 dwc_tile,timed_endpoints,12720
 dwc_tile,wire_length_um,63302.3
+dwc_tile_1200,bench_dw_cycles_per_output,8.9288
+dwc_tile_1200,bench_pw_macs_per_cycle,128
+dwc_tile_1200,cell_area_um2,1985.84
+dwc_tile_1200,core_area_um2,3599.28
+dwc_tile_1200,die_area_um2,3733.3
+dwc_tile_1200,excepted_endpoints,0
+dwc_tile_1200,exceptions,2
+dwc_tile_1200,hold_slack_ns,0.011275
+dwc_tile_1200,period_ns,0.833
+dwc_tile_1200,power_mw,5.2766
+dwc_tile_1200,setup_slack_ns,0.045902
+dwc_tile_1200,synth_cells,10837
+dwc_tile_1200,timed_endpoints,12720
+dwc_tile_1200,wire_length_um,64561.1
 dwc_tile_eco2,bench_dw_cycles_per_output,8.9288
 dwc_tile_eco2,bench_pw_macs_per_cycle,128
 dwc_tile_eco2,cell_area_um2,1956.93
@@ -42,6 +56,22 @@ varna_dwc,setup_slack_ns,0.094813
 varna_dwc,synth_cells,15090
 varna_dwc,timed_endpoints,31844
 varna_dwc,wire_length_um,226247
+varna_dwc_1200,bench_dw_cycles_per_output,8.9288
+varna_dwc_1200,bench_layer_gap_cycles,50
+varna_dwc_1200,bench_pw_macs_per_cycle,128
+varna_dwc_1200,cell_area_um2,3743.44
+varna_dwc_1200,core_area_um2,73448.2
+varna_dwc_1200,die_area_um2,74157.5
+varna_dwc_1200,excepted_endpoints,766
+varna_dwc_1200,exceptions,13
+varna_dwc_1200,hold_slack_ns,0.007574
+varna_dwc_1200,max_delays_ns,0.833
+varna_dwc_1200,period_ns,0.833
+varna_dwc_1200,power_mw,129.074
+varna_dwc_1200,setup_slack_ns,0.02542
+varna_dwc_1200,synth_cells,15105
+varna_dwc_1200,timed_endpoints,31867
+varna_dwc_1200,wire_length_um,228328
 varna_dwc_eco1,bench_dw_cycles_per_output,8.9288
 varna_dwc_eco1,bench_layer_gap_cycles,95
 varna_dwc_eco1,bench_pw_macs_per_cycle,128

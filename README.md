@@ -2,7 +2,8 @@
 
 Varna-DWC is the depthwise and pointwise convolution engine of a phone NPU, built
 as a two-level hard macro on ASAP7 for a 941 ps core clock (1.06 GHz at SS,
-0.63 V, 100 C). The tile `dwc_tile` holds a 4 x 4 array of signed int8 MAC PEs
+0.63 V, 100 C), and since release 2.0 also as a 1.2 GHz grade (833 ps) that
+drops into the same place. The tile `dwc_tile` holds a 4 x 4 array of signed int8 MAC PEs
 with int32 partial sums and a 24-entry partial-sum register file in flops. It is
 hardened once and placed eight times in the top `varna_dwc`, which adds the
 port skid buffers, the APB register block, the sequencer and seven SRAMs. In
@@ -10,57 +11,59 @@ pointwise mode the tiles chain into a 32 x 4 weight-stationary array (128 MACs
 per cycle). In depthwise mode 32 channels each deliver one 3 x 3 output every
 nine cycles.
 
-![routed top](runs/top_spares.png)
+![routed top of the 1.2 GHz grade](runs/top_1200.png)
 
-The picture is the routed `varna_dwc` of release 1.2 (513.4 x 144.5 um) of
-run eco2-2, drawn without the supply grid, with the spare groups in red. It
-shows the eight tiles along the north edge, the output banks in the west
-column, the input-row banks and the kernel buffer above the south band, and
-the lane fences (blue) along the south edge. Release 1.3 changes only wires
-beside the APB block in the west column, which `runs/eco3.png` shows with
-the spares that it uses in red.
+The picture is the routed `varna_dwc` of the 1.2 GHz grade (513.4 x 144.5 um)
+of run grade-1, drawn without the supply grid, with the APB block in blue and
+the spare groups in red. It shows the eight tiles along the north edge, the
+output banks in the west column, the input-row banks and the kernel buffer
+above the south band, and the lane fences along the south edge. The 941 ps
+grade has the same floorplan (`runs/top_spares.png`), and `runs/eco3.png`
+shows its release 1.3 change beside the APB block.
 
 ## Targets and results
 
-Every figure is of release 1.3, whose tile is release 1.2's, and comes from
-run clean-5 of the runs table in `runs/`, in which a clean checkout of commit
-2890eab was built and signed off in one `make signoff` run. The figures of
-releases 1.0 to 1.2 are in their own sections below.
+Every figure is of release 2.0, the 1.2 GHz grade, and comes from run grade-1
+of the runs table in `runs/`, the working build of commit 3b3ffcd signed off
+with `--record`. A clean-checkout `make signoff` of the release commit is the
+last step of the release (section Release 2.0). The figures of releases 1.0
+to 1.3 are in their own sections below.
 
-| target | specification | dwc_tile | varna_dwc |
+| target | specification | dwc_tile_1200 | varna_dwc_1200 |
 |---|---|---|---|
-| setup at SS, 941 ps | slack >= 0 | +47.2 ps | +96.1 ps |
-| hold at FF | slack >= 0 | +10.3 ps | +10.5 ps |
-| flat timing across both levels | slack >= 0 | | setup +43.6 ps, hold +7.3 ps |
-| partial-sum hop between tiles (flat) | slack >= 0 | | setup +214.9 ps, hold +30.5 ps |
+| setup at SS, 833 ps | slack >= 0 | +45.9 ps | +25.4 ps |
+| hold at FF | slack >= 0 | +11.3 ps | +7.6 ps |
+| flat timing across both levels | slack >= 0 | | setup +34.0 ps, hold +5.7 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +204.4 ps, hold +30.4 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
 | depthwise cycles per output | at most 9 | | 8.93 |
-| core idle cycles between queued layers | at most 100 | | 95 |
-| utilization | 54% tile, 52% top, +/- 2 points | 54.93% | 52.40% |
-| die area, frozen outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
+| core idle cycles between queued layers | at most 100 | | 50 |
+| utilization | 54% tile, 52% top, +/- 2 points | 55.74% | 52.46% |
+| die area, the 941 ps outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
+| drop-in: outline and pins of release 1.3 | one for one | | 561 of 561 pins equal |
 | channels between tiles | at most 10 um | | 7.99 to 8.03 um |
-| SLVT share | at most 25% | 8.8% | 3.9% |
-| static IR drop | 0.5% tile, 1.5% top | 0.22% | 1.13% |
-| port-register skew | 5% or 30 ps of the mean | 6.0 ps | 10.1 ps |
-| clock-path slew at SS | at most 60 ps | 54.4 ps | 58.8 ps |
-| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 9.8 ps | 27.7 / 19.1 ps |
-| register-file box | at most a third of the tile | 32.4% | |
+| SLVT share | at most 25% | 14.1% | 5.6% |
+| static IR drop, SRAM power scaled to 833 ps | 0.5% tile, 1.5% top | 0.31% | 1.28% |
+| port-register skew | 5% or 30 ps of the mean | 5.4 ps | 6.9 ps |
+| clock-path slew at SS | at most 60 ps | 53.8 ps | 53.8 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 11.8 / 10.4 ps | 25.4 / 24.7 ps |
+| register-file box | at most a third of the tile | 32.5% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
-| spare groups, farthest cell from a group | within the reach, 14 um tile, 65 um top | 11.9 um | 59.6 um |
-| spare reach measured on the routed layouts | the model's 14 um tile, 65 um top | 6.3 um, 59.6% of cells in reach (open) | 104.1 um, every cell |
-| spare cells | at least 1.5% of synthesized cells | 340 (3.2%) | 357 (2.4%), 7 in use |
-| release 1.3 change in metal | no cell added, removed, moved or resized | | 0 / 0 / 0 / 0, 8 masks (V1 to V4, M2 to M5) |
+| spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.57%) | 357 (2.36%) |
+| spare reach measured on the routed layouts | cells within a group's reach | 2.0 um, 2.5% of cells (open) | 66.6 um, every cell |
+| power at TT, bench workload | recorded beside release 1.3's 113.7 mW | 5.28 mW | 129.1 mW |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,112 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,837 | 15,105 (synthesized) |
 
 ## Status
 
-Release 1.3 adds the cancel of a queued start to the APB block as a change in
-the metal layers alone, with seven spares of the routed release 1.2 top
-(below). A clean checkout of commit 2890eab passed all 44 steps of
-`make signoff` at the release bars (`SIGNOFF_OPTIONS=--release`) in 96
-minutes (run clean-5), with SIGNOFF PASS for all six configurations and every one of the project's own checks, the spare
-reports and the mask list.
+Release 2.0 adds a 1.2 GHz grade of the engine (833 ps) beside the 941 ps
+one: the function of release 1.3 with a faster queued send, new all-layer
+builds of both levels with spare groups placed with the cells, and the same
+outline, pins and pin order, so it drops into the same place. Both grade
+levels give SIGNOFF PASS on the working build (run grade-1), and the
+project's own checks pass on them. Releases 1.0 to 1.3 build and sign off as
+before: their rebuilt routed DEFs equal run clean-5's byte for byte.
 
 Closed:
 
@@ -73,8 +76,12 @@ Closed:
 - The two start-queue faults of release 1.1 that the bench did not catch
   (`make eco1-queue-proof`, the Varna-DWC verification plan, section Queue
   clear at reset).
-- The reviews of the spare plan (DR-20 to DR-25) and of the cancel (DR-26
-  to DR-32). DR-21 is settled by measurement (`make spare-reach`).
+- The reviews of the spare plan (DR-20 to DR-25), of the cancel (DR-26 to
+  DR-32) and of the grade's queued send (DR-33 to DR-37). DR-21 is settled
+  by measurement (`make spare-reach`).
+- The surviving cancel mutant of release 1.3 is proved to differ from the
+  design only in `pslverr` of a cancel whose access phase spans the fall of
+  `rst_n` (`make eco3-cancel-proof`).
 
 Open:
 
@@ -91,15 +98,30 @@ Open:
   is off the chains, in the capture cones of 98 `pclk` flops). The project
   has no pattern generator, and none were made.
 - The mutant `cancel_ignores_core_reset` survives the bench, since it changes
-  only an outcome that the interface leaves free. `make eco3-cancel-proof`
-  proves that it differs from the design only in `pslverr` of a cancel whose
-  access phase spans the fall of `rst_n`.
+  only an outcome that the interface leaves free (proved, above). The
+  grade's mutant `level_without_start` survives the locked bench too and
+  fails the proof of the queued send.
+- Release 2.0: a clean-checkout `make signoff` of the release commit with
+  both grade levels is the release's last step (section Release 2.0).
+- Release 2.0: in the grade's tile a spare reaches only about 2 um at the
+  budget of the tenth of its endpoints with the least slack (2.5% of the
+  cells, measured), so a metal-only fix on those paths needs its group right
+  beside it. DR-21 and DR-22 are restated with the grade's figures.
+- Release 2.0: the grade's SLVT cells (14.1% of the tile, 5.6% of the top)
+  come from synthesis and repair on late paths; no leakage recovery ran, and
+  no check shows that each SLVT cell still serves a path that needs it.
+- Release 2.0: the top's `scan_in` of chains 0 to 7 takes the test
+  controller's flops beside the pins (200 ps, where the 941 ps grade allowed
+  the data ports' 380 ps), which the integrator must provide.
+- Scan patterns of both grades must be generated; the project has no pattern
+  generator.
 - The spare groups hold 3.2% of the tile's synthesized cells and 2.4% of
   the top's, above the 1.5% asked for, because every cell must lie within
   the reach of a group.
 - Known weaknesses are listed in the Varna-DWC verification plan, section
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
-  margin, with 7.3 ps flat at FF and 10.3 ps in the tile.
+  margin, with 7.3 ps flat at FF and 10.3 ps in the tile of the 941 ps grade,
+  and 5.7 ps flat at FF and 7.6 ps at the top of the 1.2 GHz grade.
 - The deck runs on a drawn share of the windows of each die, so windows
   outside the draw were not checked.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
@@ -214,6 +236,78 @@ them as the NPU would (25 of 25 checks) on the working build at commit
 2890eab, whose only uncommitted changes were documents. The record is
 Release 1.3 cancel in `runs/`, with the picture `runs/eco3.png`.
 
+Figures of release 1.3, whose tile is release 1.2's, from run clean-5:
+
+| target | specification | dwc_tile | varna_dwc |
+|---|---|---|---|
+| setup at SS, 941 ps | slack >= 0 | +47.2 ps | +96.1 ps |
+| hold at FF | slack >= 0 | +10.3 ps | +10.5 ps |
+| flat timing across both levels | slack >= 0 | | setup +43.6 ps, hold +7.3 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +214.9 ps, hold +30.5 ps |
+| pointwise throughput | 128 MACs per cycle | | 128.0 |
+| depthwise cycles per output | at most 9 | | 8.93 |
+| core idle cycles between queued layers | at most 100 | | 95 |
+| utilization | 54% tile, 52% top, +/- 2 points | 54.93% | 52.40% |
+| die area, frozen outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
+| channels between tiles | at most 10 um | | 7.99 to 8.03 um |
+| SLVT share | at most 25% | 8.8% | 3.9% |
+| static IR drop | 0.5% tile, 1.5% top | 0.22% | 1.13% |
+| port-register skew | 5% or 30 ps of the mean | 6.0 ps | 10.1 ps |
+| clock-path slew at SS | at most 60 ps | 54.4 ps | 58.8 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 9.6 / 9.8 ps | 27.7 / 19.1 ps |
+| register-file box | at most a third of the tile | 32.4% | |
+| south-edge pin order | scratchpad table, one for one | | 456 of 456 |
+| spare groups, farthest cell from a group | within the reach, 14 um tile, 65 um top | 11.9 um | 59.6 um |
+| spare reach measured on the routed layouts | the model's 14 um tile, 65 um top | 6.3 um, 59.6% of cells in reach (open) | 104.1 um, every cell |
+| spare cells | at least 1.5% of synthesized cells | 340 (3.2%) | 357 (2.4%), 7 in use |
+| release 1.3 change in metal | no cell added, removed, moved or resized | | 0 / 0 / 0 / 0, 8 masks (V1 to V4, M2 to M5) |
+| sign-off command | SIGNOFF PASS | PASS | PASS |
+| cells | about 26,000 a tile, 14,000 top | 10,523 | 15,112 (synthesized) |
+
+## Release 2.0
+
+Release 2.0 is the 1.2 GHz grade of Varna-DWC: `clk` at 833 ps, `pclk` at 10
+ns, the function of release 1.3 (`ID` 0x56440003, start queue and cancel),
+and the outline, pins and pin order of release 1.3, so that it drops into the
+same place (`make grade-dropin`: 561 of 561 pins equal on the outline). Its
+levels `dwc_tile_1200` and `varna_dwc_1200` are new all-layer builds by the
+same flow with the grade's constraints (`constraints/*_1200.*.sdc`) and a
+settings file for each level (`flow/*/grade_1200.tcl`), each setting with
+its reason. The releases 1.0 to 1.3 keep their RTL, constraints and results.
+
+- Queued send: with release 1.3's RTL the core idled up to 102 cycles
+  between queued layers at 833 ps. The grade sends a queued start on a
+  synchronized idle level of the core (`grade/queue_send_rtl.patch`), which
+  bounds the idle time at 54 cycles for a start queued before the last
+  result word; the locked bench measured 50 in all twelve runs at 833 ps.
+  An SBY proof (`make grade-send-proof`, in CI) shows that no start reaches a
+  busy core and that a send never meets an accepted cancel, and a fresh
+  review found no fault (DR-33 to DR-37 fixed in documents and the proof).
+- Timing: synthesis at 833 ps builds the faster adders itself (the tile's
+  row-to-row add went from -64.4 to +50.3 ps). The grade's tile keeps its
+  wires off its chain edges so that the top routes clean, builds leaves of at
+  most 32 clock pins, and the top aims repair at 15 ps, gives the SRAM clock
+  pins a `BUFx12` and takes `scan_in` from the controller's flops beside the
+  pins. The record Release 2.0, the 1.2 GHz grade in `runs/` gives the paths
+  by class before and after, each fix with its cause, the settings that
+  differ, and timing, power and area against release 1.3.
+- Spares: ten groups in the tile and 21 at the top, placed with the cells,
+  every spare flop on an ungated leaf; `make grade-spares-tile` and
+  `grade-spares-top` run the budget, the spare report and the reach trials.
+- Sign-off: on the working build of commit 3b3ffcd (run grade-1),
+  `dwc_tile_1200` gave SIGNOFF PASS with 27 checks and `varna_dwc_1200` with
+  29, with their figures recorded in `runs/signoff.csv`; the project's own
+  checks (flat timing, register file, scan shift, four-state reset, targets,
+  clock slew, tree bounds, pin order, spare report, reach trials, drop-in)
+  pass on the grade. `make grade-handoff` packed both grade levels into
+  `build/handoff_1200` and read them as the NPU would (25 of 25 checks, on
+  the build of commit 25284d3).
+- The integration notes, section The 1.2 GHz grade, say what differs for
+  the NPU between the two grades.
+
+The clean-checkout `make signoff` run of release 2.0 is the last step, and
+this section will name its run and commit.
+
 ## Use
 
 The test command of the repository is
@@ -222,21 +316,25 @@ The test command of the repository is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of the top and of the release 1.1 and 1.3 ECOs (on their patched copies), the
-proof of the start queue's clear at reset, the release 1.3 cancel mutants,
-the schedule check of the model, the APB and crossing unit test of all three
+proof of the start queue's clear at reset, the release 1.3 cancel mutants and
+the proof of its survivor, the 1.2 GHz grade's lock, design and bench checks
+and the proof of its queued send, the schedule check of the model, the APB and crossing unit test of all three
 releases, the tile-level test, the tile's flow through placement with its
 equivalence and floorplan checks, and the early sign-off run of both levels.
 `.ci/run` calls it.
 
 `make signoff` builds both levels to GDS and views, the release 1.1 ECO top,
-the release 1.2 tile and top and the release 1.3 top, runs the sign-off
-command on each and then the project's own checks on every top, the spare
-reports on releases 1.2 and 1.3, the mask list of release 1.3 and the spare
-reach trials. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
+the release 1.2 tile and top, the release 1.3 top and both levels of the 1.2
+GHz grade, runs the sign-off command on each and then the project's own
+checks on every top, the spare reports on releases 1.2 and 1.3 and on the
+grade, the mask list of release 1.3, the spare reach trials, the grade's
+drop-in comparison, paths by class, queued-send proof and mutants. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
 gives the release bars). `make handoff` builds the hand-off folder
 `build/handoff` of the release 1.3 top with the release 1.2 tile
 (`HANDOFF_TILE` and `HANDOFF_TOP` give an earlier release's) with its
-manifest and reads the views as the NPU would. Other targets: `make
+manifest and reads the views as the NPU would, and `make grade-handoff`
+does the same for the grade in `build/handoff_1200`. Other targets: `make
+grade-tile` and `make grade-top` build the grade's levels, `make
 tile-final` and `make top-final` build each level, `make eco2-tile`, `make
 eco2-top` and `make eco3` the release 1.2 and 1.3 levels, `make spare-reach`
 the reach trials, `make eco3-cancel-mutants` the cancel mutants, `make
@@ -260,9 +358,11 @@ tools and their command lines are described in the README of `tools/`.
 | `model/` | reference model and schedule check |
 | `rtl/` | `common/`, `tile/`, `top/` |
 | `tb/`, `tests/` | testbench, case files, unit and tile tests |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, grade and mode |
 | `flow/` | Tcl flow library (with the spare groups in `flow/lib/spares`) and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | release 1.1 and 1.3 patches, the release 1.1 ECO's gates, the release 1.3 change's list of spares and its mutants, the design descriptions and the proof of the queue clear |
+| `eco/` | release 1.1 and 1.3 patches, the release 1.1 ECO's gates, the release 1.3 change's list of spares and its mutants, the design descriptions, the proof of the queue clear and the proof of the surviving cancel mutant |
+| `grade/` | the 1.2 GHz grade's RTL patch, its design description, the proof of its queued send and its mutants |
+| `designs/` | design descriptions of the tiles |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
