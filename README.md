@@ -301,7 +301,7 @@ its reason. The releases 1.0 to 1.3 keep their RTL, constraints and results.
   clock slew, tree bounds, pin order, spare report, reach trials, drop-in)
   pass on the grade. `make grade-handoff` packed both grade levels into
   `build/handoff_1200` and read them as the NPU would (25 of 25 checks, on
-  the build of commit 25284d3).
+  the working build of commit 040b130, the build of run grade-1).
 - The integration notes, section The 1.2 GHz grade, say what differs for
   the NPU between the two grades.
 
