@@ -7,7 +7,20 @@ same flow, with the grade's constraints and a settings file for each level,
 and the top's RTL is release 1.3's with the queued-send patch. Releases 1.0 to
 1.3 are built and signed off as before, and their routed DEFs equal run
 clean-5's. Run grade-1 is the working build of commit 3b3ffcd, signed off with
-``--record``. The figures below come from it unless a run is named.
+``--record``. The figures below come from it unless a run is named. Run
+clean-6 built all eight configurations from a clean checkout of commit
+040b130 and passed all 62 steps of ``make signoff`` at the release bars in
+142 minutes, and its routed DEFs of the grade equal run grade-1's byte for
+byte.
+
+.. code-block:: text
+
+    SIGNOFF PASS dwc_tile_1200: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    check_dropin: 561 pins equal, 0 differences
+    spare_reach dwc_tile: measured reach 2.0 um, 2.5% of cells covered
+    spare_reach varna_dwc: measured reach 66.6 um, 100.0% of cells covered
+    signoff: 62 passed, 0 failed
 
 Worst paths by class
 --------------------

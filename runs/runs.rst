@@ -351,11 +351,23 @@ made the run.
      - 0
      - 1,986 tile, 3,743 top
      - 3b3ffcd
+   * - clean-6
+     - all eight configurations, clean checkout, at the release bars
+       (``SIGNOFF_OPTIONS=--release``)
+     - GDS, full sign-off PASS of all eight, 62 of 62 steps in 142 minutes;
+       routed DEFs equal runs clean-5 (releases 1.0 to 1.3) and grade-1
+     - +45.9 grade tile, +25.4 grade top, release 1.0 to 1.3 as clean-5
+     - 0
+     - +11.3 grade tile, +7.6 grade top
+     - 0
+     - 0
+     - 1,986 grade tile, 3,743 grade top
+     - 040b130
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
 tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
 (runs eco1-1, eco1-2 and clean-3), Release 1.2 spare cells (runs eco2-1,
 eco2-2 and clean-4), Release 1.3 cancel (runs eco3-1 and clean-5) and Release
-2.0, the 1.2 GHz grade (runs top-1200-a to grade-1), each in a file of its own
+2.0, the 1.2 GHz grade (runs top-1200-a to clean-6), each in a file of its own
 in this folder.

@@ -23,11 +23,12 @@ shows its release 1.3 change beside the APB block.
 
 ## Targets and results
 
-Every figure is of release 2.0, the 1.2 GHz grade, and comes from run grade-1
-of the runs table in `runs/`, the working build of commit 3b3ffcd signed off
-with `--record`. A clean-checkout `make signoff` of the release commit is the
-last step of the release (section Release 2.0). The figures of releases 1.0
-to 1.3 are in their own sections below.
+Every figure is of release 2.0, the 1.2 GHz grade, and comes from run clean-6
+of the runs table in `runs/`, in which a clean checkout of commit 040b130 was
+built and signed off in one `make signoff` run at the release bars. Its
+routed DEFs equal those of the working build of run grade-1 byte for byte, so
+the figures that run grade-1 gave hold for it. The figures of releases 1.0 to
+1.3 are in their own sections below.
 
 | target | specification | dwc_tile_1200 | varna_dwc_1200 |
 |---|---|---|---|
@@ -60,10 +61,13 @@ to 1.3 are in their own sections below.
 Release 2.0 adds a 1.2 GHz grade of the engine (833 ps) beside the 941 ps
 one: the function of release 1.3 with a faster queued send, new all-layer
 builds of both levels with spare groups placed with the cells, and the same
-outline, pins and pin order, so it drops into the same place. Both grade
-levels give SIGNOFF PASS on the working build (run grade-1), and the
-project's own checks pass on them. Releases 1.0 to 1.3 build and sign off as
-before: their rebuilt routed DEFs equal run clean-5's byte for byte.
+outline, pins and pin order, so it drops into the same place. A clean
+checkout of commit 040b130 passed all 62 steps of `make signoff` at the
+release bars (`SIGNOFF_OPTIONS=--release`) in 142 minutes (run clean-6),
+with SIGNOFF PASS for all eight configurations, both grade levels included,
+and every one of the project's own checks. Releases 1.0 to 1.3 build and sign
+off as before: their routed DEFs in that run equal run clean-5's byte for
+byte.
 
 Closed:
 
@@ -71,8 +75,8 @@ Closed:
   self-checking testbench. All twelve bench runs pass, with a simulation
   model of synchronizer metastability in the reset and APB runs. The
   tile-level test passes at `RF_DEPTH` 12, 16, 20 and 24.
-- Releases 1.0, 1.1, 1.2 and 1.3, each built and signed off from a clean
-  checkout, below.
+- Releases 1.0, 1.1, 1.2, 1.3 and 2.0, each built and signed off from a
+  clean checkout, below.
 - The two start-queue faults of release 1.1 that the bench did not catch
   (`make eco1-queue-proof`, the Varna-DWC verification plan, section Queue
   clear at reset).
@@ -101,8 +105,6 @@ Open:
   only an outcome that the interface leaves free (proved, above). The
   grade's mutant `level_without_start` survives the locked bench too and
   fails the proof of the queued send.
-- Release 2.0: a clean-checkout `make signoff` of the release commit with
-  both grade levels is the release's last step (section Release 2.0).
 - Release 2.0: in the grade's tile a spare reaches only about 2 um at the
   budget of the tenth of its endpoints with the least slack (2.5% of the
   cells, measured), so a metal-only fix on those paths needs its group right
@@ -305,8 +307,20 @@ its reason. The releases 1.0 to 1.3 keep their RTL, constraints and results.
 - The integration notes, section The 1.2 GHz grade, say what differs for
   the NPU between the two grades.
 
-The clean-checkout `make signoff` run of release 2.0 is the last step, and
-this section will name its run and commit.
+Release 2.0 is built from the files of commit 040b130. Run clean-6 built all
+eight configurations from a clean checkout of that commit and signed them off
+in one `make signoff` run at the release bars, 62 of 62 steps in 142 minutes:
+`dwc_tile` (27 checks), `varna_dwc` (29), `varna_dwc_eco1` (30),
+`dwc_tile_eco2` (28), `varna_dwc_eco2` (30), `varna_dwc_eco3` (30),
+`dwc_tile_1200` (27) and `varna_dwc_1200` (29) gave SIGNOFF PASS, with the
+lock check not applicable in the clone and the record check comparing the
+grade's figures with `runs/signoff.csv`. The project's own checks passed on
+the grade, with the drop-in comparison (561 of 561 pins), its bad inputs,
+the spare reports and reach trials, the paths by class, the queued send's
+proof and mutants. Its routed DEFs equal the working build's byte for byte,
+and there `signoff lock` gives LOCK PASS. The record is Release 2.0, the 1.2
+GHz grade in `runs/`, with the pictures `runs/tile_1200.png` and
+`runs/top_1200.png`.
 
 ## Use
 
