@@ -182,6 +182,7 @@ include eco/cancel_proof.mk
 
 include grade.mk
 include grade_flow.mk
+include grade_lp.mk
 
 include spare_reach.mk
 include grade_spares.mk

@@ -1,0 +1,54 @@
+# RELEASE 2.1: SOURCES
+# The low-power build of the 1.2 GHz grade runs the grade's function. Its
+# sources are the grade's, with the clock gates of grade/power_gating_rtl.patch
+# on top, which the tile takes as well.
+LP_TOP ?= $(BUILD)/varna_dwc_1200lp
+LP_TILE ?= $(BUILD)/dwc_tile_1200lp
+LP_SRC := $(LP_TOP)/src
+LP_PATCHES := $(GRADE_PATCHES) grade/power_gating_rtl.patch
+LP_TOP_RTL = $(addprefix $(LP_SRC)/,$(TOP_RTL))
+LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/.patched
+
+$(LP_TOP)/.stamp/src: $(ECO1_COPIED) $(LP_PATCHES) FORCE
+	$(call stamp,$(ECO1_COPIED) $(LP_PATCHES))
+
+$(LP_SRC)/.patched: $(LP_TOP)/.stamp/src
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	@tar cf - $(ECO1_COPIED) | tar xf - -C $(LP_SRC)
+	@for patch in $(LP_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(LP_TOP_RTL) $(LP_TILE_RTL): $(LP_SRC)/.patched
+
+# RELEASE 2.1: LAYOUT
+# Each level is built by its own flow with the grade's constraints and a
+# settings file of its own, which reads the grade's settings first.
+LP_TILE_SETTINGS := flow/dwc_tile/grade_1200lp.tcl
+LP_TOP_SETTINGS := flow/varna_dwc/grade_1200lp.tcl
+LP_TILE_ABSTRACT := $(GRADE_TILE_ABSTRACT)
+LP_TILE_MAKE = $(MAKE) --no-print-directory TILE=$(LP_TILE) TILE_RTL="$(LP_TILE_RTL)" \
+    TILE_SDC=constraints/dwc_tile_1200.func.sdc TILE_SETTINGS=$(LP_TILE_SETTINGS) \
+    TILE_ABSTRACT_OPTIONS="$(LP_TILE_ABSTRACT)"
+LP_TOP_MAKE = $(MAKE) --no-print-directory TOP=$(LP_TOP) TOP_RTL="$(LP_TOP_RTL)" \
+    TOP_SDC=constraints/varna_dwc_1200.func.sdc TOP_SETTINGS=$(LP_TOP_SETTINGS) \
+    TILE=$(LP_TILE) TILE_RTL="$(LP_TILE_RTL)" TILE_SDC=constraints/dwc_tile_1200.func.sdc \
+    TILE_SETTINGS=$(LP_TILE_SETTINGS) TILE_ABSTRACT_OPTIONS="$(LP_TILE_ABSTRACT)" TILE_VIEWS=$(LP_TILE)/views
+
+.PHONY: lp-tile lp-tile-place lp-top lp-top-place
+lp-tile: $(LP_SRC)/.patched
+	+$(LP_TILE_MAKE) $(LP_TILE)/6_final.gds $(LP_TILE)/views/dwc_tile.lef
+
+lp-tile-place: $(LP_SRC)/.patched
+	+$(LP_TILE_MAKE) $(LP_TILE)/3_place.def
+
+lp-top: lp-tile
+	+$(LP_TOP_MAKE) $(LP_TOP)/6_final.gds $(LP_TOP)/views/varna_dwc.lef
+
+lp-top-place: lp-tile
+	+$(LP_TOP_MAKE) $(LP_TOP)/3_place.def
