@@ -218,6 +218,40 @@ def split_inner(ports, size):
     return kept, inner
 
 
+def subtract(box, cuts):
+    """The parts of a rectangle that none of the cutting rectangles covers."""
+    pieces = [box]
+    for cut in cuts:
+        left = []
+        for x0, y0, x1, y1 in pieces:
+            if cut[0] >= x1 or cut[2] <= x0 or cut[1] >= y1 or cut[3] <= y0:
+                left.append((x0, y0, x1, y1))
+                continue
+            if x0 < cut[0]:
+                left.append((x0, y0, cut[0], y1))
+            if cut[2] < x1:
+                left.append((cut[2], y0, x1, y1))
+            middle = (max(x0, cut[0]), min(x1, cut[2]))
+            if y0 < cut[1]:
+                left.append((middle[0], y0, middle[1], cut[1]))
+            if cut[3] < y1:
+                left.append((middle[0], cut[3], middle[1], y1))
+        pieces = left
+    return pieces
+
+
+def subtract_shapes(shapes, others):
+    """The parts of one abstract's inner wires that the other's do not cover, layer by layer."""
+    return [(layer, piece) for layer, _, box in shapes
+            for piece in subtract(box, [other[2] for other in others if other[0] == layer])]
+
+
+def uncovered(box, rectangles):
+    return bool(subtract(box, [rectangle for rectangle in rectangles
+                               if rectangle[0] < box[2] and rectangle[2] > box[0] and
+                               rectangle[1] < box[3] and rectangle[3] > box[1]]))
+
+
 def compare_ports(name, reference, candidate):
     """Returns the differences of two pins' ports, naming the pin."""
     differences = []
@@ -258,6 +292,10 @@ def compare(reference, candidate):
                      for macro in (reference, candidate)]
             differences.append(f"{keyword} differs: {shown[0]} in the reference, {shown[1]} in the candidate")
 
+    obstructions = {}
+    for layer, kind, values in reference["obstructions"]:
+        if kind == "RECT":
+            obstructions.setdefault(layer, []).append(values)
     equal = 0
     inner = []
     for name in sorted(set(reference["pins"]) | set(candidate["pins"])):
@@ -276,10 +314,17 @@ def compare(reference, candidate):
         our_ports, our_inner = split_inner(ours["ports"], reference["SIZE"])
         their_ports, their_inner = split_inner(theirs["ports"], candidate["SIZE"])
         found += compare_ports(name, our_ports, their_ports)
+        if sorted(our_inner) != sorted(their_inner):
+            parts = [("candidate", part) for part in subtract_shapes(their_inner, our_inner)] + \
+                    [("reference", part) for part in subtract_shapes(our_inner, their_inner)]
+            open_parts = [(side, layer, box) for side, (layer, box) in parts
+                          if uncovered(box, obstructions.get(layer, []))]
+            inner.append((name, len(parts), len(open_parts)))
+            for side, layer, box in open_parts:
+                found.append(f"pin {name}: inner wire {layer} RECT {text(box)}, only in the {side}, "
+                             f"lies outside the reference's {layer} obstruction")
         differences += found
         equal += not found
-        if sorted(our_inner) != sorted(their_inner):
-            inner.append(name)
     return equal, differences, inner
 
 
@@ -303,11 +348,22 @@ def main():
     for line in differences:
         print(line)
     if inner:
-        print(f"check_dropin: note: {len(inner)} pins carry another length of the macro's own wire, joined to the "
-              f"pin inside the outline along the pin's track, such as {' '.join(inner[:5])}")
+        covered = [name for name, _, open_parts in inner if not open_parts]
+        print(f"check_dropin: {len(inner)} pins carry another length of the macro's own wire, joined to the pin "
+              f"inside the outline along the pin's track. Every part of such a wire that only one abstract has "
+              f"must lie under the reference's obstruction on its layer. The parent was laid out against the "
+              f"reference, which kept the parent's other nets off that part and the pin's own net from joining "
+              f"the pin there.")
+        print(f"check_dropin: {len(covered)} of them covered: {' '.join(covered) or 'none'}")
+        print(f"check_dropin: {len(inner) - len(covered)} of them not covered: "
+              f"{' '.join(name for name, _, open_parts in inner if open_parts) or 'none'}")
     for label, macro in (("reference", reference), ("candidate", candidate)):
         layers = " ".join(sorted({shape[0] for shape in macro["obstructions"]}))
-        print(f"check_dropin: {label} obstructions read, not compared: {len(macro['obstructions'])} shapes on {layers}")
+        polygons = sum(shape[1] == "POLYGON" for shape in macro["obstructions"])
+        print(f"check_dropin: {label} obstructions read: {len(macro['obstructions'])} shapes on {layers}"
+              + (f", {polygons} polygons not used as cover" if polygons and label == "reference" else ""))
+    print("check_dropin: the reference's obstructions serve as cover for the inner wires and are not compared "
+          "with the candidate's")
     print(f"check_dropin: {equal} pins equal, {len(differences)} differences")
     sys.exit(1 if differences else 0)
 

@@ -71,6 +71,11 @@ def main():
     parser.add_argument("--edge-keepout", type=float, default=0.0,
                         help="microns of the east and west edges that the block kept from its M4 "
                              "but for each pin's own track")
+    parser.add_argument("--cover", action="store_true",
+                        help="then cover each routing layer of the block but for windows at the pins, "
+                             "and drop the other layers")
+    parser.add_argument("--routing-only", action="store_true",
+                        help="then drop the obstructions on every layer that is not a routing layer")
     args = parser.parse_args()
 
     lines = open(args.lef).read().split("\n")
@@ -192,6 +197,14 @@ def main():
     for metal in sorted(covers):
         print(f"abstract_pins: {metal} closed over {len(covers[metal])} pins with a block via up: "
               + " ".join(p["name"] for p in covers[metal]))
+
+    # COVER
+    if args.cover:
+        from abstract_cover import cover
+        print("\n".join(cover(args.out, args.out)))
+    elif args.routing_only:
+        from abstract_cover import routing_only
+        print("\n".join(routing_only(args.out, args.out)))
 
 
 if __name__ == "__main__":

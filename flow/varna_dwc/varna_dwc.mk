@@ -10,6 +10,8 @@ TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) \
 TOP_SDC := constraints/varna_dwc.func.sdc
 # A speed grade's layout settings, read by the flow after its own
 TOP_SETTINGS ?=
+# Options of the abstract's pin step (--cover gives a compact abstract)
+TOP_ABSTRACT_OPTIONS ?=
 TOP_FLOW := flow/varna_dwc
 TOP_PINS := doc/pin_order.csv
 export TILE_VIEWS ?= $(TILE)/views
@@ -96,8 +98,8 @@ pictures: runs/tile.png runs/top.png runs/top_placed.png
 .PHONY: top-views
 top-views: $(TOP)/views/varna_dwc.lef
 
-$(TOP)/.stamp/views: $(TOP)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.tcl flow/lib/abstract_pins.py $(TOP_FLOW_LIB) $(TOP_SDC) FORCE
-	$(call stamp)
+$(TOP)/.stamp/views: $(TOP)/6_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/views.tcl flow/lib/abstract_pins.py flow/lib/abstract_cover.py $(TOP_FLOW_LIB) $(TOP_SDC) FORCE
+	$(call stamp,$(TOP_ABSTRACT_OPTIONS))
 
 # $(call top_views,BUILD_DIR[,TILE_VIEWS]): the views of the routed top in
 # that folder, with the tile's views from TILE_VIEWS unless given
@@ -105,7 +107,7 @@ define top_views
 	@mkdir -p $(1)/views
 	@sed '/set_driving_cell/d' $(TOP_SDC) > $(1)/views/varna_dwc.views.sdc
 	$(call timed,$(1)/logs/7_views_ss.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),SS,$(1)/logs/7_views_ss.log))
-	python3 flow/lib/abstract_pins.py $(1)/views/varna_dwc.lef --def $(1)/6_final.def --out $(1)/views/varna_dwc.lef > $(1)/logs/7_abstract_pins.log
+	python3 flow/lib/abstract_pins.py $(1)/views/varna_dwc.lef --def $(1)/6_final.def $(TOP_ABSTRACT_OPTIONS) --out $(1)/views/varna_dwc.lef > $(1)/logs/7_abstract_pins.log
 	$(call timed,$(1)/logs/7_views_tt.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),TT,$(1)/logs/7_views_tt.log))
 	$(call timed,$(1)/logs/7_views_ff.log,TILE_VIEWS=$(or $(2),$(TILE_VIEWS)) FLOW_SETTINGS=$(TOP_SETTINGS) $(call layout_corner,$(TOP_FLOW)/views.tcl,$(1),FF,$(1)/logs/7_views_ff.log))
 endef

@@ -44,6 +44,65 @@ def first_signal_pin(lines):
     raise SystemExit("run_bad_input: no signal pin with one rectangle in the LEF")
 
 
+def obstructions(lines, layer):
+    """The RECT obstructions of one layer."""
+    found = []
+    current = None
+    inside = False
+    for line in lines:
+        words = line.split()
+        if words == ["OBS"]:
+            inside = True
+        elif inside and words == ["END"]:
+            inside = False
+        elif inside and words[:1] == ["LAYER"]:
+            current = words[1]
+        elif inside and current == layer and RECT.match(line):
+            found.append(tuple(Decimal(value) for value in RECT.match(line).groups()[1:5]))
+    return found
+
+
+def south_pin_extensions(lines, layers):
+    """For each single-rectangle signal pin on the south edge of a vertical
+    layer, the stub and how far the obstruction of that layer covers the track
+    straight above it (0 when it does not)."""
+    found = []
+    for line in lines:
+        match = re.match(r"^  PIN (\S+)$", line)
+        if not match:
+            continue
+        start, end = pin_block(lines, match.group(1))
+        block = lines[start:end]
+        rects = [RECT.match(item) for item in block if RECT.match(item)]
+        layer_lines = [item.split()[1] for item in block if item.split()[:1] == ["LAYER"]]
+        if "USE SIGNAL ;" not in "".join(block) or len(rects) != 1 or len(layer_lines) != 1:
+            continue
+        layer = layer_lines[0]
+        box = tuple(Decimal(value) for value in rects[0].groups()[1:5])
+        if layers.get(layer, ("",))[0] != "VERTICAL" or box[1] != 0:
+            continue
+        found.append((match.group(1), layer, box, start))
+    return found
+
+
+def covered_length(box, rectangles):
+    """How far above the stub the track stays under one of the rectangles."""
+    top = box[3]
+    while True:
+        cover = [r for r in rectangles if r[0] <= box[0] and r[2] >= box[2] and r[1] <= top < r[3]]
+        if not cover:
+            return top - box[3]
+        top = max(r[3] for r in cover)
+
+
+def extend(lines, start, box, length):
+    """A copy with one more rectangle in the pin, continuing its stub inward on the same track."""
+    index = next(i for i in range(start, len(lines)) if RECT.match(lines[i]))
+    indent = RECT.match(lines[index]).group(1)
+    wire = f"{indent}{box[0]} {box[3]} {box[2]} {box[3] + length} ;\n"
+    return lines[:index + 1] + [wire] + lines[index + 1:]
+
+
 def write(folder, name, lines):
     path = os.path.join(folder, f"{name}.lef")
     with open(path, "w") as handle:
@@ -113,6 +172,35 @@ def main():
     # TRUNCATED FILE
     cases.append(("truncated", write(args.work, "truncated", lines[:end]), 2,
                   r"^check_dropin: cannot read .*: unexpected end of file$", None))
+
+    # INNER WIRE OUTSIDE THE OBSTRUCTION
+    # The stub of a south-edge pin lengthened by 0.5 um into the outline where
+    # the reference has no obstruction, which a parent's wire could reach.
+    layers = routing_layers(TECH_LEF)
+    stubs = south_pin_extensions(lines, layers)
+    open_stub = next(((name, layer, box, start) for name, layer, box, start in stubs
+                      if not any(r[0] < box[2] and r[2] > box[0] and r[1] < box[3] + Decimal("0.5") and r[3] > box[3]
+                                 for r in obstructions(lines, layer))), None)
+    if open_stub is None:
+        raise SystemExit("run_bad_input: no south-edge pin with an open track above its stub")
+    name, open_layer, box, block_start = open_stub
+    reachable = extend(lines, block_start, box, Decimal("0.5"))
+    cases.append(("inner_wire_open", write(args.work, "inner_wire_open", reachable), 1,
+                  rf"^pin {re.escape(name)}: inner wire {open_layer} RECT .* only in the candidate, lies outside "
+                  rf"the reference's {open_layer} obstruction$", (pins - 1, 1)))
+
+    # INNER WIRE UNDER THE OBSTRUCTION
+    # The same change where the reference's obstruction covers the track, which
+    # the check must accept.
+    covered_stub = next(((name, layer, box, start, covered_length(box, obstructions(lines, layer)))
+                         for name, layer, box, start in stubs
+                         if covered_length(box, obstructions(lines, layer)) > 0), None)
+    if covered_stub is None:
+        raise SystemExit("run_bad_input: no south-edge pin with an obstruction over the track above its stub")
+    name, _, box, block_start, length = covered_stub
+    hidden = extend(lines, block_start, box, length)
+    cases.append(("inner_wire_covered", write(args.work, "inner_wire_covered", hidden), 0,
+                  rf"^check_dropin: 1 of them covered: {re.escape(name)}$", (pins, 0)))
 
     misbehaved = 0
     for name, candidate, status, pattern, counts in cases:
