@@ -24,7 +24,8 @@ outline, placement, clock tree and timing at the ports are those of release
 the ECO and one more flop in scan chain 8 (164 flops). ``make handoff`` now
 packs the release 1.1 top. Its views were packed and read as below on the
 working build (25 of 25 checks, record Release 1.1 start queue ECO), and
-its sign-off power is 113.1 mW as for release 1.0 (run eco1-2).
+its power is that of release 1.0 (run eco1-2), 80.6 mW with the SRAMs at the
+specification's figures and 113.1 mW as signed off (see Power).
 
 Release 1.2 adds spare groups to the routed tile and to the routed release
 1.1 top (runs eco2-1 and eco2-2 and the record Release 1.2 spare cells). Its
@@ -32,7 +33,8 @@ ports, pins, pin order, outline and the placement of every earlier cell are
 those of release 1.1. The spares add 380 cells to each tile and 399 to the
 top, and the clock trees gain 40 and 42 sinks. Sign-off timing is +47.2 ps
 setup and +10.3 ps hold in the tile, +96.1 ps and +10.4 ps at the top, and
-flat +43.6 ps and +7.3 ps. Sign-off power is 113.7 mW. ``make handoff`` now
+flat +43.6 ps and +7.3 ps. Power is 81.1 mW with the SRAMs at the
+specification's figures and 113.7 mW as signed off. ``make handoff`` now
 packs both release 1.2 levels, and its read of their views passed 25 of 25
 checks on the working build at commit 770587b. ``HANDOFF_TILE`` and ``HANDOFF_TOP`` give
 the views of an earlier release.
@@ -45,7 +47,8 @@ pin order, outline, placement, clock tree and every layer from V5 up are
 those of release 1.2, so the views and figures of release 1.2 hold for it
 apart from its own timing views and the points of section Cancel below.
 Release 1.3 was signed off from a clean checkout in run clean-5, with setup
-+96.1 ps at SS, hold +10.5 ps at FF and 113.7 mW. ``make handoff`` now packs
++96.1 ps at SS, hold +10.5 ps at FF and 113.7 mW of sign-off power (81.1 mW
+with the SRAMs at the specification's figures). ``make handoff`` now packs
 the release 1.3 top with the release 1.2 tile, and its read of their views
 passed 25 of 25 checks on the working build at commit 2890eab.
 
@@ -105,9 +108,13 @@ checks. What differs for the NPU:
   the queued send's idle flop are scan flops of the grade's RTL, and its spare
   flops are off the chains. Scan patterns must be generated for each grade;
   we have no pattern generator, and none were made for either.
-- Power: 129.1 mW at TT on the bench's workload against 113.7 mW for
-  release 1.3 (runs grade-1 and clean-5), with the SRAMs at the specification's figures scaled to the
-  access rate (4.52, 3.39 and 5.65 mW, estimates).
+- Power: 92.5 mW at TT on the bench's workload against 81.1 mW for
+  release 1.3 (runs grade-1 and clean-5), with each SRAM counted once at the
+  specification's figures, which the grade scales to the access rate (4.52,
+  3.39 and 5.65 mW, 32.8 mW for the seven, estimates). The sign-off figures,
+  129.1 and 113.7 mW, add the power of the stand-in SRAM models (36.6 and
+  32.5 mW), so they count each SRAM twice. With the models alone the two tops
+  take 96.3 and 84.7 mW.
 - Idle time: a queued layer starts at most 4 Tp/Tc + 6 core cycles after the
   layer before it ends, 54 at 833 ps, where release 1.3 needs up to 9 Tp/Tc +
   5 (113 at 833 ps, 100 at 941 ps). The bench measured 50. A driver sees the
@@ -388,20 +395,22 @@ which keeps both clocks at their functional periods.
    * - eight tiles, 4.57 mW each
      - 36.5 mW
      - clean-2
-   * - seven SRAMs, from their Liberty files
-     - 32.5 mW
-     - clean-2, estimate
+   * - seven SRAMs, at the specification's figures
+     - 29.0 mW
+     - estimate
    * - whole macro
-     - 84.1 mW
+     - 80.6 mW
      - clean-2, estimate
 
-The macro's power counts each SRAM once, by the power of its Liberty file on
-the workload's activity. The sign-off command's own power figure (113.1 mW)
-adds the specification's 29.0 mW for the same seven SRAMs (the Varna-DWC
-specification, section Sizes and margins) to their Liberty power, so it
-counts them twice. The IR drop above was solved with that figure, which
-makes it conservative. The Liberty models carry no power, so the NPU must
-take these figures from this table. Activity comes from a simulation without cell delays, so glitch
+The macro's power counts each SRAM once, at the specification's figures (the
+Varna-DWC specification, section Sizes and margins), which are the SRAM
+estimate. The stand-in SRAM models of the layout have Liberty power of their
+own, 32.5 mW on the workload's activity, but they are not a power model of
+the real SRAMs. With them in place of the specification's figures the macro
+takes 84.1 mW. The sign-off command's own power figure (113.1 mW) adds both,
+so it counts each SRAM twice. The IR drop above was solved with that figure,
+which makes it conservative. The macro's own Liberty models carry no power,
+so the NPU must take these figures from this table. Activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 Clocks
@@ -725,8 +734,9 @@ into or out of an SRAM has at least 195.2 ps of setup slack at SS, so it
 does not come from a path through an SRAM. These figures
 rest on the typical-only views:
 
-- the SRAMs' 32.5 mW of the power table, and the drop at the input-row
-  banks, which counts them at 61.5 mW
+- the stand-in models' 32.5 mW (see Power), and the drop at the input-row
+  banks, which counts the SRAMs at 61.5 mW (the models' 32.5 mW and the
+  specification's 29.0 mW)
 - every slack into or out of an SRAM, at sign-off of run clean-2 at least
   +195.2 ps of setup at SS into the write data of ``u_kbuf``, +577.1 ps of
   setup at SS out of ``u_act_bank0`` and +10.5 ps of hold at FF into the
@@ -766,9 +776,9 @@ Open items and known weaknesses
 - The top model's area attribute (23,485 um2) is the area of its
   cells, SRAMs and the tiles' cells, not the outline. The outline is the
   LEF's size.
-- The sign-off power and the IR drop count the SRAMs twice, by their Liberty
-  files and by the specification's figures (see Power), so the drop is an
-  upper estimate.
+- The sign-off power and the IR drop count the SRAMs twice, by their stand-in
+  models' Liberty files and by the specification's figures (see Power), so
+  the drop is an upper estimate.
 - Release 1.2 holds spare groups at both levels (20 in each tile, 21 at the
   top) for changes in the metal layers alone (the Varna-DWC specification,
   section Spare cells). A group has two scan flops on a clock leaf, inverters

@@ -1108,7 +1108,9 @@ same tile RTL and the grade's top RTL, with constraint files of their own
 flow reads after its own. The outline, the pins and the pin order are release
 1.3's, so the grade's top drops into the same place on the die. The SRAM
 figures stay typical-only estimates, and their power is the specification's
-scaled with the access rate to 4.52, 3.39 and 5.65 mW.
+scaled with the access rate to 4.52, 3.39 and 5.65 mW. The sign-off power
+figure of the top adds these to the power of the stand-in SRAM models, so it
+counts each SRAM twice.
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
@@ -1346,6 +1348,183 @@ Open items
   only the grade's make steps use.
 - No metal-only change has been made with the grade's spares, and the scan
   patterns with a spare flop stitched in are not generated.
+
+Power of the 1.2 GHz grade (release 2.1)
+----------------------------------------
+
+In release 2.1 we stop the clock of registers that hold their value for long
+stretches of the grade's operation: the operand registers off the diagonal in
+depthwise layers, the words of the register file, and the word queues of the
+top. The levels ``dwc_tile_1200lp`` and ``varna_dwc_1200lp`` are built from
+the grade's sources with ``grade/power_gating_rtl.patch`` on top (``make
+lp-src`` writes them), by the grade's flow with the grade's constraints. The
+function, the ports, the APB registers and ``ID`` are those of release 2.0,
+and in functional mode the gates change no value that reaches a port. The
+measured effect on power is in the run record of release 2.1.
+
+Gates
+~~~~~
+
+Every new gate is a ``dwc_clock_gate`` (section Clocks) on ``clk`` itself, so
+no gate stands behind another. The tile has 36 gates, the eight of release
+2.0 and the 28 below. The top had none and now has 76. ``N`` is
+``RF_DEPTH / 4``, six words a lane at the depth of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - count
+     - clock
+     - enable
+     - flops behind it
+   * - ``g_row[r].u_cg_operand``
+     - 4
+     - ``clk``
+     - ``operand_enable``
+     - ``act_q``, ``wact_q`` and ``product`` of the three PEs off the
+       diagonal in row ``r``, 96 flops
+   * - ``u_rf.g_ring[l].g_entry[e].u_cg_word``
+     - 4 N
+     - ``clk``
+     - ``depthwise_enable & (write_entry_q[e] | clear[l N + e])``
+     - word ``e`` of lane ``l`` of the register file, 32 flops
+   * - ``g_lane[g].u_skid.u_res_slice.g_gated.g_entry[w].u_cg_word``
+     - 64
+     - ``clk``
+     - ``push & (write_ptr_q == w)``
+     - word ``w`` of the result slice of lane group ``g``, 16 flops
+   * - ``u_out_collect.g_word[w].u_cg_word``
+     - 8
+     - ``clk``
+     - ``push & (write_ptr_q == w)``
+     - word ``w`` of the collector queue, 128 flops
+   * - ``u_skid_wgt.g_entry[w].u_cg_word``
+     - 4
+     - ``clk``
+     - ``push & (write_ptr_q == w)``
+     - word ``w`` of the weight skid, 64 flops
+
+The gates hold 1,152 flops in each tile and 2,304 at the top. The diagonal
+PEs keep their operands on the row gates, and the one-bit ``last`` queue of
+the result drain (``u_skid_ctrl.u_res_last``) keeps its enabled flops.
+
+Enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every enable is a shallow combination of flop outputs and the synchronized
+reset.
+
+- The operand gate takes ``operand_enable``, which is
+  ``(advance_q & ~(mode & product_zero_q)) | ~rst_n``.
+- A register-file word takes release 2.0's ``depthwise_enable``
+  (``(advance_q & mode) | ~rst_n``), the file's own ``write_entry_q`` and
+  ``clear``. ``clear`` is the W4 clear (``drain_entry``, decoded from
+  ``last_read_q``, ``ring_q`` and the tile number) or ``~rst_n``.
+- A queue word takes the queue's ``push`` and its own pointer
+  ``write_ptr_q``. The slices and the weight skid push from the last flop of
+  a pipe (``res_push``, ``wgt_arrived``), the collector from its capture
+  flops and the token flops of ``u_tile7``.
+
+Two sources come through a port. The tile's ``rst_n`` arrives with the south
+inputs within 400 ps of the mean clock arrival, and the tokens leave
+``u_tile7`` within 200 ps (section Timing of the 1.2 GHz grade).
+
+The latch of the gate follows the enable while ``clk`` is low and holds it
+while ``clk`` is high. The enable is therefore checked at the rising edge
+like the data of a flop, with the whole cycle from the edge that launched it,
+and a change while the clock is high never shortens a pulse. The check is
+made at the gate's clock pin, which the tree reaches before the leaves behind
+the gate, so the enable loses the delay of that part of the tree.
+
+The operand gate
+~~~~~~~~~~~~~~~~
+
+Off the diagonal a depthwise layer only multiplies by zero, because those PEs
+take a zero tap. Two control flops on the advance clock follow the mode:
+``tap_zero_q`` takes ``mode``, and ``product_zero_q`` takes ``mode &
+tap_zero_q``. The first depthwise advance loads the zero tap into ``wact_q``,
+and the second loads the zero product into ``product``. From the third advance
+on, ``product_zero_q`` is 1 and the gate stays shut while the mode holds, since
+the registers would only reload zeros.
+
+The activation that the shut registers miss is never used. The first pointwise
+advance after the layer multiplies it by the zero tap that ``wact_q`` still
+holds, and the swap that loads a new weight takes effect in ``product`` one
+advance later. Of the registers that release 2.0 has, only that activation
+can hold another value. Both control flops are cleared in reset, so a layer
+after a reset opens the gate for its first two advances.
+
+Registers in each mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - pointwise layer
+     - depthwise layer
+   * - diagonal operands
+     - every advance
+     - every advance
+   * - operands off the diagonal
+     - every advance
+     - the first two advances, then they hold the zero tap, the zero
+       product and a stale activation
+   * - register-file selects, accumulators and drain register
+     - hold (``depthwise_clk`` shut, as in release 2.0)
+     - every advance
+   * - register-file words
+     - hold
+     - an advance at which Wd writes the word back or W4 clears it
+   * - result-slice, collector and weight-skid words
+     - the edge that writes the word
+     - the edge that writes the word
+
+Reset
+~~~~~
+
+Every gate that release 2.1 adds to the tile is open while ``rst_n`` is low,
+since ``operand_enable`` and ``depthwise_enable`` carry ``~rst_n`` and the W4
+clear is set for every word in reset. The operand registers, which have no
+reset, and the register-file words, which W4 clears, therefore see a reset
+as in release 2.0. The weight chain and tap gates keep their enables.
+
+The top's word gates follow ``push``. The pipes that carry it have no reset,
+but their sources are cleared by the core reset, so ``push`` is 0 once the
+reset has lasted longer than the pipes, which the minimum reset length
+covers. The queue words carry data only and need no reset.
+
+Scan
+~~~~
+
+``scan_en`` opens every gate, so every gated flop shifts at each ``clk``
+edge, and each stays on its chain as in release 2.0. The two control flops of
+the operand gate are scan flops as well. In capture the gates follow their
+enables.
+
+A faulty gate
+~~~~~~~~~~~~~
+
+A gate that stays shut leaves its flops at their old value (a wrong operand,
+a lost accumulation or a stale queue word), which gives wrong data at the
+ports. The testbench checks every result word against the reference model.
+
+A gate that stays open costs only power where the flops behind it would load
+the value that they hold anyway. That holds for an operand gate that opens at
+every advance, like its row gate, because the operands then reload the zero
+tap and the zero product as in release 2.0. An operand gate that passes every
+edge also moves the operands in cycles without an advance, and the pointwise
+sums after a gap in the stream are wrong, as a row gate stuck open would make
+them.
+
+The gated words have no hold path of their own and keep their value only
+while their gate is shut. A register-file word whose gate stays open is
+cleared at every edge without a write-back, so a depthwise output loses its
+earlier updates. A queue word whose gate stays open takes its input at every
+edge, so a word that waits in the queue (behind a ``res_ready`` stall, a full
+output bank or a kernel-buffer read) is overwritten. Both give wrong data at
+the ports.
 
 Scan
 ----

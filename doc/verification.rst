@@ -267,7 +267,9 @@ checks run the top bench with the tile in place in the top.
        random starts and from all ones
      - top sign-off
    * - power and IR drop, top
-     - 113.1 mW (estimate), 1.13% drop
+     - 80.6 mW with the SRAMs at the specification's figures (the
+       estimate), 113.1 mW in the sign-off figure, which also adds the
+       stand-in models' own power; 1.13% drop
      - top sign-off
    * - own scripts
      - flat timing, register-file report, scan shift, four-state reset,

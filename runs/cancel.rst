@@ -108,9 +108,17 @@ hold at FF, sign-off              +10.4 ps        +10.5 ps
 flat setup / hold                 +43.6 / +7.3    +43.6 / +7.3
 worst path through the change     \-              +3,684 ps (SS, ``pslverr``)
 hold at the new flop's data pin   \-              +10.8 ps (FF), +41.1 ps (SS)
-power (TT, workload)              113.7 mW        113.7 mW
+power (TT, workload), sign-off    113.7 mW        113.7 mW
+power, SRAMs once by estimate     81.1 mW         81.1 mW
+power, SRAMs once by model        84.7 mW         84.7 mW
 clock-path slew at SS             58.8 ps         58.8 ps
 ================================  ==============  ==============
+
+The sign-off power counts each SRAM twice, by its stand-in model (32.5 mW
+for the seven) and by the specification's figure (29.0 mW), and the table
+also gives the power with each SRAM counted once by either. The
+specification's figures are the SRAM estimate, since the models are not a
+power model of the real SRAMs.
 
 The path figures come from ``reports/eco_paths_func.txt`` and
 ``eco_paths_shift.txt`` of the release 1.3 build, which give the same values

@@ -84,7 +84,13 @@ run eco1-2 recorded the figures with ``--record`` and gave SIGNOFF PASS:
 
     figures: bench_pw_macs_per_cycle=128 bench_dw_cycles_per_output=8.9288 bench_layer_gap_cycles=95 synth_cells=15073 die_area_um2=74157 core_area_um2=73448 cell_area_um2=3647.5 power_mw=113.13 setup_slack_ns=0.094813 hold_slack_ns=0.010348
     SIGNOFF PASS varna_dwc_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
- The project's own checks on the ECO top (flat
+
+``power_mw`` counts each SRAM twice, by its stand-in model (32.5 mW for the
+seven) and by the specification's figure (29.0 mW). With the specification's
+figures alone, which are the SRAM estimate, the top takes 80.6 mW, and with
+the models alone 84.1 mW.
+
+The project's own checks on the ECO top (flat
 timing, scan shift, four-state reset, targets, clock slew, tree bounds and
 pin order) passed in the same build:
 

@@ -128,28 +128,36 @@ Timing, power and area against release 1.3
 
 Sign-off figures of run grade-1 and of run eco3-1 and clean-5 (release 1.3).
 Power is at TT on the bench's workload, with the tiles counted at their own
-runs' power and the SRAMs at the specification's figures (estimates).
+runs' power. The sign-off figure counts each SRAM twice, by the power of its
+stand-in model and by the specification's figure that the limits give it
+(scaled to 833 ps for the grade). The specification's figures are the SRAM
+estimate, since the stand-in models are not a power model of the real SRAMs.
+The rows of internal, switching and leakage power hold the top's own cells and
+the models.
 
-==============================  =====================  =====================
-figure                          release 1.3            grade (run grade-1)
-==============================  =====================  =====================
-clk period                      941 ps                 833 ps
-tile setup, hold                +47.2 ps, +10.3 ps     +45.9 ps, +11.3 ps
-top setup, hold                 +96.1 ps, +10.5 ps     +25.4 ps, +7.6 ps
-flat setup, hold (SS, FF)       +43.6 ps, +7.3 ps      +34.0 ps, +5.7 ps
-top power, total                113.7 mW               129.1 mW
-top power, internal             41.3 mW                47.0 mW
-top power, switching            5.4 mW                 6.1 mW
-top power, leakage              0.93 mW                0.94 mW
-macros (tiles and SRAMs)        98.5 mW                111.6 mW
-tile power, own run             4.62 mW                5.28 mW
-SLVT share, tile and top        8.8%, 3.9%             14.1%, 5.6%
-utilization, tile and top       54.93%, 52.40%         55.74%, 52.46%
-tile standard-cell area         1,977 um2              2,006 um2
-top standard-cell area          3,694 um2              3,743 um2
-static IR drop, tile and top    0.22%, 1.13%           0.31%, 1.28%
-idle cycles between layers      95 (102 at 833 ps)     50
-==============================  =====================  =====================
+==========================================================  =====================  =====================
+figure                                                      release 1.3            grade (run grade-1)
+==========================================================  =====================  =====================
+clk period                                                  941 ps                 833 ps
+tile setup, hold                                            +47.2 ps, +10.3 ps     +45.9 ps, +11.3 ps
+top setup, hold                                             +96.1 ps, +10.5 ps     +25.4 ps, +7.6 ps
+flat setup, hold (SS, FF)                                   +43.6 ps, +7.3 ps      +34.0 ps, +5.7 ps
+top power, sign-off figure                                  113.7 mW               129.1 mW
+top power, SRAMs at the specification's figures (estimate)  81.1 mW                92.5 mW
+top power, SRAMs at the stand-in models                     84.7 mW                96.3 mW
+SRAMs, models and specification's figures                   32.5 mW, 29.0 mW       36.6 mW, 32.8 mW
+top power, internal                                         41.3 mW                47.0 mW
+top power, switching                                        5.4 mW                 6.1 mW
+top power, leakage                                          0.93 mW                0.94 mW
+macros (tiles, SRAM models and specification's figures)     98.5 mW                111.6 mW
+tile power, own run                                         4.62 mW                5.28 mW
+SLVT share, tile and top                                    8.8%, 3.9%             14.1%, 5.6%
+utilization, tile and top                                   54.93%, 52.40%         55.74%, 52.46%
+tile standard-cell area                                     1,977 um2              2,006 um2
+top standard-cell area                                      3,694 um2              3,743 um2
+static IR drop, tile and top                                0.22%, 1.13%           0.31%, 1.28%
+idle cycles between layers                                  95 (102 at 833 ps)     50
+==========================================================  =====================  =====================
 
 The SLVT cells come from synthesis on the paths that the 833 ps clock makes
 late and from repair's threshold swaps on late paths. No pass recovered

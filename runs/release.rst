@@ -24,7 +24,7 @@ figure                                 dwc_tile         varna_dwc
 setup at SS, 941 ps                    +47.7 ps         +94.8 ps
 hold at FF                             +10.6 ps         +10.3 ps
 static IR drop                         0.22%            1.13%
-power on the workload (TT)             4.57 mW          113.1 mW
+power on the workload (TT), sign-off   4.57 mW          113.1 mW
 utilization                            53.69%           52.33%
 die                                    49.032 x 76.140  513.378 x 144.450
                                        um               um
@@ -33,11 +33,16 @@ mutants, all / control                 29 of 30 /       30 of 30 /
 line coverage                          100%             99.7%
 =====================================  ===============  ===============
 
-The top's power counts the SRAMs from their typical-only Liberty, and its
-SRAM figures are estimates. The deck runs on a drawn share of the die's
-windows. On the same layouts it also passed at a second draw
-(``--seed 7``), which in run clean-1 had found a V4 spacing violation at a
-tile pin. The record Closure from a clean checkout gives its cause and fix.
+The top's sign-off power counts each SRAM twice, by the power of its
+stand-in model's typical-only Liberty (32.5 mW for the seven) and by the
+specification's figure (29.0 mW). With the specification's figures alone,
+which are the SRAM estimate, the top takes 80.6 mW, and with the models
+alone 84.1 mW. The models are not a power model of the real SRAMs.
+
+The deck runs on a drawn share of the die's windows. On the same layouts it
+also passed at a second draw (``--seed 7``), which in run clean-1 had found a
+V4 spacing violation at a tile pin. The record Closure from a clean checkout
+gives its cause and fix.
 
 Register file
 -------------

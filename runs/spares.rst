@@ -92,6 +92,8 @@ tile clock slew at SS (own check)      54.4 ps          54.4 ps
 top setup at SS                        +94.8 ps         +96.1 ps
 top hold at FF                         +10.3 ps         +10.4 ps
 top power, SRAMs counted twice         113.1 mW         113.7 mW
+top power, SRAMs once by estimate      80.6 mW          81.1 mW
+top power, SRAMs once by model         84.1 mW          84.7 mW
 top leakage                            0.926 mW         0.926 mW
 top IR drop                            1.13%            1.13%
 top utilization                        52.33%           52.40%
@@ -105,7 +107,12 @@ flat hold at FF                        +7.2 ps          +7.3 ps
 The spares cost 0.5 ps of the tile's setup and 0.3 ps of its hold, 2.6 ps
 of flat setup (a PE sum path of ``u_tile5``), 4.4 ps of the top's clock
 slew (at a spare flop in a channel group) and about 0.6 mW, most of it the
-clock pins of the 82 spare flops. No path needed repair.
+clock pins of the 82 spare flops. No path needed repair. The sign-off power
+counts each SRAM twice, by its stand-in model (32.5 mW for the seven in both
+runs) and by the specification's figure (29.0 mW), and the table also gives
+the top's power with each SRAM counted once by either. The specification's
+figures are the SRAM estimate, since the models are not a power model of the
+real SRAMs.
 
 How the stages got there
 ------------------------

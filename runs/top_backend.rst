@@ -44,8 +44,7 @@ top-backend-8            GDS         +76.5       +10.2        0         0      5
 Run top-backend-8 is the final layout (die 513.4 x 144.5 um). Its sign-off
 run gave setup +90.3 ps at SS, hold +10.0 ps at FF, port-register skew
 16.3 ps (limit 47 ps), clock-pin slew 43 ps at TT (limit 60 ps), static drop
-1.13%, power 112.9 mW on the workload (the SRAMs' share rests on their
-typical-only views and the specification's powers, so it is an estimate), no
+1.13%, power 112.9 mW on the workload (each SRAM counted twice, see below), no
 router or DRC violation, and failed only the record check, since
 ``runs/signoff.csv`` had no row of the top. The run with ``--record`` on the
 same files gave SIGNOFF PASS (lines of its log):
@@ -67,6 +66,14 @@ same files gave SIGNOFF PASS (lines of its log):
     PASS  drc          3 of 3 items passed, 885 s
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS varna_dwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The power figure counts each SRAM twice, by the power of its stand-in model
+and by the specification's figure (29.0 mW for the seven). With the models
+alone the top takes 83.9 mW. The models' share of this run was not kept. In
+the later sign-offs of the 941 ps top (runs clean-2 and eco1-2 to eco3-1) it
+is 32.5 mW, which would leave about 80.4 mW with the specification's figures
+alone. Those figures are the SRAM estimate, since the models are not a power
+model of the real SRAMs.
 
 The project's own scripts (``make signoff`` steps flat-timing to clock-slew)
 all passed on this layout and the tile of run tile-backend-E. They gave flat

@@ -52,9 +52,18 @@ the figures that run grade-1 gave hold for it. The figures of releases 1.0 to
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.57%) | 357 (2.36%) |
 | spare reach measured on the routed layouts | cells within a group's reach | 2.0 um, 2.5% of cells (open) | 66.6 um, every cell |
-| power at TT, bench workload | recorded beside release 1.3's 113.7 mW | 5.28 mW | 129.1 mW |
+| power at TT, bench workload, SRAMs at the specification's figures | recorded beside release 1.3's 81.1 mW | 5.28 mW | 92.5 mW (estimate) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
 | cells | about 26,000 a tile, 14,000 top | 10,837 | 15,105 (synthesized) |
+
+The top's power in the table counts each SRAM once, at the specification's
+figures scaled to 833 ps (32.8 mW for the seven), which are the SRAM
+estimate. The sign-off command's own figure, 129.1 mW, adds these to the
+power of the stand-in SRAM models (36.6 mW), so it counts each SRAM twice.
+With the models alone the top takes 96.3 mW, but the models are not a power
+model of the real SRAMs. For release 1.3 (run clean-5) the three counts
+give 81.1 mW with the specification's figures, 84.7 mW with the models and
+113.7 mW with both.
 
 ## Status
 
@@ -131,7 +140,9 @@ Open:
   reach a size, so the top's outline is 513 x 144 um instead of about
   624 x 178 um.
 - Figures that involve the SRAMs (their timing, power and IR drop) rest on
-  the kit's typical-only views and are estimates.
+  the kit's typical-only views and are estimates. The sign-off power figure
+  of the top counts each SRAM twice, by its stand-in model and by the
+  specification's figure (see Targets and results).
 
 ## Release 1.0
 
