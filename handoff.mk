@@ -88,3 +88,9 @@ handoff-read: handoff-pack
 grade-handoff: grade-top
 	@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1200 HANDOFF_TILE=$(GRADE_TILE) HANDOFF_TOP=$(GRADE_TOP) \
 	    HANDOFF_GRADE=_1200 HANDOFF_PERIOD=833
+
+# Release 2.1: both of its levels, in a folder of their own.
+.PHONY: lp-handoff
+lp-handoff: lp-top
+	@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1200lp HANDOFF_TILE=$(LP_TILE) HANDOFF_TOP=$(LP_TOP) \
+	    HANDOFF_GRADE=_1200 HANDOFF_PERIOD=833
