@@ -68,6 +68,7 @@ set hold_margin 10
 
 # ROUTING AND FILL
 set route_adjustment 0.25           ;# share of each layer's tracks kept from global routing
+set power_recovery 0                ;# slower thresholds and smaller sizes by slack after detailed routing, at 1
 set edge_keepout 0                  ;# microns of the east and west edges kept from signal wires
 # Each threshold has its own fill, so that the implant stays whole beside its cells.
 set fill_cells {}

@@ -51,6 +51,12 @@ flow_detailed_route $report_dir/5_2_route_drc.rpt $signal_layers $route_rounds
 flow_check_antennas $report_dir/5_2_route_antenna.rpt detailed
 write_db $build_dir/5_2_route.odb
 
+# POWER RECOVERY
+if {$power_recovery} {
+    source flow/lib/power_recovery.tcl
+    power_recover $sdc_file $build_dir/5_3_power.spef $report_dir/5_3_power.txt $setup_margin $hold_margin $signal_layers
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

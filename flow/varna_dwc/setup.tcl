@@ -99,6 +99,7 @@ set hold_margin 10
 
 # ROUTING AND FILL
 set route_adjustment 0.25           ;# share of each layer's tracks kept from global routing
+set power_recovery 0                ;# slower thresholds and smaller sizes by slack after detailed routing, at 1
 set route_rounds 2                  ;# rounds of detailed routing again around its markers
 set fill_cells {}
 foreach vt {R L SL} {
