@@ -184,6 +184,8 @@ include grade.mk
 include grade_flow.mk
 include grade_lp.mk
 include power.mk
+include recover.mk
+include gating.mk
 
 include spare_reach.mk
 include grade_spares.mk

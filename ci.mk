@@ -1,13 +1,16 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: the sign-off command's lock, design, bench and mutant
-# checks of the top and of the release 1.1 and 1.3 ECOs, the proof of the
-# queue clear, the cancel's mutants and the proof of its survivor, the 1.2
-# GHz grade's lock, design and bench checks and the proof of its queued
-# send, the project's own model, unit and tile tests, the tile's flow through
-# placement with its equivalence and floorplan checks, and the early
-# sign-off run of both levels.
+# checks of the top, its lock, design and bench checks of the release 1.1
+# and 1.3 ECOs, of the 1.2 GHz grade and of release 2.1, the proofs of the
+# queue clear, of the cancel's survivor, of the grade's queued send and of
+# release 2.1's clock gates, the project's own model, unit and tile
+# tests, the tile's flow through placement with its equivalence and
+# floorplan checks, and the early sign-off run of both levels. The ECOs'
+# mutant runs and the cancel's mutants take a third of the time and run in
+# make signoff, whose whole runs repeat them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-mutants ci-eco3-cancel-proof ci-grade-bench ci-grade-send-proof ci-model ci-unit ci-eco1-unit ci-eco3-unit \
+CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-cancel-proof ci-grade-bench ci-grade-send-proof \
+            ci-lp-bench ci-lp-gating-proof ci-model ci-unit ci-eco1-unit ci-eco3-unit \
             ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -16,8 +19,10 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	    echo "== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -27,15 +32,13 @@ ci-bench:
 
 # The release 1.1 ECO's checks on the patched RTL and bench
 ci-eco1-bench: $(ECO1_SRC)/.patched
-	signoff run signoff/varna_dwc_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco1
+	signoff run signoff/varna_dwc_eco1.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco1
 
 ci-eco1-queue-proof: eco1-queue-proof
 
 # The release 1.3 ECO's checks on its patched RTL and bench
 ci-eco3-bench: $(ECO3_SRC)/.patched
-	signoff run signoff/varna_dwc_eco3.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco3
-
-ci-eco3-mutants: eco3-cancel-mutants
+	signoff run signoff/varna_dwc_eco3.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco3
 
 ci-eco3-cancel-proof: eco3-cancel-proof
 
@@ -44,6 +47,18 @@ ci-grade-bench: $(GRADE_SRC)/.patched
 	signoff run signoff/varna_dwc_1200.toml --only lock,design,bench --out $(CI_OUT)/signoff_grade
 
 ci-grade-send-proof: grade-send-proof
+
+# Release 2.1's checks on its clock-gated RTL and the locked bench at 833 ps
+ci-lp-bench: $(LP_SRC)/.patched
+	signoff run signoff/varna_dwc_1200lp.toml --only lock,design,bench --out $(CI_OUT)/signoff_lp
+
+# The proofs of the three queues and the register file with one variant each
+# that must fail; make signoff runs the tile's and the PE's too, which take
+# four minutes.
+CI_GATING_PROOF_RUNS := design:rf:PASS design:res_slice:PASS design:collect:PASS design:wgt:PASS \
+    rf_word_no_select:rf:FAIL collect_free_word:collect:FAIL
+ci-lp-gating-proof:
+	@$(MAKE) --no-print-directory lp-gating-proof GATING_PROOF_RUNS="$(CI_GATING_PROOF_RUNS)"
 
 ci-model:
 	python3 model/check_schedule.py

@@ -14,15 +14,20 @@ ECO3_SHARED_CHECKS := $(addprefix eco3-,$(filter-out rf-report,$(OWN_CHECKS)) pi
 ECO3_OWN_CHECKS := $(ECO3_SHARED_CHECKS) eco3-spare-report eco3-mask-list
 GRADE_SHARED_CHECKS := $(addprefix grade-,$(OWN_CHECKS) pin-order)
 GRADE_OWN_CHECKS := $(GRADE_SHARED_CHECKS) grade-spares-tile grade-spares-top grade-dropin dropin-bad-input
-SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 build-grade \
+LP_SHARED_CHECKS := $(addprefix lp-,$(OWN_CHECKS) pin-order)
+LP_OWN_CHECKS := $(LP_SHARED_CHECKS) lp-spares-tile lp-spares-top lp-dropin lp-power-modes lp-gating-report \
+                 lp-slvt-list lp-slvt-list-top recover-test lp-gating-proof lp-gating-mutants
+SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 build-grade build-lp \
                  signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
-                 signoff-tile-1200 signoff-top-1200 \
+                 signoff-tile-1200 signoff-top-1200 signoff-tile-1200lp signoff-top-1200lp \
                  $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) spare-reach \
-                 $(GRADE_OWN_CHECKS) grade-path-classes grade-send-proof grade-send-mutants
+                 $(GRADE_OWN_CHECKS) grade-path-classes grade-send-proof grade-send-mutants eco3-cancel-mutants \
+                 $(LP_OWN_CHECKS)
 
 .PHONY: signoff build-tile build-top build-eco1 build-eco2 build-eco3 build-grade \
         signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
         signoff-tile-1200 signoff-top-1200 grade-dropin dropin-bad-input \
+        build-lp signoff-tile-1200lp signoff-top-1200lp lp-spares-tile lp-spares-top lp-dropin $(LP_SHARED_CHECKS) \
         pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) \
         $(GRADE_SHARED_CHECKS)
 signoff:
@@ -44,6 +49,7 @@ build-eco1: eco1-src eco1-synth eco1-final eco1-views
 build-eco2: eco2-tile eco2-top
 build-eco3: eco3-src eco3-synth eco3
 build-grade: grade-src grade-top grade-pictures
+build-lp: lp-src lp-top lp-pictures
 
 # $(call signoff_level,NAME): the whole sign-off run of one level, whose own
 # folder is build/signoff/NAME
@@ -79,6 +85,12 @@ signoff-tile-1200:
 signoff-top-1200:
 	$(call signoff_level,varna_dwc_1200)
 
+signoff-tile-1200lp:
+	$(call signoff_level,dwc_tile_1200lp)
+
+signoff-top-1200lp:
+	$(call signoff_level,varna_dwc_1200lp)
+
 # The project's own checks of the ECO top are the top's, run on the ECO's
 # build folder and patched RTL. The register-file report is the tile's.
 $(ECO1_OWN_CHECKS): eco1-%:
@@ -100,6 +112,32 @@ $(GRADE_SHARED_CHECKS): grade-%:
 	    DESIGN_JSON=grade/varna_dwc_1200.json TOP_SDC=constraints/varna_dwc_1200.func.sdc \
 	    TILE_SDC=constraints/dwc_tile_1200.func.sdc CHECK_GRADE=_1200
 
+# Release 2.1 runs them all on both of its levels, with its own RTL and the
+# grade's constraints.
+$(LP_SHARED_CHECKS): lp-%:
+	@$(MAKE) --no-print-directory $* CHECK_TOP=$(LP_TOP) CHECK_TILE=$(LP_TILE) CHECKS=$(CHECKS)/lp \
+	    DESIGN_JSON=grade/varna_dwc_1200lp.json TOP_SDC=constraints/varna_dwc_1200.func.sdc \
+	    TILE_SDC=constraints/dwc_tile_1200.func.sdc CHECK_GRADE=_1200
+
+# Its spares are placed by the grade's plan, so the grade's spare checks run
+# on its levels in a folder of their own.
+lp-spares-tile lp-spares-top: lp-spares-%:
+	@$(MAKE) --no-print-directory grade-spares-$* GRADE_TILE=$(LP_TILE) GRADE_TOP=$(LP_TOP) \
+	    GRADE_TILE_SETTINGS=$(LP_TILE_SETTINGS) GRADE_TOP_SETTINGS=$(LP_TOP_SETTINGS) GRADE_SPARES=$(BUILD)/spares_1200lp \
+	    GRADE_TILE_SPARE_REACH=$(GRADE_TILE_SPARE_REACH) GRADE_TOP_SPARE_REACH=$(GRADE_TOP_SPARE_REACH) \
+	    GRADE_TILE_SPARE_SHARE=$(GRADE_TILE_SPARE_SHARE) GRADE_TOP_SPARE_SHARE=$(GRADE_TOP_SPARE_SHARE)
+
+# Power of both levels by mode, unit and class at TT, and their clock gates
+# with the enables' duty in each mode. The bad inputs run on the tile's.
+lp-power-modes:
+	@$(MAKE) --no-print-directory power-modes-dwc_tile_1200lp
+	@$(MAKE) --no-print-directory power-modes-varna_dwc_1200lp
+
+lp-gating-report: lp-power-modes
+	@$(MAKE) --no-print-directory gating-report-dwc_tile_1200lp
+	@$(MAKE) --no-print-directory gating-report-varna_dwc_1200lp
+	@$(MAKE) --no-print-directory power-bad-inputs POWER_TEST_LEVEL=dwc_tile_1200lp
+
 # DROP-IN
 # The grade's top must take the release 1.3 top's place with the same macro,
 # outline and pins, shape for shape. The comparison must also fail on bad
@@ -110,9 +148,15 @@ grade-dropin: $(ECO3)/views/varna_dwc.lef
 	    > $(CHECKS)/dropin/grade_dropin.txt || status=1; \
 	tail -20 $(CHECKS)/dropin/grade_dropin.txt; exit $$status
 
+lp-dropin: $(ECO3)/views/varna_dwc.lef
+	@mkdir -p $(CHECKS)/dropin
+	@status=0; python3 scripts/check_dropin.py $(ECO3)/views/varna_dwc.lef $(LP_TOP)/views/varna_dwc.lef \
+	    > $(CHECKS)/dropin/lp_dropin.txt || status=1; \
+	tail -20 $(CHECKS)/dropin/lp_dropin.txt; exit $$status
+
 dropin-bad-input: $(ECO3)/views/varna_dwc.lef
 	@mkdir -p $(CHECKS)/dropin
-	@set -o pipefail; python3 tests/dropin/run_bad_input.py $(ECO3)/views/varna_dwc.lef $(CHECKS)/dropin/bad | tail -8
+	@set -o pipefail; python3 tests/dropin/run_bad_input.py $(ECO3)/views/varna_dwc.lef $(CHECKS)/dropin/bad | tail -11
 
 # PIN ORDER
 # The routed top's south-edge pins against the pin table.

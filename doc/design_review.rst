@@ -521,3 +521,117 @@ runs.
      - low
      - Fixed in the interface's section on the grade.
      - the bench's reset runs, which hold each reset for 40 ns
+
+
+Clock gates of the 1.2 GHz grade (release 2.1)
+----------------------------------------------
+
+The clock gates of release 2.1 (the Varna-DWC specification, section Power of
+the 1.2 GHz grade) got a review of their own from a reviewer who had not seen
+them. The reviewer had the requirements, the plan, the specification and the
+change, read the patch against the grade's sources, and worked each enable
+against the ungated code of release 2.0. The reviewer ran a co-simulation of
+the release 2.0 and release 2.1 tiles, and of the three word queues of both
+releases, on the same random inputs, the four-state reset check on the
+release 2.1 sources, and a timing report of the gates' enable checks on the
+routed tile at SS and FF. The reviewer also read the routed tile's and top's
+clock and hold reports, traced the test enable of every gate in both routed
+netlists, and read the tile's sign-off run. Neither the co-simulations nor
+the reading found a case in which a gate changes what leaves the tile or the
+top. The rows below are what the review found. It did not run the bench, the
+mutants or the scan shift simulation on release 2.1, and the top's sign-off
+run had not ended, so only its timing step was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-38
+     - The specification times every enable like flop data, and the tile's
+       ``rst_n`` against a 400 ps input budget. That holds for the release
+       of ``rst_n`` only. Its assertion comes from the top's core reset
+       synchronizer, which clears asynchronously, so the 28 new gates of each
+       tile see their enable rise at any phase of ``clk``. Close to a rising
+       edge the latch can clip the first pulse or settle late.
+     - low
+     - None needed in the RTL. Every flop behind these gates is written
+       again at the following edges of the reset (the operands reload at
+       each edge, and W4 clears each word), as behind the eight gates of
+       release 2.0, and the minimum reset length of 40 ns gives 48 edges at
+       833 ps. The specification says so in its section Power of the 1.2
+       GHz grade (release 2.1), subsection Reset.
+     - none (argued only, since no simulation models a clipped pulse)
+   * - DR-39
+     - The tile's sign-off run left two mutants of the operand gate alive:
+       ``product_zero_q`` taking ``tap_zero_q`` without ``mode``, and
+       ``product_zero_q`` inverted in ``operand_enable``. Both change
+       ``psum_out_data`` of the tile, the first after a single pointwise
+       advance between depthwise advances, the second with a pointwise
+       product that the third depthwise advance loads and the chain then
+       adds. The bench sends no such single advance, and no depthwise word
+       is in the chain that early in a layer, so it cannot catch them.
+     - low
+     - Open. A comparison of the gated tile with the release 2.0 tile on free
+       inputs kills both, as the review's co-simulation did (the first
+       mismatch after 3,197 and 125 cycles). The project has no such check
+       yet.
+     - none in the project (open), the review's co-simulation
+   * - DR-40
+     - Each enable was worked against release 2.0. The operand gate shuts
+       only when ``product_zero_q`` is set, which needs two depthwise
+       advances in a row since the last pointwise advance or reset, and
+       then ``wact_q`` and ``product`` hold zero, as release 2.0 would load.
+       The stale ``act_q`` is multiplied by that zero at the next open
+       advance, which is pointwise. A register-file word's enable is the old
+       gate's enable and the old write condition, with the write-back ahead
+       of the clear as before. A queue word's enable is the old write
+       decoder.
+     - none
+     - None needed.
+     - the review's co-simulation, 4 x 200,000 cycles of the two tiles with
+       random mode changes, gaps and resets (no mismatch, 70,000 to 80,000
+       advances a run with the operand gate shut) and 2 x 200,000 cycles of
+       the three queues (no mismatch). Each comparison fails on a broken
+       enable (three of the operand gate, one of the collector). The tile's
+       sign-off run proves its netlist equal to the RTL.
+   * - DR-41
+     - The gated leaves are the latest of each level. In the routed tile the
+       clock latency spread at SS grew from 39.1 ps (release 2.0) to 53.0 ps
+       (``u_rf`` words at 205.1 ps), and at the top from 204.3 ps to
+       226.5 ps (collector words at 463.6 ps). The operand gates sit early
+       in the tree (86.6 ps against a mean of 194.6 ps), so their enable
+       loses about 108 ps.
+     - none
+     - None needed. The worst enable check of a new gate in the tile has
+       71.0 ps of setup slack at SS (an operand gate from ``rst_n``) and
+       78.6 ps of hold slack at FF (a register-file word). The tile's
+       sign-off run meets setup by 38.3 ps at SS and hold by 9.8 ps at FF,
+       with a port skew of 17.5 ps against 41.65 ps. The top's timing step
+       meets setup by 365.1 ps at SS and hold by 42.3 ps at FF.
+     - the tile's sign-off run, the final clock and hold reports of both
+       release 2.1 builds, and the review's timing of the gates' enables
+   * - DR-42
+     - A gate whose test enable is not ``scan_en`` would stop its flops in
+       scan shift, and the equivalence check compares only with ``scan_en``
+       at 0.
+     - none
+     - None needed. In both routed netlists the test enable of every gate
+       (36 in the tile, 76 at the top) traces through buffers and inverter
+       pairs to ``scan_en`` with its own polarity.
+     - the review's trace of the routed netlists; the scan shift simulation
+       of release 2.1 was not run
+   * - DR-43
+     - The queue words and operand registers have no reset, and the top's
+       word gates follow ``push``, which comes from pipes without a reset.
+     - none
+     - None needed. Their sources are cleared by the core reset, and the
+       queue words carry data only, so they stay unknown until written, as
+       in release 2.0. The tile's operand registers and register-file words
+       see every reset edge.
+     - the four-state reset check on the release 2.1 sources (7 of 7
+       control outputs known after reset)

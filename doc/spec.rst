@@ -1490,6 +1490,13 @@ clear is set for every word in reset. The operand registers, which have no
 reset, and the register-file words, which W4 clears, therefore see a reset
 as in release 2.0. The weight chain and tap gates keep their enables.
 
+The tile's ``rst_n`` falls at any point of the cycle, because the top's core
+reset synchronizer asserts it asynchronously, so its fall can reach a gate's
+latch while ``clk`` is low and widen or cut the first gated pulse. Only its
+rise is timed like flop data. No register depends on that pulse: every flop
+behind the new gates is written again at each of the reset's edges, of which
+the minimum reset length gives 48 at 833 ps.
+
 The top's word gates follow ``push``. The pipes that carry it have no reset,
 but their sources are cleared by the core reset, so ``push`` is 0 once the
 reset has lasted longer than the pipes, which the minimum reset length
