@@ -16,7 +16,7 @@ GRADE_SHARED_CHECKS := $(addprefix grade-,$(OWN_CHECKS) pin-order)
 GRADE_OWN_CHECKS := $(GRADE_SHARED_CHECKS) grade-spares-tile grade-spares-top grade-dropin dropin-bad-input
 LP_SHARED_CHECKS := $(addprefix lp-,$(OWN_CHECKS) pin-order)
 LP_OWN_CHECKS := $(LP_SHARED_CHECKS) lp-spares-tile lp-spares-top lp-dropin lp-power-modes lp-gating-report \
-                 lp-slvt-list lp-slvt-list-top recover-test lp-gating-proof lp-gating-mutants
+                 lp-slvt-list recover-test lp-gating-proof lp-gating-mutants
 SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 build-grade build-lp \
                  signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
                  signoff-tile-1200 signoff-top-1200 signoff-tile-1200lp signoff-top-1200lp \

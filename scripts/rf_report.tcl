@@ -74,7 +74,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 for {set lane 0} {$lane < 4} {incr lane} {
     lappend ports W$lane [list -from $inside -to [lane_data_pins $entries $lane]]
 }
-lappend ports R4 [list -to [data_pins $drains]] W4 [list -from $outside -to [data_pins $entries]]
+# Where each word has a clock gate of its own (release 2.1), the clear
+# reaches the word through the enable of that gate.
+set word_gates [get_pins -quiet u_rf.g_ring*/ENA]
+lappend ports R4 [list -to [data_pins $drains]] W4 [list -from $outside -to [concat [data_pins $entries] $word_gates]]
 
 foreach {port selection} $ports {
     foreach {check delay} {setup max hold min} {

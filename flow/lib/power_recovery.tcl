@@ -71,6 +71,19 @@ proc power_leakage_sum {table} {
 # keep their names (slow and fast), and the shift constraints of the same
 # level add mode shift with scenes shift_slow and shift_fast. The wires are
 # extracted into the SPEF file, or with extract at 0 read from it.
+# The kit's libraries of a corner, and at the top the SRAMs' and the tile's
+# views, which the level's setup read for each corner.
+proc power_scene_libraries {corner} {
+    set libraries [lmap library [get_libs *_${corner}_*] {get_name $library}]
+    if {[info exists ::srams]} {
+        foreach sram $::srams {
+            lappend libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib
+        }
+        lappend libraries $::tile_views/dwc_tile_[string tolower $corner].lib
+    }
+    return $libraries
+}
+
 proc power_timing_scenes {func_sdc spef {extract 1}} {
     set shift_sdc [string map {.func.sdc .shift.sdc} $func_sdc]
     if {$shift_sdc eq $func_sdc || ![file exists $shift_sdc]} {
@@ -81,16 +94,19 @@ proc power_timing_scenes {func_sdc spef {extract 1}} {
     layout_aim_signoff
 
     # Each scene of the new mode warns that the functional mode has several
-    # scenes, which is expected here.
+    # scenes, which is expected here. At the top, the shift mode's constants
+    # on the tiles' scan and tie pins also warn that a timing model cannot see
+    # pins switch together (STA-3792, STA-3793), which only concerns the
+    # models' inner paths.
     with_output_to_variable text { read_sdc -mode shift $shift_sdc }
     puts -nonewline $text
     foreach line [split $text \n] {
-        if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line] && ![regexp {STA-(1122|1556|3373)} $line]} {
+        if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line] && ![regexp {STA-(1122|1556|3373|3792|3793)} $line]} {
             error "the constraints of $shift_sdc warn, see above"
         }
     }
-    define_scene shift_slow -mode shift -liberty [lmap library [get_libs *_SS_*] {get_name $library}]
-    define_scene shift_fast -mode shift -liberty [lmap library [get_libs *_FF_*] {get_name $library}]
+    define_scene shift_slow -mode shift -liberty [power_scene_libraries SS]
+    define_scene shift_fast -mode shift -liberty [power_scene_libraries FF]
     set_mode func
 
     if {$extract} {

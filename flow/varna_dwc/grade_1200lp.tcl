@@ -2,7 +2,8 @@
 source flow/varna_dwc/grade_1200.tcl
 
 # POWER RECOVERY
-# After detailed routing, cells whose paths keep the margins take a slower
-# threshold and a smaller size (the record Release 2.1, section Leakage
-# recovery).
-set power_recovery 1
+# Recovery stays off at the top. Its timing session, which loads the shift
+# mode beside the functional one, read the routed top at -145.5 ps of setup
+# at SS where the route stage itself read +44.8 ps (build lp-top-recover),
+# so its choices would rest on wrong slack.
+set power_recovery 0
