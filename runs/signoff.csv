@@ -27,6 +27,20 @@ dwc_tile_1200,setup_slack_ns,0.045902
 dwc_tile_1200,synth_cells,10837
 dwc_tile_1200,timed_endpoints,12720
 dwc_tile_1200,wire_length_um,64561.1
+dwc_tile_1200lp,bench_dw_cycles_per_output,8.9288
+dwc_tile_1200lp,bench_pw_macs_per_cycle,128
+dwc_tile_1200lp,cell_area_um2,1935.2
+dwc_tile_1200lp,core_area_um2,3599.28
+dwc_tile_1200lp,die_area_um2,3733.3
+dwc_tile_1200lp,excepted_endpoints,0
+dwc_tile_1200lp,exceptions,2
+dwc_tile_1200lp,hold_slack_ns,0.009964
+dwc_tile_1200lp,period_ns,0.833
+dwc_tile_1200lp,power_mw,3.8461
+dwc_tile_1200lp,setup_slack_ns,0.026119
+dwc_tile_1200lp,synth_cells,10216
+dwc_tile_1200lp,timed_endpoints,12814
+dwc_tile_1200lp,wire_length_um,61999.2
 dwc_tile_eco2,bench_dw_cycles_per_output,8.9288
 dwc_tile_eco2,bench_pw_macs_per_cycle,128
 dwc_tile_eco2,cell_area_um2,1956.93
@@ -72,6 +86,23 @@ varna_dwc_1200,setup_slack_ns,0.02542
 varna_dwc_1200,synth_cells,15105
 varna_dwc_1200,timed_endpoints,31867
 varna_dwc_1200,wire_length_um,228328
+varna_dwc_1200lp,bench_dw_cycles_per_output,8.9288
+varna_dwc_1200lp,bench_layer_gap_cycles,50
+varna_dwc_1200lp,bench_pw_macs_per_cycle,128
+varna_dwc_1200lp,cell_area_um2,3465.37
+varna_dwc_1200lp,core_area_um2,73448.2
+varna_dwc_1200lp,die_area_um2,74157.5
+varna_dwc_1200lp,excepted_endpoints,766
+varna_dwc_1200lp,exceptions,13
+varna_dwc_1200lp,hold_slack_ns,0.008204
+varna_dwc_1200lp,max_delays_ns,0.833
+varna_dwc_1200lp,own_cell_power_mw,13.8768
+varna_dwc_1200lp,period_ns,0.833
+varna_dwc_1200lp,power_mw,114.022
+varna_dwc_1200lp,setup_slack_ns,0.011546
+varna_dwc_1200lp,synth_cells,12144
+varna_dwc_1200lp,timed_endpoints,32095
+varna_dwc_1200lp,wire_length_um,212039
 varna_dwc_eco1,bench_dw_cycles_per_output,8.9288
 varna_dwc_eco1,bench_layer_gap_cycles,95
 varna_dwc_eco1,bench_pw_macs_per_cycle,128
