@@ -18,7 +18,8 @@ GATING_RENAME := 's/\b(dwc_tile|dwc_tile_ctrl|dwc_pe|dwc_psum_rf|dwc_skid_res_sl
 GATING_PROOF_RUNS := design:tile:PASS design:pe:PASS design:rf:PASS design:res_slice:PASS \
     design:collect:PASS design:wgt:PASS \
     operand_stays_on:tile:FAIL operand_tap_zero_never_set:tile:FAIL operand_ignores_product_zero:tile:FAIL \
-    operand_stuck_off:tile:FAIL pe_psum_on_operand_clock:pe:FAIL \
+    operand_stuck_off:tile:FAIL product_zero_without_mode:tile:FAIL product_zero_inverted:tile:FAIL \
+    pe_psum_on_operand_clock:pe:FAIL \
     rf_word_no_select:tile:FAIL rf_word_no_select:rf:FAIL rf_word_no_clear:tile:FAIL rf_word_no_clear:rf:FAIL \
     rf_word_between_advances:tile:FAIL rf_word_between_advances:rf:FAIL \
     res_slice_any_word:res_slice:FAIL res_slice_without_push:res_slice:FAIL res_slice_free_word:res_slice:FAIL \

@@ -576,11 +576,14 @@ run had not ended, so only its timing step was read.
        adds. The bench sends no such single advance, and no depthwise word
        is in the chain that early in a layer, so it cannot catch them.
      - low
-     - Open. A comparison of the gated tile with the release 2.0 tile on free
-       inputs kills both, as the review's co-simulation did (the first
-       mismatch after 3,197 and 125 cycles). The project has no such check
-       yet.
-     - none in the project (open), the review's co-simulation
+     - Fixed in the tests. The gate proof's tile task compares the gated
+       tile's control with release 2.0's and states the operand gate's
+       enable in each mode; both mutants fail it (``operand_gate``, and
+       ``product_zero`` for the first). The review's co-simulation of the
+       two tiles on free inputs killed both as well (the first mismatch
+       after 3,197 and 125 cycles).
+     - ``make lp-gating-proof``, runs product_zero_without_mode and
+       product_zero_inverted of the task tile
    * - DR-40
      - Each enable was worked against release 2.0. The operand gate shuts
        only when ``product_zero_q`` is set, which needs two depthwise
@@ -612,9 +615,14 @@ run had not ended, so only its timing step was read.
        78.6 ps of hold slack at FF (a register-file word). The tile's
        sign-off run meets setup by 38.3 ps at SS and hold by 9.8 ps at FF,
        with a port skew of 17.5 ps against 41.65 ps. The top's timing step
-       meets setup by 365.1 ps at SS and hold by 42.3 ps at FF.
+       meets setup by 365.1 ps at SS and hold by 42.3 ps at FF. The
+       project's tree bounds fail at SS, though (tile 26.8 ps against 25,
+       top 50.6 ps against 40 on the final build), which stays open with
+       the tries listed in the run record of release 2.1, section Clock
+       tree.
      - the tile's sign-off run, the final clock and hold reports of both
-       release 2.1 builds, and the review's timing of the gates' enables
+       release 2.1 builds, the review's timing of the gates' enables, and
+       ``make lp-clock-tree`` (failing)
    * - DR-42
      - A gate whose test enable is not ``scan_en`` would stop its flops in
        scan shift, and the equivalence check compares only with ``scan_en``
@@ -623,8 +631,8 @@ run had not ended, so only its timing step was read.
      - None needed. In both routed netlists the test enable of every gate
        (36 in the tile, 76 at the top) traces through buffers and inverter
        pairs to ``scan_en`` with its own polarity.
-     - the review's trace of the routed netlists; the scan shift simulation
-       of release 2.1 was not run
+     - the review's trace of the routed netlists, and ``make lp-scan-sim``,
+       which shifts every chain of both final netlists
    * - DR-43
      - The queue words and operand registers have no reset, and the top's
        word gates follow ``push``, which comes from pipes without a reset.

@@ -363,11 +363,84 @@ made the run.
      - 0
      - 1,986 grade tile, 3,743 grade top
      - 040b130
+   * - lp-1
+     - both levels of release 2.1 with the clock gates, no recovery, on the
+       working build
+     - GDS, views, full sign-off: every check passes but the record
+       (``dwc_tile_1200lp`` power 3.87 mW, ``varna_dwc_1200lp`` own cells
+       13.79 mW); tree bounds fail (26.8 and 52.6 ps)
+     - +38.3 tile, +29.9 top
+     - 0
+     - +9.8 tile, +9.7 top
+     - 0
+     - 0
+     - 1,937 tile, 3,453 top
+     - ddd6ba8
+   * - lp-cover
+     - release 2.1's top over the tile's covered abstract, repair margins 15
+       and 30 ps
+     - routed
+     - -27.3, -36.6 (``scan_in`` to ``u_tile0``, ``res_ready`` to the lanes)
+     - n/a
+     - +9.5, +10.0
+     - 0
+     - 0
+     - n/a
+     - 508c210
+   * - lp-tree
+     - release 2.1's tile with leaves of 16, 24 and 40 pins, tree bounds of
+       10 and 15 ps, the tree evened out after the build, and a buffer ahead
+       of early leaves; the top with a bound of 20 ps and the tree evened
+       out
+     - routed, tree-bound check (tile skew at SS 28.7 to 58.0 ps, none under
+       26.8)
+     - +9.6 to +29.7 tile
+     - 0
+     - +8.4 to +10.3 tile
+     - 0
+     - 0
+     - n/a
+     - 508c210, trial settings not committed
+   * - lp-top-recover
+     - recovery at the top
+     - route stage stopped: the recovery session read -145.5 ps of setup
+       where the route stage read +44.8
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 9fe4f1e
+   * - lp-2
+     - both levels of release 2.1 with recovery in the tile, on the working
+       build, with ``--record``
+     - GDS, views, full sign-off PASS of ``dwc_tile_1200lp`` (27 checks,
+       3.846 mW) and ``varna_dwc_1200lp`` (29 checks, own cells 13.877 mW)
+     - +26.1 tile, +11.5 top
+     - 0
+     - +10.0 tile, +8.2 top
+     - 0
+     - 0
+     - 1,935 tile, 3,465 top
+     - 7e004f2
+   * - lp-tile-m57
+     - release 2.1's tile with recovery leaving 57 ps on every path
+     - routed, spare budget and reach trials (tenth percentile 51.7 ps,
+       reach -4.4 um)
+     - +29.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - n/a
+     - 7ed3d86, trial settings not committed
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
 tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
 (runs eco1-1, eco1-2 and clean-3), Release 1.2 spare cells (runs eco2-1,
 eco2-2 and clean-4), Release 1.3 cancel (runs eco3-1 and clean-5) and Release
-2.0, the 1.2 GHz grade (runs top-1200-a to clean-6), each in a file of its own
+2.0, the 1.2 GHz grade (runs top-1200-a to clean-6) and Release 2.1, power
+recovery of the 1.2 GHz grade (runs lp-1 to clean-7), each in a file of its own
 in this folder.
