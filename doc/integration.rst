@@ -127,6 +127,50 @@ checks. What differs for the NPU:
 
 The record is Release 2.0, the 1.2 GHz grade in the run records.
 
+Power recovery of the 1.2 GHz grade (release 2.1)
+--------------------------------------------------
+
+Release 2.1 is a new all-layer build of both levels of the 1.2 GHz grade
+with clock gates in the RTL and leakage recovery in the tile. Nothing
+changes at the ports: the function, ``ID`` 0x56440003, the timing budgets,
+``clk`` at 833 ps, the outline, the pins and the pin order are release
+2.0's, and the locked bench passes cycle for cycle. What differs for the NPU:
+
+- Power at TT on the bench's workload, with the SRAMs at the specification's
+  figures (estimates): 77.4 mW against 92.5 mW for release 2.0 (runs lp-2
+  and clean-6). By mode, the script of the run record gives the top's own
+  cells 12.9 mW in a pointwise layer and 14.5 mW in a depthwise one
+  (release 2.0: 16.6 and 18.1 mW), and a tile 3.89 and 3.88 mW (3.81 and
+  6.05 mW). The sign-off figure, which also adds the stand-in SRAM models'
+  36.6 mW, is 114.0 mW against 129.1 mW.
+- Views: ``make lp-handoff`` packs both levels into ``build/handoff_1200lp``
+  with the same list of files as release 2.0 and reads them as the NPU
+  would. The top's abstract is a compact one: each layer that the macro
+  uses is one cover with windows at the pins and their tracks to the
+  outline, 3,962 obstruction shapes in all, and no implant layer. Release
+  2.0 and earlier ship abstracts that copy the macro's metal and implant
+  shape by shape (161,497 shapes in release 2.0's, 145,509 in release
+  1.3's). The compact abstract blocks every layer that the macro uses but
+  for the windows, so the NPU's router finds no gap to route through.
+- Drop-in: the outline and every pin's shape on the outline equal release
+  1.3's. The router's own wire that the abstract joins to a pin inside the
+  outline has another length at 17 of the south-edge pins on M5, where
+  release 1.3's abstract leaves the difference open, so a parent laid out
+  against release 1.3 could have a wire or a connection there. We could not
+  close this (the drop-in check fails); the same holds for release 2.0 at 22
+  pins.
+- Clock: the tile's leaves behind its new gates arrive up to 26.8 ps after
+  its earliest registers at SS, and the top's tree spreads over 50.6 ps,
+  above the bounds of 25 and 40 ps that the specification sets; timing,
+  port budgets and clock slew pass with it. The tile's timing views carry
+  the new insertion delays.
+- Scan: the chains are release 2.0's, and every gate is forced open while
+  ``scan_en`` is 1. Scan patterns must be generated for release 2.1 too; we
+  have no pattern generator.
+
+The record is Release 2.1, power recovery of the 1.2 GHz grade in the run
+records.
+
 Views
 -----
 
@@ -293,7 +337,10 @@ The figures are of run clean-2's abstract after the pin step below. The
 macro was signed off with nothing of the NPU above it, so the NPU must put a
 routing blockage over the whole outline on M1 to M8 and route no signal over
 it on M9. The
-obstructions also list the threshold-voltage implant layers.
+obstructions also list the threshold-voltage implant layers. Release 2.1's
+top abstract is the compact one of its section above, whose cover leaves no
+such gaps and lists no implant layer; its tile's abstract keeps the tile's
+wiring shape for shape without the implant layers.
 
 The tile's abstract, against which the top is routed, keeps the tile's
 wiring as obstructions, and a pin step then changes it in two ways. A wire

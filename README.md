@@ -11,72 +11,100 @@ pointwise mode the tiles chain into a 32 x 4 weight-stationary array (128 MACs
 per cycle). In depthwise mode 32 channels each deliver one 3 x 3 output every
 nine cycles.
 
-![routed top of the 1.2 GHz grade](runs/top_1200.png)
+![routed top of release 2.1](runs/top_1200lp.png)
 
-The picture is the routed `varna_dwc` of the 1.2 GHz grade (513.4 x 144.5 um)
-of run grade-1, drawn without the supply grid, with the APB block in blue and
-the spare groups in red. It shows the eight tiles along the north edge, the
-output banks in the west column, the input-row banks and the kernel buffer
-above the south band, and the lane fences along the south edge. The 941 ps
-grade has the same floorplan (`runs/top_spares.png`), and `runs/eco3.png`
-shows its release 1.3 change beside the APB block.
+The picture is the routed `varna_dwc` of release 2.1, the 1.2 GHz grade with
+clock gates (513.4 x 144.5 um, run lp-2), drawn without the supply grid. It
+shows the eight tiles along the north edge, the output banks in the west
+column, the input-row banks and the kernel buffer above the south band, and
+the lane fences along the south edge, with the gated result slices, the
+output collector and the weight skid marked; `runs/tile_1200lp.png` marks the
+tile's gated groups. The 941 ps grade has the same floorplan
+(`runs/top_spares.png`), and `runs/eco3.png` shows its release 1.3 change
+beside the APB block.
 
 ## Targets and results
 
-Every figure is of release 2.0, the 1.2 GHz grade, and comes from run clean-6
-of the runs table in `runs/`, in which a clean checkout of commit 040b130 was
-built and signed off in one `make signoff` run at the release bars. Its
-routed DEFs equal those of the working build of run grade-1 byte for byte, so
-the figures that run grade-1 gave hold for it. The figures of releases 1.0 to
-1.3 are in their own sections below.
+Every figure is of release 2.1 and comes from run lp-2 of the runs table in
+`runs/`, the working build of commit 7e004f2, which a clean checkout of
+commit 7ed3d86 rebuilt and signed off in one `make signoff` run at the
+release bars (run clean-7, below). The figures of releases 1.0 to 2.0 are in
+their own sections below.
 
-| target | specification | dwc_tile_1200 | varna_dwc_1200 |
+| target | specification | dwc_tile_1200lp | varna_dwc_1200lp |
 |---|---|---|---|
-| setup at SS, 833 ps | slack >= 0 | +45.9 ps | +25.4 ps |
-| hold at FF | slack >= 0 | +11.3 ps | +7.6 ps |
-| flat timing across both levels | slack >= 0 | | setup +34.0 ps, hold +5.7 ps |
-| partial-sum hop between tiles (flat) | slack >= 0 | | setup +204.4 ps, hold +30.4 ps |
+| power at TT, bench workload | tile at most 4.22 mW, top's own cells at most 14.85 mW | 3.85 mW (release 2.0: 5.28) | 13.88 mW (release 2.0: 17.47) |
+| setup at SS, 833 ps | slack >= 0 | +26.1 ps | +11.5 ps |
+| hold at FF | slack >= 0 | +10.0 ps | +8.2 ps |
+| flat timing across both levels | slack >= 0 | | setup +22.2 ps, hold +8.4 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +191.9 ps, hold +26.1 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
 | depthwise cycles per output | at most 9 | | 8.93 |
 | core idle cycles between queued layers | at most 100 | | 50 |
-| utilization | 54% tile, 52% top, +/- 2 points | 55.74% | 52.46% |
+| utilization | 54% tile, 52% top, +/- 2 points | 54.33% | 52.08% |
 | die area, the 941 ps outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
-| drop-in: outline and pins of release 1.3 | one for one | | 561 of 561 pins equal |
+| drop-in: outline and pins of release 1.3 | one for one, inner wires covered | | outline and pins equal; 17 inner wires open (fails) |
 | channels between tiles | at most 10 um | | 7.99 to 8.03 um |
-| SLVT share | at most 25% | 14.1% | 5.6% |
-| static IR drop, SRAM power scaled to 833 ps | 0.5% tile, 1.5% top | 0.31% | 1.28% |
-| port-register skew | 5% or 30 ps of the mean | 5.4 ps | 6.9 ps |
-| clock-path slew at SS | at most 60 ps | 53.8 ps | 53.8 ps |
-| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 11.8 / 10.4 ps | 25.4 / 24.7 ps |
-| register-file box | at most a third of the tile | 32.5% | |
+| SLVT share | at most 25% | 9.5% | 5.8% |
+| static IR drop, SRAM power scaled to 833 ps | 0.5% tile, 1.5% top | 0.42% | 1.28% |
+| port-register skew | 5% or 30 ps of the mean | 17.4 ps | 14.8 ps |
+| clock-path slew at SS | at most 60 ps | 48.1 ps | 52.3 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 26.8 / 18.8 ps (fails at SS) | 50.6 / 30.7 ps (fails at SS) |
+| register-file box | at most a third of the tile | 30.0% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
-| spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.57%) | 357 (2.36%) |
-| spare reach measured on the routed layouts | cells within a group's reach | 2.0 um, 2.5% of cells (open) | 66.6 um, every cell |
-| power at TT, bench workload, SRAMs at the specification's figures | recorded beside release 1.3's 81.1 mW | 5.28 mW | 92.5 mW (estimate) |
+| spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.66%) | 357 (2.94%) |
+| spare reach measured on the routed layouts | cells within a group's reach | none at the budget (open) | 79.9 um, every cell |
+| top's power with the SRAMs at the specification's figures | recorded | | 77.4 mW (estimate; release 2.0: 92.5) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,837 | 15,105 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,216 | 12,144 (synthesized) |
 
-The top's power in the table counts each SRAM once, at the specification's
-figures scaled to 833 ps (32.8 mW for the seven), which are the SRAM
-estimate. The sign-off command's own figure, 129.1 mW, adds these to the
-power of the stand-in SRAM models (36.6 mW), so it counts each SRAM twice.
-With the models alone the top takes 96.3 mW, but the models are not a power
-model of the real SRAMs. For release 1.3 (run clean-5) the three counts
-give 81.1 mW with the specification's figures, 84.7 mW with the models and
-113.7 mW with both.
+The top's total power counts each SRAM once, at the specification's figures
+scaled to 833 ps (32.8 mW for the seven), which are the SRAM estimate. The
+sign-off command's own figure, 114.0 mW (release 2.0: 129.1 mW), adds these
+to the power of the stand-in SRAM models (36.6 mW), so it counts each SRAM
+twice; with the models alone the top takes 81.2 mW (96.3 mW). For release
+1.3 (run clean-5) the three counts give 81.1 mW with the specification's
+figures, 84.7 mW with the models and 113.7 mW with both.
 
 ## Status
 
-Release 2.0 adds a 1.2 GHz grade of the engine (833 ps) beside the 941 ps
-one: the function of release 1.3 with a faster queued send, new all-layer
-builds of both levels with spare groups placed with the cells, and the same
-outline, pins and pin order, so it drops into the same place. A clean
-checkout of commit 040b130 passed all 62 steps of `make signoff` at the
-release bars (`SIGNOFF_OPTIONS=--release`) in 142 minutes (run clean-6),
-with SIGNOFF PASS for all eight configurations, both grade levels included,
-and every one of the project's own checks. Releases 1.0 to 1.3 build and sign
-off as before: their routed DEFs in that run equal run clean-5's byte for
-byte.
+Release 2.1 recovers power in the 1.2 GHz grade with the function, timing,
+outline, pins and pin order of release 2.0: clock gates where the enable was
+already known (the operand registers of the PEs off the diagonal in
+depthwise layers, each register-file word, and each word of the result
+slices, the output collector and the weight skid), and leakage recovery in
+the tile's layout. The tile draws 3.85 mW against 5.28 mW and the top's own
+cells 13.88 mW against 17.47 mW, under the goals of 4.22 and 14.85 mW. Both
+new levels gave SIGNOFF PASS on the working build (run lp-2). A clean
+checkout of commit 7ed3d86 ran `make signoff` at the release bars with all
+ten configurations (run clean-7, see Release 2.1 for its outcome).
+
+Open in release 2.1:
+
+- The project's tree bounds fail at SS: the tile's registers spread over
+  26.8 ps against 25 and the top's over 50.6 ps against 40, since the words
+  behind the new gates are the latest leaves. Leaves of 16, 24 and 40 pins,
+  tighter bounds for the tree builder, evening out the built tree and
+  delaying early leaves did not bring them under (runs/power.rst, section
+  Clock tree). Setup, hold, port budgets and clock slew pass.
+- The drop-in check now proves each differing inner pin wire covered by
+  release 1.3's obstruction. It fails on 17 south-edge pins of release 2.1
+  and 22 of release 2.0 (`make lp-dropin`, `make grade-dropin`); the outline
+  and every pin's shape on the outline are equal.
+- The tile's abstract keeps its routing layers shape for shape (without the
+  implant layers); a top built over a covered tile abstract missed setup by
+  up to 36.6 ps (run lp-cover). The top's abstract is covered.
+- Recovery is off at the top: its timing session read the top's setup
+  -145.5 ps where the route stage read +44.8 ps. The SLVT list runs on the
+  tile, where 1,159 of 1,160 SLVT cells would meet timing at LVT on their
+  own and stay because the swaps share the slack (explained only as a
+  group).
+- The tile's spares no longer reach any cell at the budget of the tenth of
+  endpoints with the least slack (release 2.0: 2.0 um, 2.5% of cells), since
+  the gates and recovery lowered that slack.
+- Five gate mutants pass the locked bench and fail only the gate proofs
+  (`make lp-gating-mutants`); the proofs cover the tile's control and an
+  off-diagonal PE separately, not the whole tile as one miter.
 
 Closed:
 
@@ -85,7 +113,11 @@ Closed:
   model of synchronizer metastability in the reset and APB runs. The
   tile-level test passes at `RF_DEPTH` 12, 16, 20 and 24.
 - Releases 1.0, 1.1, 1.2, 1.3 and 2.0, each built and signed off from a
-  clean checkout, below.
+  clean checkout, below, and release 2.1 signed off on its working build.
+- The power goals of release 2.1, with the power of both levels by mode,
+  unit and class, the gating report and the review of the gates (DR-38 to
+  DR-43, the surviving gate mutants of the sign-off caught by the gate
+  proof).
 - The two start-queue faults of release 1.1 that the bench did not catch
   (`make eco1-queue-proof`, the Varna-DWC verification plan, section Queue
   clear at reset).
@@ -96,7 +128,7 @@ Closed:
   design only in `pslverr` of a cancel whose access phase spans the fall of
   `rst_n` (`make eco3-cancel-proof`).
 
-Open:
+Open from earlier releases:
 
 - DR-21 restated: measured on the routed layouts, a spare in the tile costs
   50.2 ps + 3.14 ps/um, a reach of 6.3 um at the tile's budget, and 40% of
@@ -119,8 +151,8 @@ Open:
   cells, measured), so a metal-only fix on those paths needs its group right
   beside it. DR-21 and DR-22 are restated with the grade's figures.
 - Release 2.0: the grade's SLVT cells (14.1% of the tile, 5.6% of the top)
-  come from synthesis and repair on late paths; no leakage recovery ran, and
-  no check shows that each SLVT cell still serves a path that needs it.
+  come from synthesis and repair on late paths; no leakage recovery ran
+  (release 2.1 recovers the tile's).
 - Release 2.0: the top's `scan_in` of chains 0 to 7 takes the test
   controller's flops beside the pins (200 ps, where the 941 ps grade allowed
   the data ports' 380 ps), which the integrator must provide.
@@ -333,6 +365,92 @@ and there `signoff lock` gives LOCK PASS. The record is Release 2.0, the 1.2
 GHz grade in `runs/`, with the pictures `runs/tile_1200.png` and
 `runs/top_1200.png`.
 
+The figures of release 2.0 come from run clean-6 (commit 040b130), whose
+routed DEFs equal those of the working build of run grade-1. The drop-in
+check of release 2.1 proves each inner pin wire covered, and on release
+2.0's views it fails at 22 of them (open, below).
+
+| target | specification | dwc_tile_1200 | varna_dwc_1200 |
+|---|---|---|---|
+| setup at SS, 833 ps | slack >= 0 | +45.9 ps | +25.4 ps |
+| hold at FF | slack >= 0 | +11.3 ps | +7.6 ps |
+| flat timing across both levels | slack >= 0 | | setup +34.0 ps, hold +5.7 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +204.4 ps, hold +30.4 ps |
+| pointwise throughput | 128 MACs per cycle | | 128.0 |
+| depthwise cycles per output | at most 9 | | 8.93 |
+| core idle cycles between queued layers | at most 100 | | 50 |
+| utilization | 54% tile, 52% top, +/- 2 points | 55.74% | 52.46% |
+| die area, the 941 ps outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
+| drop-in: outline and pins of release 1.3 | one for one | | 561 of 561 pins equal on the outline, 22 inner wires open |
+| channels between tiles | at most 10 um | | 7.99 to 8.03 um |
+| SLVT share | at most 25% | 14.1% | 5.6% |
+| static IR drop, SRAM power scaled to 833 ps | 0.5% tile, 1.5% top | 0.31% | 1.28% |
+| port-register skew | 5% or 30 ps of the mean | 5.4 ps | 6.9 ps |
+| clock-path slew at SS | at most 60 ps | 53.8 ps | 53.8 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 11.8 / 10.4 ps | 25.4 / 24.7 ps |
+| register-file box | at most a third of the tile | 32.5% | |
+| south-edge pin order | scratchpad table, one for one | | 456 of 456 |
+| spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.57%) | 357 (2.36%) |
+| spare reach measured on the routed layouts | cells within a group's reach | 2.0 um, 2.5% of cells (open) | 66.6 um, every cell |
+| power at TT, bench workload, SRAMs at the specification's figures | recorded beside release 1.3's 81.1 mW | 5.28 mW | 92.5 mW (estimate) |
+| sign-off command | SIGNOFF PASS | PASS | PASS |
+| cells | about 26,000 a tile, 14,000 top | 10,837 | 15,105 (synthesized) |
+
+The top's power in the table counts each SRAM once, at the specification's
+figures scaled to 833 ps (32.8 mW for the seven), which are the SRAM
+estimate. The sign-off command's own figure, 129.1 mW, adds these to the
+power of the stand-in SRAM models (36.6 mW), so it counts each SRAM twice.
+With the models alone the top takes 96.3 mW, but the models are not a power
+model of the real SRAMs. For release 1.3 (run clean-5) the three counts
+give 81.1 mW with the specification's figures, 84.7 mW with the models and
+113.7 mW with both.
+
+## Release 2.1
+
+Release 2.1 is the power recovery of the 1.2 GHz grade: levels
+`dwc_tile_1200lp` and `varna_dwc_1200lp`, built by the same flow with the
+grade's constraints and a settings file each (`flow/*/grade_1200lp.tcl`,
+which read the grade's first), around the RTL of release 2.0 with the clock
+gates of `grade/power_gating_rtl.patch` (`make lp-src`). Nothing changes at
+the ports: the locked bench passes all twelve runs at 833 ps on the RTL and
+the netlists, with 50 idle cycles between queued layers.
+
+- Where the power went and what moved, by unit, class and mode, with each
+  saving's cause: `runs/power.rst` (from `make power-modes-LEVEL` and
+  `make gating-report-LEVEL`). In depthwise layers the tile fell from 6.05
+  to 3.88 mW: the PEs off the diagonal from 1.56 to 0.58 mW (their gate
+  opens at 0.05% of the cycles), the register file from 1.78 to 1.01 mW
+  (each word's gate at 15.9%, where `depthwise_clk` ran at 87.4%) and the
+  clock tree from 1.17 to 0.78 mW. At the top the skid lanes fell from 4.21
+  to 2.72 mW and the output collector from 1.60 to 0.60 mW.
+- Tests of the gates: `make lp-gating-proof` proves each gated module equal
+  to release 2.0's with each gate's enable stated in each mode (six design
+  runs, 27 runs that must fail); `make lp-gating-mutants` runs 20 mutants
+  through the locked bench, of which five that only waste power pass it and
+  fail the proof. The sign-off's mutants of the new levels are drawn from
+  their own RTL; its two surviving operand-gate mutants fail the proof.
+- Review: DR-38 to DR-43 in `doc/design_review.rst`; the specification has a
+  section Power of the 1.2 GHz grade (release 2.1).
+- Layout: recovery after detailed routing in the tile (`power_recovery`;
+  leakage 29.4 to 22.3 uW, SLVT cells 1,495 to 1,160), off at the top (see
+  Status); `make lp-slvt-list` lists each SLVT cell that would meet timing at
+  LVT. Every setting that differs from release 2.0 is in the settings files
+  with the report that called for it.
+- `make lp-handoff` packs both levels (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, SDC per mode, manifest) into `build/handoff_1200lp` and reads
+  them as the NPU would. The integration notes, section Power recovery of
+  the 1.2 GHz grade, say what differs for the NPU.
+- From the review of release 2.0: the drop-in check proves inner wires
+  covered and fails otherwise (fails on releases 2.0 and 2.1, open); the
+  power figures of every release state the SRAM counts; CI runs in 818 s
+  (below); every picture is committed as the committed script draws it.
+
+Release 2.1 is built from the files of commit 7ed3d86; later commits add
+documents, the pictures and two mutant runs of the gate proof. On the
+working build of commit 7e004f2 (run lp-2) `dwc_tile_1200lp` gave SIGNOFF
+PASS with 27 checks and `varna_dwc_1200lp` with 29, with their figures in
+`runs/signoff.csv`. CLEAN7_RESULT
+
 ## Use
 
 The test command of the repository is
@@ -340,26 +458,37 @@ The test command of the repository is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of the top and of the release 1.1 and 1.3 ECOs (on their patched copies), the
-proof of the start queue's clear at reset, the release 1.3 cancel mutants and
-the proof of its survivor, the 1.2 GHz grade's lock, design and bench checks
-and the proof of its queued send, the schedule check of the model, the APB and crossing unit test of all three
-releases, the tile-level test, the tile's flow through placement with its
-equivalence and floorplan checks, and the early sign-off run of both levels.
-`.ci/run` calls it.
+of the top, its lock, design and bench checks of the release 1.1 and 1.3 ECOs,
+of the 1.2 GHz grade and of release 2.1 (on their patched copies), the
+proofs of the start queue's clear at reset, of the cancel's surviving mutant,
+of the grade's queued send and of release 2.1's gates on the queues and the
+register file, the schedule check of the model, the APB and crossing unit
+test of all three releases with a start queue, the tile-level test, the
+tile's flow through placement with its equivalence and floorplan checks, and
+the early sign-off run of both levels. It prints each step's time and took
+818 s on a fresh clone of commit 7e004f2. The cancel's mutants (six minutes)
+and the coverage and mutant checks of the ECOs (four) moved to `make
+signoff`, whose whole sign-off runs repeat the latter, and the gate proofs
+of the tile and the PE run there too, to keep CI near 20 minutes with the
+new level. `.ci/run` calls it.
 
 `make signoff` builds both levels to GDS and views, the release 1.1 ECO top,
 the release 1.2 tile and top, the release 1.3 top and both levels of the 1.2
 GHz grade, runs the sign-off command on each and then the project's own
 checks on every top, the spare reports on releases 1.2 and 1.3 and on the
 grade, the mask list of release 1.3, the spare reach trials, the grade's
-drop-in comparison, paths by class, queued-send proof and mutants. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
+drop-in comparison, paths by class, queued-send proof and mutants, the
+cancel's mutants, and both levels of release 2.1 with their sign-off and
+the same checks, power by mode, gating report, SLVT list, gate proofs and
+mutants. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
 gives the release bars). `make handoff` builds the hand-off folder
 `build/handoff` of the release 1.3 top with the release 1.2 tile
 (`HANDOFF_TILE` and `HANDOFF_TOP` give an earlier release's) with its
 manifest and reads the views as the NPU would, and `make grade-handoff`
-does the same for the grade in `build/handoff_1200`. Other targets: `make
-grade-tile` and `make grade-top` build the grade's levels, `make
+does the same for the grade in `build/handoff_1200` and `make lp-handoff`
+for release 2.1 in `build/handoff_1200lp`. Other targets: `make
+grade-tile` and `make grade-top` build the grade's levels, `make lp-tile`
+and `make lp-top` release 2.1's, `make
 tile-final` and `make top-final` build each level, `make eco2-tile`, `make
 eco2-top` and `make eco3` the release 1.2 and 1.3 levels, `make spare-reach`
 the reach trials, `make eco3-cancel-mutants` the cancel mutants, `make
@@ -370,8 +499,9 @@ elsewhere. Every stage runs again when the content of its inputs changes.
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its checks are the
-project's sign-off), Verilator, OpenROAD, KLayout, Yosys with SBY (for the
-proof of the queue clear), Python 3 and the ASAP7 platform of
+project's sign-off), Verilator, OpenROAD with its timer `sta`, KLayout, Yosys
+with SBY (for the proofs of the queue clear, the cancel, the queued send and
+the clock gates), Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts. The synthesis, layout, simulation and equivalence
 tools and their command lines are described in the README of `tools/`.
 
@@ -387,7 +517,7 @@ tools and their command lines are described in the README of `tools/`.
 | `flow/` | Tcl flow library (with the spare groups in `flow/lib/spares`) and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
 | `eco/` | release 1.1 and 1.3 patches, the release 1.1 ECO's gates, the release 1.3 change's list of spares and its mutants, the design descriptions, the proof of the queue clear and the proof of the surviving cancel mutant |
-| `grade/` | the 1.2 GHz grade's RTL patch, its design description, the proof of its queued send and its mutants |
+| `grade/` | the 1.2 GHz grade's RTL patch, its design description, the proof of its queued send and its mutants; release 2.1's clock-gate patch, design description, gate proofs and gate mutants |
 | `designs/` | design descriptions of the tiles |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
