@@ -59,3 +59,20 @@ power-bad-inputs:
 	    --netlist $(call power_build,$(POWER_TEST_LEVEL))/6_final.v \
 	    --spef $(call power_build,$(POWER_TEST_LEVEL))/6_final.spef --sdc $(call power_sdc,$(POWER_TEST_LEVEL)) \
 	    --design $(POWER_DESIGN_$(POWER_TEST_LEVEL)) --out $(POWER_OUT)/bad_inputs
+
+# REPAIR BUFFERS BY CAUSE
+# A level's repair buffers grouped by the unit or port whose net they repeat,
+# with their power from the whole workload of power-modes-LEVEL. The report
+# must fail on a table that is not one of instance power.
+.PHONY: repair-causes-% repair-causes-bad-input
+repair-causes-%:
+	python3 scripts/repair_causes.py --netlist $(call power_build,$*)/6_final.v \
+	    --power $(POWER_OUT)/$*/whole.instances.tsv --out $(POWER_OUT)/$*/repair_causes.tsv
+
+repair-causes-bad-input:
+	@mkdir -p $(POWER_OUT)/bad_inputs
+	@printf 'cell\tpower\n' > $(POWER_OUT)/bad_inputs/not_power.tsv
+	@if python3 scripts/repair_causes.py --netlist $(call power_build,varna_dwc_1200lp)/6_final.v \
+	    --power $(POWER_OUT)/bad_inputs/not_power.tsv --out $(POWER_OUT)/bad_inputs/repair_causes.tsv; then \
+	    echo "FAIL repair_causes passed on a table without power"; exit 1; \
+	else echo "pass repair_causes fails on a table without power"; fi

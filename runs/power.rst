@@ -257,6 +257,41 @@ Top of release 2.1 (run lp-2), own cells in mW:
 The own-cell figures of the script (13.94 mW) and of the sign-off command
 (13.88 mW) differ by 0.4%.
 
+Repair buffers by cause
+-----------------------
+
+``make repair-causes-LEVEL`` follows each repair buffer of the top back to
+the unit or port whose net it repeats and adds up its power on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net source
+     - release 2.0
+     - release 2.1
+   * - result pipes (``g_lane[*].u_res_pipe``)
+     - 1,177, 1.26 mW
+     - 930, 0.99 mW
+   * - skid lanes (``g_lane[*].u_skid``)
+     - 905, 0.74 mW
+     - 793, 0.67 mW
+   * - top-level cells and ports
+     - 1,253, 0.61 mW
+     - 1,325, 0.62 mW
+   * - output collector
+     - 251, 0.16 mW
+     - 193, 0.14 mW
+   * - all
+     - 5,768, 3.54 mW
+     - 5,062, 2.89 mW
+
+Most repair power is in the result pipes, which carry each result word from
+the drain in the west column to the lane groups under all eight tiles, about
+400 um of wire toggling with every word. The gates took the enable muxes off
+the slices' inputs, which removed a fifth of those buffers. Holding the
+result bus when no word is valid would save more of that wire's switching; it
+was not done in this release.
+
 Leakage recovery
 ----------------
 
