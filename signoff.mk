@@ -128,12 +128,14 @@ lp-spares-tile lp-spares-top: lp-spares-%:
 	    GRADE_TILE_SPARE_SHARE=$(GRADE_TILE_SPARE_SHARE) GRADE_TOP_SPARE_SHARE=$(GRADE_TOP_SPARE_SHARE)
 
 # Power of both levels by mode, unit and class at TT, and their clock gates
-# with the enables' duty in each mode. The bad inputs run on the tile's.
+# with the enables' duty in each mode, read from the dumps that
+# lp-power-modes leaves, which make signoff runs first. The bad inputs run
+# on the tile's.
 lp-power-modes:
 	@$(MAKE) --no-print-directory power-modes-dwc_tile_1200lp
 	@$(MAKE) --no-print-directory power-modes-varna_dwc_1200lp
 
-lp-gating-report: lp-power-modes
+lp-gating-report:
 	@$(MAKE) --no-print-directory gating-report-dwc_tile_1200lp
 	@$(MAKE) --no-print-directory gating-report-varna_dwc_1200lp
 	@$(MAKE) --no-print-directory power-bad-inputs POWER_TEST_LEVEL=dwc_tile_1200lp

@@ -45,11 +45,14 @@ def main():
     cases = []
 
     # TRUNCATED DUMP
-    # Cut in the middle of a line, at 60% of the file.
+    # Cut at the end of the line that holds 60% of the file, so that what is
+    # left reads cleanly and only its end is early. A line cut in the middle
+    # is the garbled case below.
     folder = os.path.join(args.out, "truncated")
     os.makedirs(folder, exist_ok=True)
     with open(dump, "rb") as source, open(os.path.join(folder, "activity.vcd"), "wb") as target:
-        target.write(source.read(int(os.path.getsize(dump) * 0.6) + 3))
+        head = source.read(int(os.path.getsize(dump) * 0.6))
+        target.write(head + source.readline())
     shutil.copy(log, os.path.join(folder, "sim.log"))
     cases.append(("truncated dump", power + ["--dump", os.path.join(folder, "activity.vcd"), "--log",
                                              os.path.join(folder, "sim.log"), "--out", folder], r"dump ends at"))
