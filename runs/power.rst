@@ -467,6 +467,15 @@ mode, gating report, SLVT list and its bad inputs, gate proofs and mutants
 pass; the tree bounds and the drop-in comparison fail, as above.
 ``make lp-handoff`` packs and reads both levels.
 
+Run clean-7 rebuilt everything from a clean checkout of commit 7ed3d86 in one
+``make signoff`` at the release bars (188 minutes). All ten configurations
+gave SIGNOFF PASS, and release 2.1's routed DEFs and pictures equal lp-2's
+byte for byte. Four steps failed: the two drop-in comparisons and the tree
+bounds, as above, and ``lp-gating-report``, whose reports passed but whose
+truncated-dump bad input had been cut inside a line and so met the garbled
+line's error instead of the early end it expected. The test now cuts at a
+line's end (commit 6dd098d), and the step passes on the working build.
+
 Not done
 --------
 

@@ -435,6 +435,20 @@ made the run.
      - 0
      - n/a
      - 7ed3d86, trial settings not committed
+   * - clean-7
+     - all ten configurations, clean checkout, at the release bars
+       (``SIGNOFF_OPTIONS=--release``)
+     - GDS, full sign-off PASS of all ten, 79 of 83 steps in 188 minutes
+       (``grade-dropin``, ``lp-dropin``, ``lp-clock-tree`` and
+       ``lp-gating-report`` failed); routed DEFs equal runs clean-6
+       (releases 1.0 to 2.0) and lp-2
+     - +26.1 tile, +11.5 top of release 2.1, the rest as clean-6
+     - 0
+     - +10.0 tile, +8.2 top of release 2.1
+     - 0
+     - 0
+     - 1,935 tile, 3,465 top of release 2.1
+     - 7ed3d86
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs

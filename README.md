@@ -77,7 +77,8 @@ the tile's layout. The tile draws 3.85 mW against 5.28 mW and the top's own
 cells 13.88 mW against 17.47 mW, under the goals of 4.22 and 14.85 mW. Both
 new levels gave SIGNOFF PASS on the working build (run lp-2). A clean
 checkout of commit 7ed3d86 ran `make signoff` at the release bars with all
-ten configurations (run clean-7, see Release 2.1 for its outcome).
+ten configurations (run clean-7): SIGNOFF PASS for all ten, 79 of 83 steps
+passed, and the four that failed are listed below and in Release 2.1.
 
 Open in release 2.1:
 
@@ -438,18 +439,36 @@ the netlists, with 50 idle cycles between queued layers.
   with the report that called for it.
 - `make lp-handoff` packs both levels (GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC per mode, manifest) into `build/handoff_1200lp` and reads
-  them as the NPU would. The integration notes, section Power recovery of
+  them as the NPU would (25 of 25 checks on the build of run lp-2). The integration notes, section Power recovery of
   the 1.2 GHz grade, say what differs for the NPU.
 - From the review of release 2.0: the drop-in check proves inner wires
   covered and fails otherwise (fails on releases 2.0 and 2.1, open); the
   power figures of every release state the SRAM counts; CI runs in 818 s
   (below); every picture is committed as the committed script draws it.
 
-Release 2.1 is built from the files of commit 7ed3d86; later commits add
-documents, the pictures and two mutant runs of the gate proof. On the
+Release 2.1 is built from the files of commit 7ed3d86. Later commits add
+documents, the pictures, two mutant runs of the gate proof and the report of
+the repair buffers by cause, each run on the working build. On the
 working build of commit 7e004f2 (run lp-2) `dwc_tile_1200lp` gave SIGNOFF
 PASS with 27 checks and `varna_dwc_1200lp` with 29, with their figures in
-`runs/signoff.csv`. CLEAN7_RESULT
+`runs/signoff.csv`. Run clean-7 built all ten configurations from a clean
+checkout of commit 7ed3d86 and signed them off in one `make signoff` run at
+the release bars in 188 minutes: `dwc_tile` (27 checks), `varna_dwc` (29),
+`varna_dwc_eco1` (30), `dwc_tile_eco2` (28), `varna_dwc_eco2` (30),
+`varna_dwc_eco3` (30), `dwc_tile_1200` (27), `varna_dwc_1200` (29),
+`dwc_tile_1200lp` (27) and `varna_dwc_1200lp` (29) gave SIGNOFF PASS, the
+power goals and the record check included, with the lock check not
+applicable in the clone. Its routed DEFs of releases 1.0 to 2.0 equal run
+clean-6's byte for byte, and those of release 2.1 equal the working build's
+of run lp-2, so the figures above hold for it. Of its 83 steps 79 passed and
+four failed: `grade-dropin` and `lp-dropin` (the inner wires, open),
+`lp-clock-tree` (the tree bounds at SS, open), and `lp-gating-report`, whose
+gate reports passed but whose truncated-dump bad input was cut inside a line
+and met another error message than it expected. That test was mended in
+commit 6dd098d, and the step passes on the working build. The record is
+Release 2.1, power recovery of the 1.2 GHz grade in `runs/`, with the
+pictures `runs/tile_1200lp.png` and `runs/top_1200lp.png`, which the clean
+run drew byte for byte.
 
 ## Use
 
