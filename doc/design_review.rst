@@ -476,8 +476,8 @@ runs.
    * - DR-33
      - The interface gave the 54-cycle bound without its condition. A START
        written after the last result word, while ``STATUS[0]`` still reads 1,
-       is queued and sent in the next cycle, so its idle time follows the
-       write: 70 and 82 cycles for writes 20 and 30 ns after the end, up to
+       is queued and sent once the core has been seen idle, so its idle time
+       follows the write: 70 and 82 cycles for writes 20 and 30 ns after the end, up to
        the 113 of release 1.3.
      - low
      - Fixed in the interface and the specification, which bound a start

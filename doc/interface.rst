@@ -199,7 +199,8 @@ to ``START[0]`` or to ``IRQ_STATUS[0]`` does nothing.
 16 bits. ``WORD_COUNT`` is cleared when a layer starts and counts its result
 words as the port accepts them. ``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT``
 read a copy of the core's status that is renewed continuously across the clock
-crossing, so a read can lag the core by up to eight ``pclk`` cycles (80 ns).
+crossing, so a read shows the core's status of one instant within the 80 ns
+(eight ``pclk`` cycles) before the ``pclk`` edge that begins its access phase.
 A renewal is a round trip through two synchronizers, each of which can take
 one cycle more than its stages when its input changes near a clock edge, so
 a round trip takes three or four ``pclk`` cycles and a change waits for at
@@ -326,10 +327,11 @@ which the queue sends its start differs:
   Release 1.3 takes up to nine ``pclk`` and five ``clk`` periods, 113 core
   cycles at 833 ps.
 - a START written after that word, while ``STATUS[0]`` still reads 1, is
-  queued as in release 1.3 and sent in the cycle after its write, since the
-  core has then been seen idle. The core starts it within one ``pclk`` period
-  and five ``clk`` periods of the edge that ends the write, so the idle time
-  follows the host's write, at most 113 core cycles as in release 1.3.
+  queued as in release 1.3 and sent once the core has been seen idle. The
+  core starts it within one ``pclk`` period and five ``clk`` periods of the
+  edge that ends the write, or within the bound of the bullet before if that
+  is later, so the idle time follows the host's write, at most 113 core
+  cycles as in release 1.3.
 - ``WORD_COUNT`` shows the ended layer's count only until the queued layer
   starts, within the time above. That window can be shorter than one renewal
   of the status copy, so it can happen that no read shows the ended layer's
@@ -373,7 +375,8 @@ A reset of ``rst_n`` alone does this:
   after the first edge of the reset
 - a running layer is aborted, and the rings, the output banks and every word
   on its way are emptied, so the host resends every layer that was not done
-- done pending, the layer count, the word count and ``irq`` are cleared
+- done pending, the layer count, the word count and ``irq`` are cleared, and
+  ``irq`` falls by the second ``clk`` edge after the assertion
 - a start or clear in flight is lost
 - from release 1.1 on, a queued start is lost, whether or not the queue sent it
   before the APB side saw the reset, and ``STATUS[2]`` reads 0 once core
@@ -387,7 +390,7 @@ A reset of ``rst_n`` alone does this:
 A reset of ``presetn`` alone does this:
 
 - ``MODE``, ``PW_SHAPE``, ``DW_SHAPE`` and ``IRQ_ENABLE`` take their reset
-  values, so ``irq`` falls
+  values, so ``irq`` falls by the second ``clk`` edge after the assertion
 - ``STATUS``, ``IRQ_STATUS`` and ``WORD_COUNT`` go on showing the core's
   status, which ``presetn`` does not touch
 - ``pready``, ``pslverr`` and ``prdata`` are 0 while ``presetn`` is low and
@@ -411,7 +414,8 @@ begins after ``rst_n`` falls and before the second rising ``pclk`` edge after
 answer either way, and one that begins on the third edge or later is served
 normally, so the window ends at most three ``pclk`` cycles after ``rst_n``
 rises. An access phase that spans the fall of ``rst_n`` may also answer either
-way, and a start that it completes without ``pslverr`` is lost.
+way, and a start that it completes without ``pslverr`` is lost. An access that
+``presetn`` holds is judged in the cycle in which it completes.
 
 After any release, the first access or data transfer in the first cycle that
 the interface shows ready is served normally:

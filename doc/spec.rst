@@ -1085,9 +1085,11 @@ its only output bank is handed to the drain at the layer's end, and then
 transfers its 40 result words. The idle time of the grade is therefore at most
 54 cycles for a start queued before the previous layer's last result word, and
 it would be 48 with the same RTL at 941 ps. A START that the host writes after
-that word, while ``STATUS[0]`` still reads 1, is queued and sent in the next
-cycle, so its idle time follows the write, up to the 113 cycles of release 1.3
-(design review DR-33). The bench's
+that word, while ``STATUS[0]`` still reads 1, is queued and sent once the core
+has been seen idle. The core starts it within one ``pclk`` period and five
+``clk`` periods of the edge that ends the write, or within the bound above if
+that is later, so its idle time follows the write, up to the 113 cycles of
+release 1.3 (design review DR-33). The bench's
 back-to-back run measures it as ``FIGURE layer_gap_cycles``, which the grade's
 sign-off configuration holds to 100.
 
@@ -1131,8 +1133,9 @@ south inputs after the mean        400 ps        400 ps        the top's flop on
 arrival                                                        hop away, near 300
                                                                 ps, with 100 ps of
                                                                 margin
-left to the tile after the south   513 ps        433 ps        the period less 400
-inputs
+left to the tile after the south   513 ps        405 ps        the period less 400
+inputs                                                         and the setup
+                                                               uncertainty
 bound on crossings and resets      941 ps        833 ps        one core period
 =================================  ============  ============  ===================
 
