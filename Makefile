@@ -179,6 +179,7 @@ include eco2.mk
 include eco3.mk
 include eco/cancel_mutants.mk
 include eco/cancel_proof.mk
+include eco/irq_clear.mk
 
 include grade.mk
 include grade_flow.mk

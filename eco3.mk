@@ -6,7 +6,10 @@
 # release 1.2 tile.
 ECO3 ?= $(BUILD)/varna_dwc_eco3
 ECO3_SRC := $(ECO3)/src
-ECO3_PATCHES := $(ECO1_PATCHES) eco/cancel_rtl.patch $(wildcard eco/cancel_bench.patch)
+# The cancel's patches make release 1.3 as the 1.2 GHz grade of release 2.0
+# takes it; the clear mend and its unit test follow in release 1.3 alone.
+ECO3_CANCEL_PATCHES := $(ECO1_PATCHES) eco/cancel_rtl.patch $(wildcard eco/cancel_bench.patch)
+ECO3_PATCHES := $(ECO3_CANCEL_PATCHES) eco/irq_clear_rtl.patch eco/irq_clear_unit.patch
 ECO3_RTL = $(addprefix $(ECO3_SRC)/,$(TOP_RTL))
 
 .PHONY: eco3-src eco3-synth

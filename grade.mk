@@ -5,7 +5,7 @@
 # instead of the status copy.
 GRADE_TOP ?= $(BUILD)/varna_dwc_1200
 GRADE_SRC := $(GRADE_TOP)/src
-GRADE_PATCHES := $(ECO3_PATCHES) grade/queue_send_rtl.patch
+GRADE_PATCHES := $(ECO3_CANCEL_PATCHES) grade/queue_send_rtl.patch
 GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(TOP_RTL))
 
 .PHONY: grade-src

@@ -5,7 +5,10 @@
 LP_TOP ?= $(BUILD)/varna_dwc_1200lp
 LP_TILE ?= $(BUILD)/dwc_tile_1200lp
 LP_SRC := $(LP_TOP)/src
-LP_PATCHES := $(GRADE_PATCHES) grade/power_gating_rtl.patch
+# The clear mend and its unit test (at 833 ps, with the idle level connected)
+# follow the clock gates.
+LP_PATCHES := $(GRADE_PATCHES) grade/power_gating_rtl.patch grade/irq_clear_rtl.patch eco/irq_clear_unit.patch \
+              grade/irq_clear_unit.patch
 LP_TOP_RTL = $(addprefix $(LP_SRC)/,$(TOP_RTL))
 LP_TILE_RTL = $(addprefix $(LP_SRC)/,$(TILE_RTL))
 

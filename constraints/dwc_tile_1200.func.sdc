@@ -40,8 +40,9 @@ set_output_delay {*}$outside -min 0 $chain_out
 # These come from top flops one hop away: about 100 ps of scan-flop clock to
 # output at SS, up to 150 ps of buffered wire across the south band, 30 ps of
 # spread from the mean arrival and 5% OCV, near 300 ps. The budget of 400 ps
-# leaves the top 100 ps of margin and the tile 433 ps for its port buffers,
-# the rst_n and scan_en trees and setup.
+# leaves the top 100 ps of margin and the tile 405 ps, the period less the
+# 400 ps and the 28 ps of setup uncertainty, for its port buffers, the rst_n
+# and scan_en trees and setup.
 set south [get_ports {rst_n act_in_valid act_in_data[*] act_in_tag[*] cfg_mode cfg_tile_id[*] scan_en}]
 set_input_delay {*}$outside -max 400 $south
 set_input_delay {*}$outside -min 20 $south

@@ -480,7 +480,15 @@ fixed, or the order is free, as listed here.
    * - a write with both ``START[0]`` and ``START[1]`` = 1 (release 1.3)
      - ``pslverr``, and no effect.
    * - a write of 1 to ``IRQ_STATUS`` while an earlier clear is in flight
-     - Merged with the earlier clear, without ``pslverr``.
+     - A clear is in flight until it reaches the core, within six ``clk``
+       cycles of the ``pclk`` edge that ends its write. Two writes end at
+       least two ``pclk`` cycles apart, so while two ``pclk`` periods last
+       longer than six ``clk`` periods, as at the nominal clocks, a clear
+       never meets an earlier one in flight: every clear acts, without
+       ``pslverr``, on the layers ended by the time it reaches the core
+       (releases 1.3 and 2.1). Releases 1.0 to 1.2 and 2.0 drop, without
+       ``pslverr``, a clear written up to about eight ``pclk`` cycles after
+       an earlier clear, even once that clear has acted.
    * - a clear and the end of a layer in the same core cycle
      - Done pending stays set.
    * - a clear and the end of a queued layer before the clear reaches the

@@ -576,10 +576,20 @@ pins.
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
-Every crossing goes through the CDC unit. The start command and the interrupt
-clear cross from ``pclk`` to ``clk``, and the status copy crosses back, each by
-a toggle handshake into a two-flop synchronizer (``dwc_sync2``), with the
-command or status word held still until its toggle has passed. ``IRQ_ENABLE``
+Every crossing goes through the CDC unit. The start command crosses from
+``pclk`` to ``clk`` and the status copy crosses back, each by a toggle
+handshake into a two-flop synchronizer (``dwc_sync2``), with the command or
+status word held still until its toggle has passed. The start's
+acknowledgement returns in the status copy. The interrupt clear crosses as a
+toggle into a ``dwc_sync2`` with no acknowledgement: every accepted clear
+flips the toggle, and the ``clk`` side pulses ``core_irq_clear`` for each flip
+that it sees. A flip reaches the core by the fifth ``clk`` edge after the
+``pclk`` edge that ends its write, and two writes end at least two ``pclk``
+cycles apart, so the synchronizer sees every flip on its own while two
+``pclk`` periods last longer than six ``clk`` periods (20 ns against 5.6 ns at
+941 ps and 5.0 ns at 833 ps). Releases 1.0 to 1.2 and 2.0 also returned the
+clear's acknowledgement in the status copy and dropped a clear written before
+it came back; releases 1.3 and 2.1 do not wait for it. ``IRQ_ENABLE``
 crosses as a level. The configuration registers live in the ``pclk`` domain
 and are quasi-static, since the core takes a copy when a layer starts. Every
 crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
@@ -818,7 +828,8 @@ Cancel of a queued start (release 1.3)
 Release 1.3 lets the host withdraw a queued start without a core reset. It is
 built as a metal-only change of the routed release 1.2 top with the spares of
 its APB group, and the tile stays the release 1.2 tile. The RTL is release
-1.1's with a second patch in ``eco/``. The Varna-DWC interface, section Cancel
+1.1's with the cancel's patch and the clear mend's patch in ``eco/`` (section
+Crossings and resets). The Varna-DWC interface, section Cancel
 of a queued start (release 1.3), gives the behaviour at the registers, and
 ``ID`` reads 0x56440003.
 
@@ -906,6 +917,21 @@ every layer from V5 up stays as it is. The stage then extracts the parasitics
 and times both modes at SS and FF. The GDS of the two releases is compared
 layer by layer, and the layers that differ are the masks that the change
 needs. No layer under M1 may differ.
+
+Clear mend in metal
+~~~~~~~~~~~~~~~~~~~
+
+The same stage mends the interrupt clear, which no longer waits for its
+acknowledgement (section Crossings and resets). Synthesis built the inverse of
+the clear request as an ``OA33x2`` of the APB side's handshake reset with the
+inverted write, the inverted ``IRQ_STATUS`` select and an ``AO221x1`` that ORs
+``clear_busy``, the XOR of the toggle and its acknowledgement, with the
+inverted bit 0 of the write. One input of the ``OA33x2`` moves from the
+``AO221x1`` to the inverted bit 0, which the ``AO221x1`` read, so the mend
+takes no spare. The ``AO221x1`` keeps its inputs and drives nothing, and the
+two acknowledgement flops stay in place on their scan chains, read by no
+logic. The stage checks each of these cells and nets by name, master and
+loads before it moves the pin.
 
 Measured reach
 ~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ register starts at random, and the bench is built with the define
    * - ``+test=apb +seed=3``
      - Reset values at every ``paddr[1:0]``, read-write patterns and reserved
        bits, writes to read-only registers, 24 unmapped offsets, eleven
-       refused shapes, ``IRQ_ENABLE`` and the W1C clear, two merged clears,
+       refused shapes, ``IRQ_ENABLE`` and the W1C clear, two clears back to back,
        shape registers written right after START, a second START 0 to 14
        ``pclk`` cycles after the first, and a START while a layer waits for
        its beats. Ends with the release rounds of Reset release below.
@@ -161,9 +161,18 @@ simulates them with the reset unit, the model of the synchronizers and a
 model of the core at three seeds. The test covers reset values and
 access types, ``IRQ_ENABLE`` reaching the core, refused starts, a START at
 the very end of the previous handshake in many phases of the two clocks, the
-lag of the status copy (checked against eight ``pclk`` cycles), merged clears,
-each reset alone with the first access after it, and each reset swept through
-every phase of a start and a clear handshake. It counts the draws of all nine
+lag of the status copy (checked against eight ``pclk`` cycles), each reset
+alone with the first access after it, and each reset swept through every
+phase of a start and a clear. In releases 1.0 and 1.1 it covers two clears
+merged while the first is in flight. In releases 1.3 and 2.1 it checks that
+every accepted clear reaches the core by the fifth ``clk`` edge after the
+edge that ends its write, that two clears back to back both reach the core,
+and, for a second clear written two to twelve ``pclk`` cycles after a first
+that has reached the core, with a layer ended between the two, that done
+pending and the model's ``irq`` are 0 six ``clk`` cycles after the second
+write. On the RTL of releases 1.3 and 2.1 before the clear mend this case
+must fail (``make irq-clear-before``, in CI). Release 2.1's run has its clock
+at 833 ps and the core's idle level connected. It counts the draws of all nine
 synchronizers and requires both outcomes of each. After ``rst_n`` alone it
 checks the access on the third ``pclk`` edge exactly against the draw of the
 ``rst_n`` synchronizer of ``pclk``, and after ``presetn`` alone it runs 24
@@ -359,6 +368,13 @@ Other gaps:
   odds, and exists only in RTL simulation.
 - The top bench runs at one depth only. The other accepted depths rest on the
   tile-level test and the schedule check.
+- The locked top bench has no clear written after an earlier clear has
+  acted with a layer ended between the two; it writes two clears back to
+  back only after the layers have ended, where a dropped clear does not show
+  at the ports. The case rests on the unit test, which runs the register
+  block and the crossing with a model of the core, and on the equivalence of
+  each netlist with its RTL. Releases 1.0 to 1.2 and 2.0 keep the dropped
+  clear.
 - The sign-off command's deck runs on a drawn share of the windows of the
   die (156 of the top's 780 and 36 of the tile's 40). A second draw
   (``--seed 7``) on the layouts of run clean-1 found one V4 spacing

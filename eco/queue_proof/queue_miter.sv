@@ -149,13 +149,16 @@ module queue_miter (
                               & `SAME(u_cdc.snapshot_layers_done_q)
                               & `SAME(u_cdc.snapshot_word_count_q)
                               & `SAME(u_cdc.snapshot_start_ack_q)
-                              & `SAME(u_cdc.snapshot_clear_ack_q)
                               & `SAME(u_cdc.status_busy)
                               & `SAME(u_cdc.status_done_pending)
                               & `SAME(u_cdc.status_layers_done)
                               & `SAME(u_cdc.status_word_count)
                               & `SAME(u_cdc.copy_start_ack_q)
-                              & `SAME(u_cdc.copy_clear_ack_q);
+`ifdef DWC_CLEAR_BUSY_PORTS
+                              & `SAME(u_cdc.snapshot_clear_ack_q)
+                              & `SAME(u_cdc.copy_clear_ack_q)
+`endif
+                              ;
 
   `undef SAME
 

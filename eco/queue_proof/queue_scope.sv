@@ -56,7 +56,11 @@ module queue_scope #(
   logic        clear_req;
   logic        apb_irq_enable;
   logic        start_busy;
+  // The clear handshake's busy flag, in the RTL before the clear mend (release
+  // 1.1); the mended RTL of release 1.3 has none.
+`ifdef DWC_CLEAR_BUSY_PORTS
   logic        clear_busy;
+`endif
   logic        core_in_reset;
   logic        status_busy;
   logic        status_done_pending;
@@ -81,7 +85,9 @@ module queue_scope #(
       .status_layers_done  (status_layers_done),
       .status_word_count   (status_word_count),
       .start_busy          (start_busy),
+`ifdef DWC_CLEAR_BUSY_PORTS
       .clear_busy          (clear_busy),
+`endif
       .start_req           (start_req),
       .start_mode          (start_mode),
       .start_pixels        (start_pixels),
@@ -109,7 +115,9 @@ module queue_scope #(
       .status_layers_done  (status_layers_done),
       .status_word_count   (status_word_count),
       .start_busy          (start_busy),
+`ifdef DWC_CLEAR_BUSY_PORTS
       .clear_busy          (clear_busy),
+`endif
       .start_req           (start_req),
       .start_mode          (start_mode),
       .start_pixels        (start_pixels),
@@ -137,7 +145,9 @@ module queue_scope #(
     .clear_req            (clear_req),
     .irq_enable           (apb_irq_enable),
     .start_busy           (start_busy),
+`ifdef DWC_CLEAR_BUSY_PORTS
     .clear_busy           (clear_busy),
+`endif
     .core_in_reset        (core_in_reset),
     .status_busy          (status_busy),
     .status_done_pending  (status_done_pending),

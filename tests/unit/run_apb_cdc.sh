@@ -35,9 +35,12 @@ verilator --lint-only -Wall --top-module dwc_apb_regs \
   exit 1
 }
 
-# Testbench build
-verilator --binary --timing -Wno-fatal --sched-zero-delay -DDWC_SYNC_JITTER \
-  --timescale 1ps/100fs --x-assign unique --x-initial unique \
+# Testbench build. UNIT_DEFINES adds defines (the test's runs against the RTL
+# before a mend). The initial block is one function: split, the simulator
+# compiles a fork's join outside the part that declares it.
+# shellcheck disable=SC2086
+verilator --binary --timing -Wno-fatal --sched-zero-delay -DDWC_SYNC_JITTER ${UNIT_DEFINES:-} \
+  --timescale 1ps/100fs --x-assign unique --x-initial unique --output-split-cfuncs 0 \
   -j 2 --Mdir "$build/obj" --top-module apb_cdc_tb -o apb_cdc_tb \
   "${rtl[@]}" "$root/tests/unit/apb_cdc_tb.sv" > "$build/build.log" 2>&1 || {
   cat "$build/build.log"
