@@ -183,6 +183,50 @@ foreach {from to loads} $moves {
     puts "ECO: [llength $loads] loads of [[dict get $nets $from] getName] moved to [[eco_net $to] getName]"
 }
 
+# CLEAR MEND
+# The clear request was the AND of the write, the IRQ_STATUS select, bit 0
+# and the inverted clear_busy. Synthesis built its inverse as the OA33 of the
+# reset with the inverted write, the inverted select and an AO221 that ORs
+# clear_busy, the XOR of the toggle and its acknowledgement, with the
+# inverted bit 0. The OA33 now reads the inverted bit 0 itself, so a clear no
+# longer waits for the acknowledgement. The AO221 keeps its inputs and drives
+# nothing, and the acknowledgement flops stay in place, read by no logic.
+set clear_taps {
+    clear_busy_or_bit0_n {u_cdc._0534_ Y AO221x1_ASAP7_75t_R {{u_cdc._0535_ B3}}}
+}
+set clear_ao221 {
+    A1 u_cdc._0060_ A2 u_cdc._0294_ B1 u_cdc._0061_ B2 u_cdc._0293_ C _2975_
+}
+dict for {pin name} $clear_ao221 {
+    if {[[[eco_iterm u_cdc._0534_ $pin] getNet] getName] ne $name} { error "ECO: u_cdc._0534_/$pin is not on $name" }
+}
+foreach {from_name from_iterm to_name} {u_cdc._0060_ {u_cdc.clear_toggle_q$_DFFE_PP_ QN} clear_toggle_n
+                                       u_cdc._0061_ {u_cdc.copy_clear_ack_q$_DFFE_PP_ QN} clear_ack_n} {
+    if {[[[eco_iterm {*}$from_iterm] getNet] getName] ne $from_name} { error "ECO: $to_name is not [join $from_iterm /]" }
+}
+foreach {inv in out} {u_cdc._0532_ u_cdc._0060_ u_cdc._0293_ u_cdc._0533_ u_cdc._0061_ u_cdc._0294_} {
+    if {[[[eco_iterm $inv A] getNet] getName] ne $in || [[[eco_iterm $inv Y] getNet] getName] ne $out} {
+        error "ECO: $inv does not invert $in into $out"
+    }
+}
+if {[[dict get $nets bit0_n] getName] ne "_2975_"} { error "ECO: bit0_n is not _2975_" }
+dict for {name tap} $clear_taps {
+    lassign $tap inst_name pin master loads
+    set iterm [eco_iterm $inst_name $pin]
+    if {[[[$iterm getInst] getMaster] getName] ne $master} { error "ECO: tap $name: $inst_name is not a $master" }
+    set net [$iterm getNet]
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    if {[lsort $found] ne [lsort [lmap load $loads {join $load /}]]} { error "ECO: tap $name: [$net getName] has the loads [lsort $found]" }
+    dict set nets $name $net
+    puts "ECO: tap $name = [$net getName]"
+}
+set iterm [eco_iterm u_cdc._0535_ B3]
+eco_connect $iterm [dict get $nets bit0_n]
+puts "ECO: clear mend: u_cdc._0535_/B3 moved from [[dict get $nets clear_busy_or_bit0_n] getName] to [[dict get $nets bit0_n] getName]"
+
 if {[llength [$block getInsts]] != $start_cells} { error "ECO: the cell count changed" }
 
 # ROUTING
