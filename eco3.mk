@@ -47,7 +47,7 @@ eco3: $(ECO3)/6_final.gds $(ECO3)/reports/eco_timing_shift.txt $(ECO3)/views/var
 eco3-route: $(ECO3)/6_final.odb
 eco3-views: $(ECO3)/views/varna_dwc.lef
 
-$(ECO3)/.stamp/eco: $(TOP_ECO2)/6_final.def $(TOP_ECO2_VIEWS)/dwc_tile.lef flow/varna_dwc/eco_cancel.tcl $(ECO3_SPARES) \
+$(ECO3)/.stamp/eco: $(TOP_ECO2)/6_final.def $(TOP_ECO2_VIEWS)/dwc_tile.lef flow/varna_dwc/eco_cancel.tcl flow/varna_dwc/eco_lib.tcl $(ECO3_SPARES) \
                     $(SPARE_LIB) $(TOP_FLOW_LIB) constraints/varna_dwc.shift.sdc FORCE
 	$(call stamp)
 

@@ -82,6 +82,30 @@ scan test controls it only through ``pwdata[1]``. The capture logic of chain
 8 has changed, so the scan patterns must be regenerated for release 1.3. We
 have no pattern generator, and no patterns were made.
 
+Interrupt clear (releases 1.3 and 2.1)
+--------------------------------------
+
+In releases 1.3 and 2.1 every write of 1 to ``IRQ_STATUS`` acts: it reaches
+the core within six ``clk`` cycles of the ``pclk`` edge that ends the write and
+clears done pending for every layer ended by then, also when it follows an
+earlier clear by two ``pclk`` cycles (the Varna-DWC interface, section
+Contention and order). Releases 1.0 to 1.2 and 2.0 drop, without
+``pslverr``, a clear written up to about eight ``pclk`` cycles after an
+earlier one, so a driver that must also serve them reads ``IRQ_STATUS`` at
+least 80 ns after a clear and clears again while it reads 1. ``ID`` is
+unchanged (0x56440003), so it does not tell a mended release from the build
+before the mend; the views that ``make handoff`` and ``make lp-handoff`` pack
+carry the mend.
+
+Both releases take the mend in the metal layers of their routed tops: one
+pin moves, no cell is added, removed, moved or resized, and the ports, pins,
+pin order, outline, placement, clock tree and every layer from V5 up stay as
+they were. Release 1.3 routes 20 nets again (the cancel's 19 and one more)
+and needs the same eight masks as before, V1 to V4 and M2 to M5; release
+2.1 routes two. Two flops of the old acknowledgement stay on the scan chains
+in both, read by no logic, so the chains keep their lengths. The tiles are
+unchanged.
+
 The 1.2 GHz grade (release 2.0)
 -------------------------------
 

@@ -933,6 +933,15 @@ two acknowledgement flops stay in place on their scan chains, read by no
 logic. The stage checks each of these cells and nets by name, master and
 loads before it moves the pin.
 
+Release 2.1 takes the mend the same way, in the metal layers of its top laid
+out before the mend (``flow/varna_dwc/eco_clear_lp.tcl``). There synthesis
+built ``clear_busy`` OR the inverted bit 0 as an ``AO221x1`` too, followed by
+an inverter whose output enters the ``AO32x1`` that ANDs the write and the
+select; the inverter's input moves from the ``AO221x1`` to the buffered
+inverted bit 0. Two nets are routed again on M2 to M4, and the sign-off's
+frozen check holds the ports, pins, placement, clock tree and every layer
+from V5 up against the top before the mend.
+
 Measured reach
 ~~~~~~~~~~~~~~
 

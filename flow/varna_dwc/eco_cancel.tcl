@@ -2,6 +2,7 @@ set corners {SS FF}
 source flow/varna_dwc/setup.tcl
 source flow/lib/spares/spares.tcl
 source tools/hooks/eco.tcl
+source flow/varna_dwc/eco_lib.tcl
 
 # START
 # The routed release 1.2 top, read from its DEF under the release 1.2 tile's
@@ -29,29 +30,9 @@ set taps {
     id_bit0_cleared {eco1_09                      Y  AND2x2_ASAP7_75t_R  {{output5785 A}}}
 }
 
-proc eco_iterm {inst_name pin} {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} { error "ECO: instance $inst_name not found" }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "ECO: $inst_name has no pin $pin" }
-    return $iterm
-}
-
 set nets [dict create]
 dict for {name tap} $taps {
-    lassign $tap inst_name pin master loads
-    set iterm [eco_iterm $inst_name $pin]
-    if {[[[$iterm getInst] getMaster] getName] ne $master} { error "ECO: tap $name: $inst_name is not a $master" }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { error "ECO: tap $name: $inst_name/$pin drives no net" }
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    }
-    set expected [lmap load $loads {join $load /}]
-    if {[lsort $found] ne [lsort $expected]} { error "ECO: tap $name: [$net getName] has the loads [lsort $found], expected [lsort $expected]" }
-    dict set nets $name $net
-    puts "ECO: tap $name = [$net getName]"
+    dict set nets $name [eco_tap $name {*}$tap]
 }
 if {[[[eco_iterm input5702 A] getNet] getName] ne "pwdata\[1\]"} { error "ECO: input5702 does not buffer pwdata\[1\]" }
 
@@ -138,22 +119,6 @@ proc eco_net {name} {
     dict get $nets $name
 }
 
-# A net that loses a pin must lose its wiring, which would otherwise end on
-# that pin. A net that only gains pins keeps its wiring and gets a branch.
-set touched [dict create]
-set cut [dict create]
-proc eco_connect {iterm net} {
-    global touched cut
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        dict set touched [$old getName] $old
-        dict set cut [$old getName] $old
-        $iterm disconnect
-    }
-    $iterm connect $net
-    dict set touched [$net getName] $net
-}
-
 set out [open $report_dir/spares_used.csv w]
 puts $out "function,instance,master,distance_um"
 foreach entry $used {
@@ -191,76 +156,22 @@ foreach {from to loads} $moves {
 # inverted bit 0. The OA33 now reads the inverted bit 0 itself, so a clear no
 # longer waits for the acknowledgement. The AO221 keeps its inputs and drives
 # nothing, and the acknowledgement flops stay in place, read by no logic.
-set clear_taps {
-    clear_busy_or_bit0_n {u_cdc._0534_ Y AO221x1_ASAP7_75t_R {{u_cdc._0535_ B3}}}
+dict for {pin name} {A1 u_cdc._0060_ A2 u_cdc._0294_ B1 u_cdc._0061_ B2 u_cdc._0293_ C _2975_} {
+    eco_expect_net u_cdc._0534_ $pin $name
 }
-set clear_ao221 {
-    A1 u_cdc._0060_ A2 u_cdc._0294_ B1 u_cdc._0061_ B2 u_cdc._0293_ C _2975_
-}
-dict for {pin name} $clear_ao221 {
-    if {[[[eco_iterm u_cdc._0534_ $pin] getNet] getName] ne $name} { error "ECO: u_cdc._0534_/$pin is not on $name" }
-}
-foreach {from_name from_iterm to_name} {u_cdc._0060_ {u_cdc.clear_toggle_q$_DFFE_PP_ QN} clear_toggle_n
-                                       u_cdc._0061_ {u_cdc.copy_clear_ack_q$_DFFE_PP_ QN} clear_ack_n} {
-    if {[[[eco_iterm {*}$from_iterm] getNet] getName] ne $from_name} { error "ECO: $to_name is not [join $from_iterm /]" }
-}
+eco_expect_net {u_cdc.clear_toggle_q$_DFFE_PP_} QN u_cdc._0060_
+eco_expect_net {u_cdc.copy_clear_ack_q$_DFFE_PP_} QN u_cdc._0061_
 foreach {inv in out} {u_cdc._0532_ u_cdc._0060_ u_cdc._0293_ u_cdc._0533_ u_cdc._0061_ u_cdc._0294_} {
-    if {[[[eco_iterm $inv A] getNet] getName] ne $in || [[[eco_iterm $inv Y] getNet] getName] ne $out} {
-        error "ECO: $inv does not invert $in into $out"
-    }
+    eco_expect_net $inv A $in
+    eco_expect_net $inv Y $out
 }
 if {[[dict get $nets bit0_n] getName] ne "_2975_"} { error "ECO: bit0_n is not _2975_" }
-dict for {name tap} $clear_taps {
-    lassign $tap inst_name pin master loads
-    set iterm [eco_iterm $inst_name $pin]
-    if {[[[$iterm getInst] getMaster] getName] ne $master} { error "ECO: tap $name: $inst_name is not a $master" }
-    set net [$iterm getNet]
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    }
-    if {[lsort $found] ne [lsort [lmap load $loads {join $load /}]]} { error "ECO: tap $name: [$net getName] has the loads [lsort $found]" }
-    dict set nets $name $net
-    puts "ECO: tap $name = [$net getName]"
-}
+dict set nets clear_busy_or_bit0_n [eco_tap clear_busy_or_bit0_n u_cdc._0534_ Y AO221x1_ASAP7_75t_R {{u_cdc._0535_ B3}}]
 set iterm [eco_iterm u_cdc._0535_ B3]
 eco_connect $iterm [dict get $nets bit0_n]
 puts "ECO: clear mend: u_cdc._0535_/B3 moved from [[dict get $nets clear_busy_or_bit0_n] getName] to [[dict get $nets bit0_n] getName]"
 
 if {[llength [$block getInsts]] != $start_cells} { error "ECO: the cell count changed" }
 
-# ROUTING
-# The touched nets are routed again on M2 to M4, the tie nets on M2 and M3 as
-# in release 1.2, which keeps the change off the upper masks. Placement, fill
-# and every other wire stay.
-set touched_nets [lsort -unique [dict values $touched]]
-foreach net [dict values $cut] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set tie_nets [lsearch -all -inline -glob [lmap net $touched_nets {$net getName}] spare_*_tie_*]
-set other_nets [lsearch -all -inline -not -glob [lmap net $touched_nets {$net getName}] spare_*_tie_*]
-layout_keep_net_layers $tie_nets M2-M3
-layout_keep_net_layers $other_nets M2-M4
-puts "ECO: [llength $touched_nets] nets routed, [dict size $cut] of them anew: [lsort [lmap net $touched_nets {$net getName}]]"
-global_route -end_incremental
-flow_detailed_route $report_dir/eco_route_drc.rpt $signal_layers 2
-flow_check_antennas $report_dir/eco_route_antenna.rpt detailed
-global_connect
-check_placement
-
-# FINAL
-flow_write_final $build_dir/6_final
-foreach kind {max min} {
-    if {[worst_slack -$kind] < 0} { error "ECO: negative $kind slack after the ECO, [worst_slack -$kind] ps" }
-}
-set eco_pins [get_pins -of_objects [get_nets [lmap net $touched_nets {$net getName}]]]
-report_checks -through $eco_pins -path_delay max -digits 1 -format end > $report_dir/eco_paths.txt
-report_checks -through $eco_pins -path_delay min -digits 1 -format end >> $report_dir/eco_paths.txt
-foreach kind {max min} {
-    report_checks -through $eco_pins -path_delay $kind -digits 1 -fields {capacitance slew} >> $report_dir/eco_paths.txt
-}
-flow_check_top_design $unread_inputs
-flow_report final $report_dir/6_final.txt
-flow_report_clocks $report_dir/6_final
-flow_report_tile_clocks $report_dir/6_final.clock
+# ROUTING AND FINAL
+eco_route_and_write
