@@ -94,15 +94,15 @@ varna_dwc_1200lp,core_area_um2,73448.2
 varna_dwc_1200lp,die_area_um2,74157.5
 varna_dwc_1200lp,excepted_endpoints,766
 varna_dwc_1200lp,exceptions,13
-varna_dwc_1200lp,hold_slack_ns,0.008204
+varna_dwc_1200lp,hold_slack_ns,0.008184
 varna_dwc_1200lp,max_delays_ns,0.833
 varna_dwc_1200lp,own_cell_power_mw,13.8768
 varna_dwc_1200lp,period_ns,0.833
 varna_dwc_1200lp,power_mw,114.022
 varna_dwc_1200lp,setup_slack_ns,0.011546
-varna_dwc_1200lp,synth_cells,12144
+varna_dwc_1200lp,synth_cells,12130
 varna_dwc_1200lp,timed_endpoints,32095
-varna_dwc_1200lp,wire_length_um,212039
+varna_dwc_1200lp,wire_length_um,212037
 varna_dwc_eco1,bench_dw_cycles_per_output,8.9288
 varna_dwc_eco1,bench_layer_gap_cycles,95
 varna_dwc_eco1,bench_pw_macs_per_cycle,128
