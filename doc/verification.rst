@@ -923,6 +923,16 @@ ones aimed at the change.
 The tile-level test and the schedule check do not change with release 1.3
 and were not run for it.
 
+With the clear mend in metal (run clear-1) the sign-off of ``varna_dwc_eco3``
+ran whole again: all twelve bench runs pass, coverage 616 of 618 lines and
+288 of 289 branches (the same two lines of ``dwc_seq.sv``), 30 of 30 mutants
+caught, and the routed top is proved equal to the synthesis of the mended
+RTL in all 166 outputs and all 5,303 of its registers. The routed top keeps
+the two acknowledgement flops, which feed no compared point. The sign-off of
+release 2.1's mended top gave the same counts (624 of 626 lines, 30 of 30
+mutants, 5,306 registers). The unit test passes at three seeds on both
+releases and fails before the mend (``make irq-clear-before``).
+
 1.2 GHz grade queued send
 -------------------------
 

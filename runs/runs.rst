@@ -449,6 +449,32 @@ made the run.
      - 0
      - 1,935 tile, 3,465 top of release 2.1
      - 7ed3d86
+   * - clear-0
+     - release 2.1's top laid out anew on all layers from the mended RTL,
+       on the working build
+     - GDS, flow timing; own checks: tree 72.2 / 38.4 ps at SS / FF (fails
+       both), 23 inner pin wires open; not kept
+     - +4.6 (flow)
+     - 0
+     - +10.6 (flow)
+     - 0
+     - 0
+     - n/a
+     - 9fd2f7b, layout not committed
+   * - clear-1
+     - the clear mend in metal on release 1.3's top (release 1.2 top) and on
+       release 2.1's top (run lp-2's, rebuilt), on the working build
+     - GDS, views, full sign-off PASS of ``dwc_tile_eco2`` (29),
+       ``varna_dwc_eco3`` (31, release bars), ``dwc_tile_1200lp`` (28,
+       release bars) and ``varna_dwc_1200lp`` (30, ``--record``, frozen
+       against the top before the mend)
+     - +96.1 top 1.3, +26.1 tile, +11.5 top 2.1
+     - 0
+     - +10.5 top 1.3, +10.0 tile, +8.2 top 2.1
+     - 0
+     - 0
+     - 3,694 top 1.3, 1,935 tile, 3,465 top 2.1
+     - b4c75b8 (1.3), f494f94 (2.1)
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
@@ -456,5 +482,6 @@ tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
 (runs eco1-1, eco1-2 and clean-3), Release 1.2 spare cells (runs eco2-1,
 eco2-2 and clean-4), Release 1.3 cancel (runs eco3-1 and clean-5) and Release
 2.0, the 1.2 GHz grade (runs top-1200-a to clean-6) and Release 2.1, power
-recovery of the 1.2 GHz grade (runs lp-1 to clean-7), each in a file of its own
+recovery of the 1.2 GHz grade (runs lp-1 to clean-7) and Clear mend of
+releases 1.3 and 2.1 (runs clear-0 to clean-8), each in a file of its own
 in this folder.

@@ -14,7 +14,8 @@ nine cycles.
 ![routed top of release 2.1](runs/top_1200lp.png)
 
 The picture is the routed `varna_dwc` of release 2.1, the 1.2 GHz grade with
-clock gates (513.4 x 144.5 um, run lp-2), drawn without the supply grid. It
+clock gates and the clear mend (513.4 x 144.5 um, run clear-1), drawn
+without the supply grid. It
 shows the eight tiles along the north edge, the output banks in the west
 column, the input-row banks and the kernel buffer above the south band, and
 the lane fences along the south edge, with the gated result slices, the
@@ -25,11 +26,14 @@ beside the APB block.
 
 ## Targets and results
 
-Every figure is of release 2.1 and comes from run lp-2 of the runs table in
-`runs/`, the working build of commit 7e004f2, which a clean checkout of
-commit 7ed3d86 rebuilt and signed off in one `make signoff` run at the
-release bars (run clean-7, below). The figures of releases 1.0 to 2.0 are in
-their own sections below.
+Every figure is of release 2.1 with the clear mend and comes from run
+clear-1 of the runs table in `runs/`, the working build of commit f494f94.
+The mend moved one pin of the top routed in run lp-2 and left every other
+wire, cell and layer from V5 up as it was, so the figures equal run lp-2's
+but for the top's hold slack (+8.2 ps either way, 8.184 against 8.204 ps)
+and its synthesized cells. The mended releases have not yet been built from
+a clean checkout. The figures of releases 1.0 to 2.0
+are in their own sections below.
 
 | target | specification | dwc_tile_1200lp | varna_dwc_1200lp |
 |---|---|---|---|
@@ -56,7 +60,7 @@ their own sections below.
 | spare reach measured on the routed layouts | cells within a group's reach | none at the budget (open) | 79.9 um, every cell |
 | top's power with the SRAMs at the specification's figures | recorded | | 77.4 mW (estimate; release 2.0: 92.5) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
-| cells | about 26,000 a tile, 14,000 top | 10,216 | 12,144 (synthesized) |
+| cells | about 26,000 a tile, 14,000 top | 10,216 | 12,130 (synthesized) |
 
 The top's total power counts each SRAM once, at the specification's figures
 scaled to 833 ps (32.8 mW for the seven), which are the SRAM estimate. The
@@ -67,6 +71,25 @@ twice; with the models alone the top takes 81.2 mW (96.3 mW). For release
 figures, 84.7 mW with the models and 113.7 mW with both.
 
 ## Status
+
+Releases 1.3 and 2.1 now act on every write of 1 to `IRQ_STATUS`. Both
+dropped, without `pslverr`, a clear written up to about eight `pclk`
+cycles after an earlier clear that had already reached the core, so a
+layer ended between the two kept done pending and `irq`. The clear no
+longer waits for an acknowledgement that came back with the status copy
+(the Varna-DWC specification, section Crossings and resets). Both releases
+take the mend in the metal layers of their routed tops, one pin each, with
+no cell added, removed, moved or resized: release 1.3 routes 20 nets on the
+release 1.2 top (the cancel's 19 and one more) with the same eight masks,
+and release 2.1 routes two nets on the top of run lp-2. The APB and crossing
+unit test now writes a second clear 2 to 12 `pclk` cycles after the first
+with a layer ended in between; it fails on the RTL before the mend (`make
+irq-clear-before`, in CI) and passes after it. On the working build (run
+clear-1) `varna_dwc_eco3` gave SIGNOFF PASS at the release bars with 31
+checks and `varna_dwc_1200lp` with 30, its frozen check against the top
+before the mend included. Releases 1.0 to 1.2 and 2.0 keep the dropped
+clear; they are not handed off now. The record is Clear mend of releases
+1.3 and 2.1 in `runs/`.
 
 Release 2.1 recovers power in the 1.2 GHz grade with the function, timing,
 outline, pins and pin order of release 2.0: clock gates where the enable was
@@ -109,6 +132,8 @@ Open in release 2.1:
 
 Closed:
 
+- The dropped second clear of `IRQ_STATUS` in releases 1.3 and 2.1 (run
+  clear-1; the unit test's case fails before the mend and passes after it).
 - The specification, interface, reference model, full-size RTL and the
   self-checking testbench. All twelve bench runs pass, with a simulation
   model of synchronizer metastability in the reset and APB runs. The
@@ -265,7 +290,8 @@ its synthesis. No cell is added, removed, moved or resized, 19 nets are
 routed again on M2 to M4, and the mask list finds eight changed masks (V1 to
 V4, M2 to M5) and no change under M1. The tile is the release 1.2 tile.
 
-Release 1.3 is built from the files of commit 2890eab. Run clean-5 built all
+Before the clear mend, release 1.3 was built from the files of commit
+2890eab. Run clean-5 built all
 six configurations from a clean checkout of that commit and signed them off
 in one `make signoff` run at the release bars: `varna_dwc_eco3` SIGNOFF PASS
 with 30 checks, its goal met (95 of at most 100 idle cycles), setup +96.1 ps
@@ -282,7 +308,21 @@ them as the NPU would (25 of 25 checks) on the working build at commit
 2890eab, whose only uncommitted changes were documents. The record is
 Release 1.3 cancel in `runs/`, with the picture `runs/eco3.png`.
 
-Figures of release 1.3, whose tile is release 1.2's, from run clean-5:
+Release 1.3 now also carries the clear mend, made by the same stage in the
+metal layers (`eco/irq_clear_rtl.patch`, `flow/varna_dwc/eco_cancel.tcl`):
+pin B3 of the APB block's `OA33x2` that forms the clear request moves from
+the gate that ORs `clear_busy` into it to the inverted bit 0 of the write.
+No spare is used and no cell is added, removed, moved or resized; 20 nets
+are routed again, all on M2 to M4, and the mask list finds the same eight
+masks. Two flops of the old acknowledgement stay in place, read by no
+logic. On the working build of commit b4c75b8 (run clear-1) `dwc_tile_eco2`
+gave SIGNOFF PASS with 29 checks and `varna_dwc_eco3` with 31 at the release
+bars, the lock included, with the figures below unchanged, and the project's
+own checks, the spare report and the mask list passed on it. The stage
+without the mend is that of commit 7ed3d86 (run clean-7).
+
+Figures of release 1.3, whose tile is release 1.2's, from run clean-5 (run
+clear-1 gave the same with the clear mend):
 
 | target | specification | dwc_tile | varna_dwc |
 |---|---|---|---|
@@ -306,7 +346,7 @@ Figures of release 1.3, whose tile is release 1.2's, from run clean-5:
 | spare groups, farthest cell from a group | within the reach, 14 um tile, 65 um top | 11.9 um | 59.6 um |
 | spare reach measured on the routed layouts | the model's 14 um tile, 65 um top | 6.3 um, 59.6% of cells in reach (open) | 104.1 um, every cell |
 | spare cells | at least 1.5% of synthesized cells | 340 (3.2%) | 357 (2.4%), 7 in use |
-| release 1.3 change in metal | no cell added, removed, moved or resized | | 0 / 0 / 0 / 0, 8 masks (V1 to V4, M2 to M5) |
+| release 1.3 change in metal | no cell added, removed, moved or resized | | 0 / 0 / 0 / 0, 8 masks (V1 to V4, M2 to M5), 20 nets with the clear mend |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
 | cells | about 26,000 a tile, 14,000 top | 10,523 | 15,112 (synthesized) |
 
@@ -446,7 +486,8 @@ the netlists, with 50 idle cycles between queued layers.
   power figures of every release state the SRAM counts; CI runs in 818 s
   (below); every picture is committed as the committed script draws it.
 
-Release 2.1 is built from the files of commit 7ed3d86. Later commits add
+Before the clear mend, release 2.1 was built from the files of commit
+7ed3d86. Later commits add
 documents, the pictures, two mutant runs of the gate proof and the report of
 the repair buffers by cause, each run on the working build. On the
 working build of commit 7e004f2 (run lp-2) `dwc_tile_1200lp` gave SIGNOFF
@@ -470,6 +511,22 @@ Release 2.1, power recovery of the 1.2 GHz grade in `runs/`, with the
 pictures `runs/tile_1200lp.png` and `runs/top_1200lp.png`, which the clean
 run drew byte for byte.
 
+Release 2.1 now carries the clear mend in the metal layers of its top
+(`grade/irq_clear_rtl.patch`, `flow/varna_dwc/eco_clear_lp.tcl`). `make
+lp-top` lays the top out on all layers from the sources before the mend in
+`build/varna_dwc_1200lp_base`, which gives run lp-2's routed DEF byte for
+byte, and the stage moves the input of the inverter that turns `clear_busy`
+OR the inverted bit 0 into the clear term, onto the inverted bit 0 itself.
+Two nets are routed again, and the sign-off's frozen check holds ports,
+pins, pin order, outline, placement, clock tree and the layers from V5 up
+against the top before the mend. On the working build of commit f494f94
+(run clear-1, with `--record`) `dwc_tile_1200lp` gave SIGNOFF PASS at the
+release bars with 28 checks and `varna_dwc_1200lp` with 30, and its
+figures equal run lp-2's (Targets and results). A new all-layer build of the
+mended top was tried first: it met timing but spread the top's tree over
+72.2 ps at SS and 38.4 ps at FF and left 23 inner pin wires open, so it was
+not kept.
+
 ## Use
 
 The test command of the repository is
@@ -482,7 +539,9 @@ of the 1.2 GHz grade and of release 2.1 (on their patched copies), the
 proofs of the start queue's clear at reset, of the cancel's surviving mutant,
 of the grade's queued send and of release 2.1's gates on the queues and the
 register file, the schedule check of the model, the APB and crossing unit
-test of all three releases with a start queue, the tile-level test, the
+test of releases 1.0, 1.1, 1.3 and 2.1, the same test on the RTL of
+releases 1.3 and 2.1 before the clear mend, where it must fail, the
+tile-level test, the
 tile's flow through placement with its equivalence and floorplan checks, and
 the early sign-off run of both levels. It prints each step's time and took
 818 s on a fresh clone of commit 7e004f2. The cancel's mutants (six minutes)
@@ -492,8 +551,9 @@ of the tile and the PE run there too, to keep CI near 20 minutes with the
 new level. `.ci/run` calls it.
 
 `make signoff` builds both levels to GDS and views, the release 1.1 ECO top,
-the release 1.2 tile and top, the release 1.3 top and both levels of the 1.2
-GHz grade, runs the sign-off command on each and then the project's own
+the release 1.2 tile and top, the release 1.3 top (cancel and clear mend in
+metal), both levels of the 1.2 GHz grade and of release 2.1 (its top laid
+out before the clear mend, then mended in metal), runs the sign-off command on each and then the project's own
 checks on every top, the spare reports on releases 1.2 and 1.3 and on the
 grade, the mask list of release 1.3, the spare reach trials, the grade's
 drop-in comparison, paths by class, queued-send proof and mutants, the
@@ -507,7 +567,9 @@ manifest and reads the views as the NPU would, and `make grade-handoff`
 does the same for the grade in `build/handoff_1200` and `make lp-handoff`
 for release 2.1 in `build/handoff_1200lp`. Other targets: `make
 grade-tile` and `make grade-top` build the grade's levels, `make lp-tile`
-and `make lp-top` release 2.1's, `make
+and `make lp-top` release 2.1's (`make lp-base-top` its top before the clear
+mend), `make irq-clear-before` the unit test on the RTL before the clear
+mend, `make
 tile-final` and `make top-final` build each level, `make eco2-tile`, `make
 eco2-top` and `make eco3` the release 1.2 and 1.3 levels, `make spare-reach`
 the reach trials, `make eco3-cancel-mutants` the cancel mutants, `make
@@ -535,8 +597,8 @@ tools and their command lines are described in the README of `tools/`.
 | `constraints/` | SDC by level, grade and mode |
 | `flow/` | Tcl flow library (with the spare groups in `flow/lib/spares`) and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
-| `eco/` | release 1.1 and 1.3 patches, the release 1.1 ECO's gates, the release 1.3 change's list of spares and its mutants, the design descriptions, the proof of the queue clear and the proof of the surviving cancel mutant |
-| `grade/` | the 1.2 GHz grade's RTL patch, its design description, the proof of its queued send and its mutants; release 2.1's clock-gate patch, design description, gate proofs and gate mutants |
+| `eco/` | release 1.1 and 1.3 patches, the release 1.1 ECO's gates, the release 1.3 change's list of spares and its mutants, the design descriptions, the proof of the queue clear and the proof of the surviving cancel mutant; the clear mend's RTL and unit-test patches of release 1.3 and the check on the RTL before it |
+| `grade/` | the 1.2 GHz grade's RTL patch, its design description, the proof of its queued send and its mutants; release 2.1's clock-gate patch, design description, gate proofs and gate mutants, and its clear mend's RTL and unit-test patches |
 | `designs/` | design descriptions of the tiles |
 | `runs/` | runs table and run records |
 | `tools/` | the tool layer |
