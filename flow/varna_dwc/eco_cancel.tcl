@@ -156,14 +156,12 @@ foreach {from to loads} $moves {
 # inverted bit 0. The OA33 now reads the inverted bit 0 itself, so a clear no
 # longer waits for the acknowledgement. The AO221 keeps its inputs and drives
 # nothing, and the acknowledgement flops stay in place, read by no logic.
-dict for {pin name} {A1 u_cdc._0060_ A2 u_cdc._0294_ B1 u_cdc._0061_ B2 u_cdc._0293_ C _2975_} {
-    eco_expect_net u_cdc._0534_ $pin $name
-}
-eco_expect_net {u_cdc.clear_toggle_q$_DFFE_PP_} QN u_cdc._0060_
-eco_expect_net {u_cdc.copy_clear_ack_q$_DFFE_PP_} QN u_cdc._0061_
-foreach {inv in out} {u_cdc._0532_ u_cdc._0060_ u_cdc._0293_ u_cdc._0533_ u_cdc._0061_ u_cdc._0294_} {
-    eco_expect_net $inv A $in
-    eco_expect_net $inv Y $out
+eco_expect_pins {
+    u_cdc._0534_ A1 u_cdc._0060_   u_cdc._0534_ A2 u_cdc._0294_   u_cdc._0534_ B1 u_cdc._0061_
+    u_cdc._0534_ B2 u_cdc._0293_   u_cdc._0534_ C  _2975_
+    {u_cdc.clear_toggle_q$_DFFE_PP_} QN u_cdc._0060_   {u_cdc.copy_clear_ack_q$_DFFE_PP_} QN u_cdc._0061_
+    u_cdc._0532_ A u_cdc._0060_   u_cdc._0532_ Y u_cdc._0293_
+    u_cdc._0533_ A u_cdc._0061_   u_cdc._0533_ Y u_cdc._0294_
 }
 if {[[dict get $nets bit0_n] getName] ne "_2975_"} { error "ECO: bit0_n is not _2975_" }
 dict set nets clear_busy_or_bit0_n [eco_tap clear_busy_or_bit0_n u_cdc._0534_ Y AO221x1_ASAP7_75t_R {{u_cdc._0535_ B3}}]

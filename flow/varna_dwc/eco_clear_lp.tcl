@@ -22,18 +22,14 @@ set start_cells [llength [$block getInsts]]
 # keeps its inputs and drives nothing, and the acknowledgement flops stay in
 # place, read by no logic. Every cell, net and load that the move relies on
 # is checked by name first; another start database stops the stage here.
-dict for {pin name} {A1 u_cdc._0061_ A2 u_cdc._0297_ B1 u_cdc._0062_ B2 u_cdc._0296_ C net4349} {
-    eco_expect_net u_cdc._0540_ $pin $name
+eco_expect_pins {
+    u_cdc._0540_ A1 u_cdc._0061_   u_cdc._0540_ A2 u_cdc._0297_   u_cdc._0540_ B1 u_cdc._0062_
+    u_cdc._0540_ B2 u_cdc._0296_   u_cdc._0540_ C  net4349
+    {u_cdc.clear_toggle_q$_DFFE_PP_} QN u_cdc._0061_   {u_cdc.copy_clear_ack_q$_DFFE_PP_} QN u_cdc._0062_
+    u_cdc._0538_ A u_cdc._0061_   u_cdc._0538_ Y u_cdc._0296_
+    u_cdc._0539_ A u_cdc._0062_   u_cdc._0539_ Y u_cdc._0297_
+    rebuffer4349 A _2980_   {u_apb_regs.bit0_q$_DFF_P_} QN _2980_   u_cdc._0542_ A3 u_cdc._0299_
 }
-eco_expect_net {u_cdc.clear_toggle_q$_DFFE_PP_} QN u_cdc._0061_
-eco_expect_net {u_cdc.copy_clear_ack_q$_DFFE_PP_} QN u_cdc._0062_
-foreach {inv in out} {u_cdc._0538_ u_cdc._0061_ u_cdc._0296_ u_cdc._0539_ u_cdc._0062_ u_cdc._0297_} {
-    eco_expect_net $inv A $in
-    eco_expect_net $inv Y $out
-}
-eco_expect_net rebuffer4349 A _2980_
-eco_expect_net {u_apb_regs.bit0_q$_DFF_P_} QN _2980_
-eco_expect_net u_cdc._0542_ A3 u_cdc._0299_
 set busy_or_bit0_n [eco_tap clear_busy_or_bit0_n u_cdc._0540_ Y AO221x1_ASAP7_75t_R {{u_cdc._0541_ A}}]
 set bit0_n [eco_tap bit0_n rebuffer4349 Y BUFx2_ASAP7_75t_R \
     {{_6309_ C} {_6314_ C} {_7330_ A3} {u_apb_regs._165_ A} {u_cdc._0540_ C}}]

@@ -34,6 +34,11 @@ proc eco_expect_net {inst_name pin net_name} {
     if {$net eq "NULL" || [$net getName] ne $net_name} { error "ECO: $inst_name/$pin is not on $net_name" }
 }
 
+# Checks a list of {instance pin net} triples with eco_expect_net
+proc eco_expect_pins {triples} {
+    foreach {inst_name pin net_name} $triples { eco_expect_net $inst_name $pin $net_name }
+}
+
 # A net that loses a pin must lose its wiring, which would otherwise end on
 # that pin. A net that only gains pins keeps its wiring and gets a branch.
 set touched [dict create]
