@@ -318,8 +318,10 @@ masks. Two flops of the old acknowledgement stay in place, read by no
 logic. On the working build of commit b4c75b8 (run clear-1) `dwc_tile_eco2`
 gave SIGNOFF PASS with 29 checks and `varna_dwc_eco3` with 31 at the release
 bars, the lock included, with the figures below unchanged, and the project's
-own checks, the spare report and the mask list passed on it. The stage
-without the mend is that of commit 7ed3d86 (run clean-7).
+own checks, the spare report and the mask list passed on it. `make
+handoff` packed the mended top with the release 1.2 tile and read them as
+the NPU would (25 of 25 checks) on the working build of commit efa5f1b. The
+stage without the mend is that of commit 7ed3d86 (run clean-7).
 
 Figures of release 1.3, whose tile is release 1.2's, from run clean-5 (run
 clear-1 gave the same with the clear mend):
@@ -522,7 +524,11 @@ pins, pin order, outline, placement, clock tree and the layers from V5 up
 against the top before the mend. On the working build of commit f494f94
 (run clear-1, with `--record`) `dwc_tile_1200lp` gave SIGNOFF PASS at the
 release bars with 28 checks and `varna_dwc_1200lp` with 30, and its
-figures equal run lp-2's (Targets and results). A new all-layer build of the
+figures equal run lp-2's (Targets and results). The project's own checks
+of release 2.1 gave the results of run lp-2, the tree bounds at SS and the
+drop-in inner wires failing as there, and `make lp-handoff` read both
+levels as the NPU would (25 of 25 checks) on the working build of commit
+efa5f1b. A new all-layer build of the
 mended top was tried first: it met timing but spread the top's tree over
 72.2 ps at SS and 38.4 ps at FF and left 23 inner pin wires open, so it was
 not kept.
