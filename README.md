@@ -549,8 +549,10 @@ test of releases 1.0, 1.1, 1.3 and 2.1, the same test on the RTL of
 releases 1.3 and 2.1 before the clear mend, where it must fail, the
 tile-level test, the
 tile's flow through placement with its equivalence and floorplan checks, and
-the early sign-off run of both levels. It prints each step's time and took
-818 s on a fresh clone of commit 7e004f2. The cancel's mutants (six minutes)
+the early sign-off run of both levels. It prints each step's time; its 19
+steps passed in 1,581 s on a fresh clone of commit d972c98 with an empty
+`HOME`, while a clean `make signoff` run shared the machine (818 s for 17
+steps on commit 7e004f2 alone). The cancel's mutants (six minutes)
 and the coverage and mutant checks of the ECOs (four) moved to `make
 signoff`, whose whole sign-off runs repeat the latter, and the gate proofs
 of the tile and the PE run there too, to keep CI near 20 minutes with the
