@@ -149,6 +149,16 @@ release bars.
 The tile is unchanged: its routed DEF equals run lp-2's, and it gave SIGNOFF
 PASS with its recorded figures.
 
+Clean checkout
+--------------
+
+Run clean-8 built all ten configurations from a clean checkout of commit
+95ac412 and signed them off in one ``make signoff`` run at the release bars:
+SIGNOFF PASS for all ten (``varna_dwc_eco3`` 30 checks, ``varna_dwc_1200lp``
+30 with the frozen check, the lock not applicable in the clone), 80 of 83
+steps in 234 minutes, the failed ones being ``grade-dropin``, ``lp-dropin``, ``lp-clock-tree``, open as in run clean-7. Its routed DEFs of all eleven folders, release 2.1's
+top before the mend included, equal the working build's byte for byte.
+
 Commits
 -------
 

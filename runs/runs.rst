@@ -475,6 +475,19 @@ made the run.
      - 0
      - 3,694 top 1.3, 1,935 tile, 3,465 top 2.1
      - b4c75b8 (1.3), f494f94 (2.1)
+   * - clean-8
+     - all ten configurations with the clear mend, clean checkout, at the
+       release bars (``SIGNOFF_OPTIONS=--release``)
+     - GDS, full sign-off PASS of all ten, 80 of 83 steps in 234 minutes (``grade-dropin``, ``lp-dropin``, ``lp-clock-tree`` failed);
+       routed DEFs equal the working build's (run clear-1, and runs clean-6
+       and lp-2 for the rest)
+     - +96.1 top 1.3, +26.1 tile, +11.5 top 2.1, the rest as clean-6
+     - 0
+     - +10.5 top 1.3, +10.0 tile, +8.2 top 2.1
+     - 0
+     - 0
+     - 3,694 top 1.3, 1,935 tile, 3,465 top 2.1
+     - 95ac412
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs

@@ -31,8 +31,13 @@ clear-1 of the runs table in `runs/`, the working build of commit f494f94.
 The mend moved one pin of the top routed in run lp-2 and left every other
 wire, cell and layer from V5 up as it was, so the figures equal run lp-2's
 but for the top's hold slack (+8.2 ps either way, 8.184 against 8.204 ps)
-and its synthesized cells. The mended releases have not yet been built from
-a clean checkout. The figures of releases 1.0 to 2.0
+and its synthesized cells. A clean checkout of commit 95ac412 rebuilt all
+ten configurations and signed them off in one `make signoff` run at the
+release bars (run clean-8): SIGNOFF PASS for all ten, with routed DEFs equal
+to the working build's byte for byte; 80 of 83 steps passed in 234
+minutes, and the 3 that failed are the open items listed below (`grade-dropin`, `lp-dropin`, `lp-clock-tree`). Later commits change documents, the recorded figures and the
+name checks of the two metal stages, which rebuilt the same DEFs on the
+working build. The figures of releases 1.0 to 2.0
 are in their own sections below.
 
 | target | specification | dwc_tile_1200lp | varna_dwc_1200lp |
@@ -87,7 +92,9 @@ with a layer ended in between; it fails on the RTL before the mend (`make
 irq-clear-before`, in CI) and passes after it. On the working build (run
 clear-1) `varna_dwc_eco3` gave SIGNOFF PASS at the release bars with 31
 checks and `varna_dwc_1200lp` with 30, its frozen check against the top
-before the mend included. Releases 1.0 to 1.2 and 2.0 keep the dropped
+before the mend included. A clean checkout of commit 95ac412 rebuilt and signed off
+all ten configurations at the release bars (run clean-8, SIGNOFF PASS for
+all ten); the three steps that failed there are the open items below. Releases 1.0 to 1.2 and 2.0 keep the dropped
 clear; they are not handed off now. The record is Clear mend of releases
 1.3 and 2.1 in `runs/`.
 
