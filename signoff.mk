@@ -7,7 +7,7 @@ SIGNOFF_OPTIONS ?=
 # CHECK_TILE.
 CHECK_TOP ?= $(TOP)
 CHECK_TILE ?= $(TILE)
-OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew clock-tree
+OWN_CHECKS := flat-timing rf-report scan-sim reset-x-sim check-targets clock-slew clock-tree drc-spacing
 ECO1_OWN_CHECKS := $(addprefix eco1-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
 ECO2_OWN_CHECKS := $(addprefix eco2-,$(OWN_CHECKS) pin-order spare-report)
 ECO3_SHARED_CHECKS := $(addprefix eco3-,$(filter-out rf-report,$(OWN_CHECKS)) pin-order)
@@ -22,14 +22,14 @@ SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 build-gra
                  signoff-tile-1200 signoff-top-1200 signoff-tile-1200lp signoff-top-1200lp \
                  $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) spare-reach \
                  $(GRADE_OWN_CHECKS) grade-path-classes grade-send-proof grade-send-mutants eco3-cancel-mutants \
-                 $(LP_OWN_CHECKS)
+                 $(LP_OWN_CHECKS) drc-spacing-bad-input
 
 .PHONY: signoff build-tile build-top build-eco1 build-eco2 build-eco3 build-grade \
         signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
         signoff-tile-1200 signoff-top-1200 grade-dropin dropin-bad-input \
         build-lp signoff-tile-1200lp signoff-top-1200lp lp-spares-tile lp-spares-top lp-dropin $(LP_SHARED_CHECKS) \
         pin-order spare-report $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) \
-        $(GRADE_SHARED_CHECKS)
+        $(GRADE_SHARED_CHECKS) drc-spacing-bad-input
 signoff:
 	@mkdir -p $(CHECKS)
 	@summary=""; failed=0; \
@@ -159,6 +159,21 @@ lp-dropin: $(ECO3)/views/varna_dwc.lef
 dropin-bad-input: $(ECO3)/views/varna_dwc.lef
 	@mkdir -p $(CHECKS)/dropin
 	@set -o pipefail; python3 tests/dropin/run_bad_input.py $(ECO3)/views/varna_dwc.lef $(CHECKS)/dropin/bad | tail -11
+
+# FULL-DIE SPACING
+# The routing layers' spacing rules on the whole die of both levels, flat
+# across the hierarchy. The drc check reads a large die in windows, and it
+# passed gaps at wire ends between the top and a tile.
+drc-spacing:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in $(CHECK_TILE) $(CHECK_TOP); do \
+	    python3 scripts/drc_spacing.py $$level/6_final.gds $(CHECKS)/drc_spacing_$$(basename $$level).txt || status=1; \
+	done; \
+	exit $$status
+
+drc-spacing-bad-input:
+	python3 tests/drc_spacing/run_bad_input.py $(BUILD)/drc_spacing_bad
 
 # PIN ORDER
 # The routed top's south-edge pins against the pin table.
