@@ -190,6 +190,7 @@ include gating.mk
 
 include spare_reach.mk
 include grade_spares.mk
+include tests/bank_full/bank_full.mk
 -include ci.mk
 include signoff.mk
 include handoff.mk

@@ -5,15 +5,16 @@
 # queue clear, of the cancel's survivor, of the grade's queued send and of
 # release 2.1's clock gates, the project's own model, unit and tile tests
 # (the unit test of releases 1.3 and 2.1 also on their RTL before the clear
-# mend, where it must fail), the full-die spacing check on bad inputs, the
-# tile's flow through placement with its equivalence and floorplan checks,
-# and the early sign-off run of both levels. The ECOs' mutant runs and the
-# cancel's mutants take a third of the time and run in make signoff, whose
-# whole runs repeat them.
+# mend, where it must fail), the output-bank freeze point of the top and of
+# releases 1.3 and 2.1 (and on a mutant, where it must fail), the full-die
+# spacing check on bad inputs, the tile's flow through placement with its
+# equivalence and floorplan checks, and the early sign-off run of both
+# levels. The ECOs' mutant runs and the cancel's mutants take a third of the
+# time and run in make signoff, whose whole runs repeat them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-cancel-proof ci-grade-bench ci-grade-send-proof \
             ci-lp-bench ci-lp-gating-proof ci-model ci-unit ci-eco1-unit ci-eco3-unit ci-lp-unit ci-irq-clear-before \
-            ci-drc-spacing-bad-input \
+            ci-bank-full ci-drc-spacing-bad-input \
             ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -81,6 +82,9 @@ ci-lp-unit: $(LP_SRC)/.patched
 
 # The clear after a clear fails on the RTL of releases 1.3 and 2.1 before the mend
 ci-irq-clear-before: irq-clear-before
+
+# The freeze point with every result word refused, and a mutant that misses it
+ci-bank-full: bank-full bank-full-releases bank-full-mutant
 
 ci-drc-spacing-bad-input: drc-spacing-bad-input
 

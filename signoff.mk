@@ -22,7 +22,7 @@ SIGNOFF_STEPS ?= build-tile build-top build-eco1 build-eco2 build-eco3 build-gra
                  signoff-tile-1200 signoff-top-1200 signoff-tile-1200lp signoff-top-1200lp \
                  $(OWN_CHECKS) $(ECO1_OWN_CHECKS) $(ECO2_OWN_CHECKS) $(ECO3_OWN_CHECKS) spare-reach \
                  $(GRADE_OWN_CHECKS) grade-path-classes grade-send-proof grade-send-mutants eco3-cancel-mutants \
-                 $(LP_OWN_CHECKS) drc-spacing-bad-input
+                 $(LP_OWN_CHECKS) drc-spacing-bad-input bank-full bank-full-releases bank-full-mutant
 
 .PHONY: signoff build-tile build-top build-eco1 build-eco2 build-eco3 build-grade \
         signoff-tile signoff-top signoff-eco1 signoff-tile-eco2 signoff-eco2 signoff-eco3 \
