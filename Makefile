@@ -115,7 +115,8 @@ runs/tile.png: $(TILE)/.stamp/picture
 
 # Views for the top: the abstract and one timing model for each corner, each
 # corner in a session of its own.
-$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl flow/lib/abstract_pins.py flow/lib/abstract_cover.py $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) FORCE
+$(TILE)/.stamp/views: $(TILE)/6_final.odb $(TILE_FLOW)/setup.tcl $(TILE_FLOW)/views.tcl flow/lib/abstract_pins.py flow/lib/abstract_cover.py $(FLOW_LIB) $(LAYOUT_HOOKS) $(TILE_SDC) $(TILE_SETTINGS) \
+    $(filter %.gds,$(TILE_ABSTRACT_OPTIONS)) FORCE
 	$(call stamp,$(TILE_ABSTRACT_OPTIONS))
 
 # $(call tile_views,BUILD_DIR): the views of the routed tile in that folder

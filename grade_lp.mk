@@ -50,7 +50,10 @@ LP_TOP_SETTINGS := flow/varna_dwc/grade_1200lp.tcl
 # pins. The tile's keeps its routing layers shape for shape and drops the
 # implant layers: a top built over a covered tile had to take scan_in and
 # res_ready round the tiles and missed setup by up to 36.6 ps (run lp-cover).
-LP_TILE_ABSTRACT := $(GRADE_TILE_ABSTRACT) --routing-only
+# Unlike the grade's, it leaves out the tile's own M4 in the pins' bands, as
+# when this top was routed; the routed top keeps its spacing from that metal
+# (drc-spacing), and taking it in would lay the top out anew.
+LP_TILE_ABSTRACT := --edge-keepout 0.3 --routing-only
 LP_TILE_MAKE = $(MAKE) --no-print-directory TILE=$(LP_TILE) TILE_RTL="$(LP_TILE_RTL)" \
     TILE_SDC=constraints/dwc_tile_1200.func.sdc TILE_SETTINGS=$(LP_TILE_SETTINGS) \
     TILE_ABSTRACT_OPTIONS="$(LP_TILE_ABSTRACT)"

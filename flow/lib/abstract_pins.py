@@ -15,6 +15,9 @@ import sys
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 EPSILON = 1e-6
 M4_SPACING = 0.024
+# Over the M4 keep-out of 48 nm beyond a line end, and under the 124 nm that
+# another net's wire needs between two ends at the 40 nm end-to-end spacing.
+EDGE_CLEARANCE = 3 * M4_SPACING
 TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
                         "asap7_tech_1x_201209.lef")
 
@@ -63,6 +66,45 @@ def continues(pin, shape):
     return False
 
 
+def edge_metal(gds, width, height, keep, strips, pins):
+    """The block's M4 in the edge strips outside the strips' obstructions and
+    the pins, as boxes in microns: ([(pin, box)], [box])."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(gds)
+    micron = 1.0 / layout.dbu
+
+    def box(x0, y0, x1, y1):
+        return db.Box(round(x0 * micron), round(y0 * micron), round(x1 * micron), round(y1 * micron))
+
+    layer = layout.find_layer(40, 0)
+    if layer is None:
+        sys.exit(f"abstract_pins: {gds} has no M4")
+    metal = db.Region(layout.top_cell().begin_shapes_rec(layer))
+    area = db.Region([box(0, 0, keep, height), box(width - keep, 0, width, height)])
+    covered = db.Region([box(*strip) for strip in strips] + [box(*p["box"]) for p in pins])
+    rest = ((metal & area) - covered).merged()
+    # A pin's wire that runs on into the block's obstruction joins the pin
+    # only up to EDGE_CLEARANCE short of it: a pin end abutting an obstruction
+    # reads as an end-of-line keep-out fault, and no other wire fits the gap.
+    joined, kept = [], []
+    for polygon in rest.each():
+        for piece in polygon.decompose_trapezoids():
+            bounds = piece.bbox()
+            x0, y0, x1, y1 = (bounds.left / micron, bounds.bottom / micron, bounds.right / micron, bounds.top / micron)
+            owners = [p for p in pins if box(*p["box"]).touches(bounds)]
+            if len(owners) == 1:
+                if x1 > width / 2:
+                    x0 = max(x0, width - keep + EDGE_CLEARANCE)
+                else:
+                    x1 = min(x1, keep - EDGE_CLEARANCE)
+                joined.append((owners[0], (round(x0, 4), y0, round(x1, 4), y1)))
+            else:
+                kept.append((x0, y0, x1, y1))
+    return joined, kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
@@ -71,6 +113,9 @@ def main():
     parser.add_argument("--edge-keepout", type=float, default=0.0,
                         help="microns of the east and west edges that the block kept from its M4 "
                              "but for each pin's own track")
+    parser.add_argument("--edge-metal", metavar="GDS",
+                        help="with --edge-keepout, the block's own M4 inside the pins' bands of the strips, "
+                             "read from its GDS: a shape that touches a pin joins it, any other is an obstruction")
     parser.add_argument("--cover", action="store_true",
                         help="then cover each routing layer of the block but for windows at the pins, "
                              "and drop the other layers")
@@ -133,6 +178,8 @@ def main():
             covers.setdefault(above, []).append(pin)
     end = next(index for index in range(start + 1, len(lines)) if lines[index].split() == ["END"])
 
+    moved_extra = {}
+
     # EDGE STRIPS
     # The block kept its M4 that far from the east and west edges but for a
     # band around each pin's track, which the abstract's merged obstruction
@@ -173,6 +220,19 @@ def main():
         lines[obstruction] += "".join(f"\n     RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in strips)
         print(f"abstract_pins: M4 cut back to {len(strips)} obstructions within {keep:g} um of the east and west edges")
 
+        # PIN BANDS
+        # The cut also takes off the block's own metal beside a pin, such as
+        # the rest of the pin's wire and the M4 pad of its via, which the top
+        # must keep its spacing from.
+        if args.edge_metal:
+            joined, kept = edge_metal(args.edge_metal, width, height, keep, strips,
+                                      [p for p in pins if p["layer"] == "M4"])
+            for pin, box in joined:
+                moved_extra.setdefault(pin["line"], []).append(box)
+            lines[obstruction] += "".join(f"\n     RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;" for x0, y0, x1, y1 in kept)
+            print(f"abstract_pins: {len(joined)} M4 shapes in the pins' bands join their pins, "
+                  f"{len(kept)} stay obstructions")
+
     # REWRITE
     after = {}
     for index, owner in moved.items():
@@ -187,9 +247,11 @@ def main():
                 out.extend(f"     RECT  {p['box'][0]:g} {p['box'][1]:g} {p['box'][2]:g} {p['box'][3]:g} ;"
                            for p in covers[metal])
         out.append(line)
-        indent = RECT.match(line).group(1) if index in after else ""
+        indent = RECT.match(line).group(1) if index in after or index in moved_extra else ""
         for shape in after.get(index, []):
             out.append(indent + shape)
+        for x0, y0, x1, y1 in moved_extra.get(index, []):
+            out.append(f"{indent}RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;")
     open(args.out, "w").write("\n".join(out))
     for index, owner in sorted(moved.items()):
         print(f"abstract_pins: {owner['name']} takes {lines[index].strip()}")

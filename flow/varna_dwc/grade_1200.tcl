@@ -27,6 +27,12 @@ set setup_margin 15
 set spare_reach 69.8
 set spare_share_pct 1.5
 set spare_fences {}
+
+# The groups are placed FIRM, so that later legalization leaves them
+# together. Over the tile abstract with its pin-band metal, the tree and
+# route stages moved a NAND2 of spare_21 to 5.2 um from its group's centre
+# (spare report, run spacing-1).
+set spare_group_status FIRM
 set spare_units {
     {apb pclk cells {^u_apb_regs\.}}
     {crossing pclk cells {^u_cdc\.}}

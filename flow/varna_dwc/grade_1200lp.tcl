@@ -1,5 +1,7 @@
-# The low-power build starts from the grade's settings.
+# The low-power build starts from the grade's settings. Its spare groups
+# stay PLACED, as when its top was routed.
 source flow/varna_dwc/grade_1200.tcl
+set spare_group_status PLACED
 
 # POWER RECOVERY
 # Recovery stays off at the top. Its timing session, which loads the shift

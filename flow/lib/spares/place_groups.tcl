@@ -83,6 +83,7 @@ proc spare_resolve_units {units} {
 set spare_group_row_count 8
 set spare_group_density 0.75
 set spare_tie_weight 10
+if {![info exists spare_group_status]} { set spare_group_status PLACED }
 
 proc spare_group_rows {} {
     set rows {}
@@ -245,7 +246,7 @@ proc spare_place_group {cells rows tx ty joined} {
         foreach cell $row_cells {
             $cell setOrient $orient
             $cell setLocation [expr {$lx + $site * (($x + $gap / 2 - $lx) / $site)}] $y
-            $cell setPlacementStatus PLACED
+            $cell setPlacementStatus $::spare_group_status
             incr x [expr {[[$cell getMaster] getWidth] + $gap}]
         }
     }
