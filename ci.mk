@@ -7,14 +7,15 @@
 # (the unit test of releases 1.3 and 2.1 also on their RTL before the clear
 # mend, where it must fail), the output-bank freeze point of the top and of
 # releases 1.3 and 2.1 (and on a mutant, where it must fail), the full-die
-# spacing check on bad inputs, the tile's flow through placement with its
-# equivalence and floorplan checks, and the early sign-off run of both
-# levels. The ECOs' mutant runs and the cancel's mutants take a third of the
-# time and run in make signoff, whose whole runs repeat them.
+# spacing check on bad inputs and on the routed levels of every release,
+# the tile's flow through placement with its equivalence and floorplan
+# checks, and the early sign-off run of both levels. The ECOs' mutant runs
+# and the cancel's mutants take a third of the time and run in make
+# signoff, whose whole runs repeat them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-bench ci-eco1-bench ci-eco1-queue-proof ci-eco3-bench ci-eco3-cancel-proof ci-grade-bench ci-grade-send-proof \
             ci-lp-bench ci-lp-gating-proof ci-model ci-unit ci-eco1-unit ci-eco3-unit ci-lp-unit ci-irq-clear-before \
-            ci-bank-full ci-drc-spacing-bad-input \
+            ci-bank-full ci-drc-spacing-bad-input ci-drc-spacing \
             ci-tile-test ci-tile-flow ci-tile-early ci-top-early
 
 .PHONY: ci $(CI_STEPS)
@@ -87,6 +88,15 @@ ci-irq-clear-before: irq-clear-before
 ci-bank-full: bank-full bank-full-releases bank-full-mutant
 
 ci-drc-spacing-bad-input: drc-spacing-bad-input
+
+# Every release's levels laid out, then the full-die spacing check on each
+CI_SPACING_CHECKS := drc-spacing eco1-drc-spacing eco2-drc-spacing eco3-drc-spacing grade-drc-spacing lp-drc-spacing
+ci-drc-spacing: build-tile build-top build-eco1 build-eco2 build-eco3 build-grade build-lp
+	@status=0; \
+	for check in $(CI_SPACING_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 ci-tile-test:
 	BUILD_DIR=$(CI_OUT)/tile_test tests/tile/run.sh
