@@ -7,8 +7,8 @@ GRADE_TILE_SETTINGS := flow/dwc_tile/grade_1200.tcl
 # The grade's tile keeps its M4 off the east and west edges but for the
 # pins' tracks, and its abstract says so, so that the top's wires can land
 # on the chain pins (grade settings, section Routing). The tile's own M4 in
-# the pins' bands comes from its GDS, since without it the top ended wires
-# 32 nm from the M4 pads of the tile's vias there (M4.S.2).
+# the pins' bands comes from its GDS, so that the top keeps the end-to-end
+# spacing (M4.S.2) from the pads of the tile's vias there.
 GRADE_TILE_ABSTRACT := --edge-keepout 0.3 --edge-metal $(GRADE_TILE)/6_final.gds
 GRADE_TILE_MAKE = $(MAKE) --no-print-directory TILE=$(GRADE_TILE) TILE_SDC=constraints/dwc_tile_1200.func.sdc \
     TILE_SETTINGS=$(GRADE_TILE_SETTINGS) TILE_ABSTRACT_OPTIONS="$(GRADE_TILE_ABSTRACT)"

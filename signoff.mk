@@ -162,8 +162,8 @@ dropin-bad-input: $(ECO3)/views/varna_dwc.lef
 
 # FULL-DIE SPACING
 # The routing layers' spacing rules on the whole die of both levels, flat
-# across the hierarchy. The drc check reads a large die in windows, and it
-# passed gaps at wire ends between the top and a tile.
+# across the hierarchy, since the drc check reads a large die in a drawn
+# share of its windows.
 drc-spacing:
 	@mkdir -p $(CHECKS)
 	@status=0; \

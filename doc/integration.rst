@@ -121,7 +121,7 @@ checks. What differs for the NPU:
   standalone) into ``build/handoff_1200`` and reads them as the NPU would.
   They are not interchangeable with release 1.3's views, since the timing
   models and the macro's inner wiring differ. The pins' own wire inside the
-  outline, which the abstract joins to 21 of the pins, has other lengths.
+  outline, which the abstract joins to 12 of the pins, has other lengths.
 - Clock: ``clk`` at 833 ps with the same uncertainty, port budgets in ns and
   insertion allowance; ``pclk`` stays at 10 ns.
 - Scan: the chains enter on the same pins, but the grade takes ``scan_in`` of
@@ -132,13 +132,13 @@ checks. What differs for the NPU:
   the queued send's idle flop are scan flops of the grade's RTL, and its spare
   flops are off the chains. Scan patterns must be generated for each grade;
   we have no pattern generator, and none were made for either.
-- Power: 92.5 mW at TT on the bench's workload against 81.1 mW for
-  release 1.3 (runs grade-1 and clean-5), with each SRAM counted once at the
+- Power: 92.2 mW at TT on the bench's workload against 81.1 mW for
+  release 1.3 (runs clean-9 and clean-5), with each SRAM counted once at the
   specification's figures, which the grade scales to the access rate (4.52,
   3.39 and 5.65 mW, 32.8 mW for the seven, estimates). The sign-off figures,
-  129.1 and 113.7 mW, add the power of the stand-in SRAM models (36.6 and
+  128.8 and 113.7 mW, add the power of the stand-in SRAM models (36.6 and
   32.5 mW), so they count each SRAM twice. With the models alone the two tops
-  take 96.3 and 84.7 mW.
+  take 96.0 and 84.7 mW.
 - Idle time: a queued layer starts at most 4 Tp/Tc + 6 core cycles after the
   layer before it ends, 54 at 833 ps, where release 1.3 needs up to 9 Tp/Tc +
   5 (113 at 833 ps, 100 at 941 ps). The bench measured 50. A driver sees the
@@ -161,19 +161,19 @@ changes at the ports: the function, ``ID`` 0x56440003, the timing budgets,
 2.0's, and the locked bench passes cycle for cycle. What differs for the NPU:
 
 - Power at TT on the bench's workload, with the SRAMs at the specification's
-  figures (estimates): 77.4 mW against 92.5 mW for release 2.0 (runs lp-2
-  and clean-6). By mode, the script of the run record gives the top's own
+  figures (estimates): 77.4 mW against 92.2 mW for release 2.0 (runs lp-2
+  and clean-9). By mode, the script of the run record gives the top's own
   cells 12.9 mW in a pointwise layer and 14.5 mW in a depthwise one
-  (release 2.0: 16.6 and 18.1 mW), and a tile 3.89 and 3.88 mW (3.81 and
+  (release 2.0: 16.4 and 17.7 mW), and a tile 3.89 and 3.88 mW (3.81 and
   6.05 mW). The sign-off figure, which also adds the stand-in SRAM models'
-  36.6 mW, is 114.0 mW against 129.1 mW.
+  36.6 mW, is 114.0 mW against 128.8 mW.
 - Views: ``make lp-handoff`` packs both levels into ``build/handoff_1200lp``
   with the same list of files as release 2.0 and reads them as the NPU
   would. The top's abstract is a compact one: each layer that the macro
   uses is one cover with windows at the pins and their tracks to the
   outline, 3,962 obstruction shapes in all, and no implant layer. Release
   2.0 and earlier ship abstracts that copy the macro's metal and implant
-  shape by shape (161,497 shapes in release 2.0's, 145,509 in release
+  shape by shape (159,711 shapes in release 2.0's, 145,509 in release
   1.3's). The compact abstract blocks every layer that the macro uses but
   for the windows, so the NPU's router finds no gap to route through.
 - Drop-in: the outline and every pin's shape on the outline equal release
@@ -181,7 +181,7 @@ changes at the ports: the function, ``ID`` 0x56440003, the timing budgets,
   outline has another length at 17 of the south-edge pins on M5, where
   release 1.3's abstract leaves the difference open, so a parent laid out
   against release 1.3 could have a wire or a connection there. We could not
-  close this (the drop-in check fails); the same holds for release 2.0 at 22
+  close this (the drop-in check fails); the same holds for release 2.0 at 21
   pins.
 - Clock: the tile's leaves behind its new gates arrive up to 26.8 ps after
   its earliest registers at SS, and the top's tree spreads over 50.6 ps,

@@ -178,6 +178,32 @@ checks the access on the third ``pclk`` edge exactly against the draw of the
 ``rst_n`` synchronizer of ``pclk``, and after ``presetn`` alone it runs 24
 rounds with a START and a ``STATUS`` read waiting through the reset.
 
+Output-bank freeze point
+------------------------
+
+``tests/bank_full/run.sh`` runs a testbench of its own on the whole top with
+the locked bench's class, and holds ``res_ready`` low from the start of a
+pointwise layer while the host offers every beat. The array must then stop
+after exactly 681 beats: the 128 entries of the activation ring, the 33
+wavefronts before the first result leaves row 31, and the 520 places of the
+two output banks and the collector's queue (the Varna-DWC specification,
+section Layer end and output banks). With ``res_ready`` then released until
+256 words have been accepted and held low again, the returned bank gives
+exactly 256 places, so the array must stop at 937 beats. The layers are the
+case ``pw_workload``, a random layer of one set of 1,024 pixels and a random
+layer of twelve sets of 64 pixels (799 beats, so only the first freeze), and
+every result word is checked after each freeze. The test runs at two seeds
+on the RTL of the checkout at 941 ps (``make bank-full``) and on that of
+releases 1.3 and 2.1, the latter at 833 ps (``make bank-full-releases``).
+
+The locked bench only checks that a layer does not take all its beats while
+both banks are full. A sequencer that charges a place from the first
+wavefront of a layer therefore passed it, since every result word stays
+right: with the warm-up count inverted (``tests/bank_full/warm_mutant.patch``)
+the array stops at 649 and 905 beats. ``make bank-full-mutant`` requires that
+failure, and the top's sign-off configuration lists the patch as a fault
+that the test must catch.
+
 Schedule check
 --------------
 
@@ -208,9 +234,11 @@ project     ``lock``, ``design``, ``rebuilt``, ``levels``, ``goals``, ``faults``
 ==========  ===============================================================
 
 CI (``make ci``) runs the lock, design, bench and mutant checks of the top,
-the schedule check, the unit test, the tile-level test, the tile's flow
-through placement with its equivalence and floorplan checks, and the early
-sign-off run of both levels. The full sign-off of both levels runs outside CI.
+the schedule check, the unit test, the tile-level test, the freeze-point
+test, the tile's flow through placement with its equivalence and floorplan
+checks, the early sign-off run of both levels, and the full-die spacing
+check on the routed levels of every release. The full sign-off of both
+levels runs outside CI.
 
 The project's own checks cover what the sign-off command does not measure.
 They are run by ``make signoff`` after the sign-off command, and a check that
@@ -236,6 +264,17 @@ cannot run fails.
   specification, section Clock-tree bounds, at SS and FF: the skew over all
   registers of each level, the tile's insertion delay and the skew between
   neighbouring tiles' clock pins.
+
+- ``scripts/drc_spacing.py`` measures the spacing rules of M2 to M7
+  (M2.S.1 to M7.S.2 of the kit's deck) on the whole die of each level, flat
+  across the tiles, and the end-to-end rules at every edge across the
+  routing direction, however short. The drc check reads a large die in
+  windows and passed three M4.S.2 gaps of 32 nm in release 2.0 (the run
+  record Spacing at the tile's pins). Its bad inputs
+  (``tests/drc_spacing/run_bad_input.py``, in CI) hold an M4 wire that ends
+  32 nm from a wire of a placed block, an M4 pad 28 nm from a wire end, an
+  M5 end 32 nm from another, an M2 side gap of 16 nm and a layout without
+  M3, and each must fail.
 
 The floorplan check (``scripts/check_floorplan.py``) runs after placement of
 each level and holds the placed die to the frozen outline of its setup.
@@ -317,6 +356,13 @@ Weaknesses
 ----------
 
 Mutants that survive:
+
+- The sign-off mutants pass the locked bench where a sequencer stops the
+  array early under a refused result port, since every result word stays
+  right. The freeze-point test catches the inverted warm-up count (above),
+  but it checks the freeze point exactly only for pointwise layers from an
+  empty engine and after one bank returns. The depthwise freeze, later bank
+  swaps and the weight ring's fill have no exact check.
 
 - Survivor 18 of the top inverts ``meta_q`` of ``u_cdc.u_status_req_sync``.
   Without the synchronizers' simulation model no run at 941 ps catches it,

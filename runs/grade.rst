@@ -67,7 +67,10 @@ Causes and fixes
   chain pins, whose pads met the tile's own M4 beside the pin. The grade's
   tile keeps signal wires 0.3 um off its east and west edges on M5 and M6 and
   off all but each pin's track on M4, and its abstract says so. The top then
-  routed clean.
+  passed the sign-off checks, but its abstract had lost the tile's own M4
+  beside the pins, and three M4.S.2 gaps of 32 nm stood in windows that the
+  drc check did not read. The top is laid out again over a mended abstract
+  (the record Spacing at the tile's pins in release 2.0).
 - Tile skew 29.7 ps at SS against the bound of 25: the register file's gated
   leaves came 11 ps after the mean and 46 free control flops 18 ps before it.
   Leaves of at most 32 pins (40 before) gave 13.9 ps.

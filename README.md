@@ -33,16 +33,19 @@ wire, cell and layer from V5 up as it was, so the figures equal run lp-2's
 but for the top's hold slack (+8.2 ps either way, 8.184 against 8.204 ps)
 and its synthesized cells. A clean checkout of commit 95ac412 rebuilt all
 ten configurations and signed them off in one `make signoff` run at the
-release bars (run clean-8): SIGNOFF PASS for all ten, with routed DEFs equal
-to the working build's byte for byte; 80 of 83 steps passed in 234
-minutes, and the 3 that failed are the open items listed below (`grade-dropin`, `lp-dropin`, `lp-clock-tree`). Later commits change documents, the recorded figures and the
-name checks of the two metal stages, which rebuilt the same DEFs on the
-working build. The figures of releases 1.0 to 2.0
-are in their own sections below.
+release bars (run clean-8): SIGNOFF PASS for all ten, with routed DEFs
+equal to the working build's byte for byte; 80 of 83 steps passed in 234
+minutes, and the 3 that failed are open items listed below
+(`grade-dropin`, `lp-dropin`, `lp-clock-tree`). A clean checkout of commit
+8e4248d, which lays out release 2.0's top again, rebuilt every level with
+the working build's routed DEFs, release 2.1's equal to run clean-8's, and
+signed off release 2.0's levels at the release bars (run clean-9, in
+Release 2.0 below). The figures of releases 1.0 to 2.0 are in their own
+sections below.
 
 | target | specification | dwc_tile_1200lp | varna_dwc_1200lp |
 |---|---|---|---|
-| power at TT, bench workload | tile at most 4.22 mW, top's own cells at most 14.85 mW | 3.85 mW (release 2.0: 5.28) | 13.88 mW (release 2.0: 17.47) |
+| power at TT, bench workload | tile at most 4.22 mW, top's own cells at most 14.85 mW | 3.85 mW (release 2.0: 5.28) | 13.88 mW (release 2.0: 17.28) |
 | setup at SS, 833 ps | slack >= 0 | +26.1 ps | +11.5 ps |
 | hold at FF | slack >= 0 | +10.0 ps | +8.2 ps |
 | flat timing across both levels | slack >= 0 | | setup +22.2 ps, hold +8.4 ps |
@@ -63,19 +66,38 @@ are in their own sections below.
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.66%) | 357 (2.94%) |
 | spare reach measured on the routed layouts | cells within a group's reach | none at the budget (open) | 79.9 um, every cell |
-| top's power with the SRAMs at the specification's figures | recorded | | 77.4 mW (estimate; release 2.0: 92.5) |
+| top's power with the SRAMs at the specification's figures | recorded | | 77.4 mW (estimate; release 2.0: 92.2) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
 | cells | about 26,000 a tile, 14,000 top | 10,216 | 12,130 (synthesized) |
 
 The top's total power counts each SRAM once, at the specification's figures
 scaled to 833 ps (32.8 mW for the seven), which are the SRAM estimate. The
-sign-off command's own figure, 114.0 mW (release 2.0: 129.1 mW), adds these
+sign-off command's own figure, 114.0 mW (release 2.0: 128.8 mW), adds these
 to the power of the stand-in SRAM models (36.6 mW), so it counts each SRAM
-twice; with the models alone the top takes 81.2 mW (96.3 mW). For release
+twice; with the models alone the top takes 81.2 mW (96.0 mW). For release
 1.3 (run clean-5) the three counts give 81.1 mW with the specification's
 figures, 84.7 mW with the models and 113.7 mW with both.
 
 ## Status
+
+Release 2.0's top is laid out over a tile abstract that carries the
+tile's own M4 in the bands around its edge pins, joined to the pins, and it
+keeps the kit's end-to-end spacing (M4.S.2, 40 nm) from the pads of the
+tile's vias there. Its spare groups are placed FIRM (run spacing-2, the
+working build of commit 8e4248d). The project's full-die spacing check
+(`make drc-spacing`) measures the spacing rules of M2 to M7 on the whole
+die of every level, flat across the tiles, and finds no gap in any level.
+It stands in for the sign-off command's drc check on those rules, since
+that check reads a die of this size in a drawn share of its windows and
+passed release 2.0's earlier top with three gaps of 32 nm (a tool row in
+`tb/pending`). It runs in CI on every release's routed levels. The
+freeze-point test holds the number of beats that a pointwise layer takes
+while the host refuses every result word, exactly (681, then 937 once a
+bank returns). The locked bench passes a sequencer with its warm-up count
+inverted, which stops the array 32 wavefronts early with every result word
+right, and the test catches it (`make bank-full-mutant`, in CI). The record
+is Spacing at the tile's pins in release 2.0 in `runs/`, and the test is in
+the Varna-DWC verification plan, section Output-bank freeze point.
 
 Releases 1.3 and 2.1 now act on every write of 1 to `IRQ_STATUS`. Both
 dropped, without `pslverr`, a clear written up to about eight `pclk`
@@ -104,7 +126,7 @@ already known (the operand registers of the PEs off the diagonal in
 depthwise layers, each register-file word, and each word of the result
 slices, the output collector and the weight skid), and leakage recovery in
 the tile's layout. The tile draws 3.85 mW against 5.28 mW and the top's own
-cells 13.88 mW against 17.47 mW, under the goals of 4.22 and 14.85 mW. Both
+cells 13.88 mW against 17.28 mW, under the goals of 4.22 and 14.85 mW. Both
 new levels gave SIGNOFF PASS on the working build (run lp-2). A clean
 checkout of commit 7ed3d86 ran `make signoff` at the release bars with all
 ten configurations (run clean-7): SIGNOFF PASS for all ten, 79 of 83 steps
@@ -120,7 +142,8 @@ Open in release 2.1:
   Clock tree). Setup, hold, port budgets and clock slew pass.
 - The drop-in check now proves each differing inner pin wire covered by
   release 1.3's obstruction. It fails on 17 south-edge pins of release 2.1
-  and 22 of release 2.0 (`make lp-dropin`, `make grade-dropin`); the outline
+  and 21 of release 2.0 (22 before its top was laid out again; `make
+  lp-dropin`, `make grade-dropin`); the outline
   and every pin's shape on the outline are equal.
 - The tile's abstract keeps its routing layers shape for shape (without the
   implant layers); a top built over a covered tile abstract missed setup by
@@ -139,6 +162,9 @@ Open in release 2.1:
 
 Closed:
 
+- The three M4.S.2 gaps of release 2.0's top (full-die spacing check:
+  3 markers before, 0 after) and the surviving mutant of the sequencer's
+  warm-up count (freeze-point test: 681 beats, 649 with the mutant).
 - The dropped second clear of `IRQ_STATUS` in releases 1.3 and 2.1 (run
   clear-1; the unit test's case fails before the mend and passes after it).
 - The specification, interface, reference model, full-size RTL and the
@@ -198,8 +224,18 @@ Open from earlier releases:
   Weaknesses, and in the Varna-DWC integration notes. Hold is the thinnest
   margin, with 7.3 ps flat at FF and 10.3 ps in the tile of the 941 ps grade,
   and 5.7 ps flat at FF and 7.6 ps at the top of the 1.2 GHz grade.
-- The deck runs on a drawn share of the windows of each die, so windows
-  outside the draw were not checked.
+- The sign-off drc check runs the deck on a drawn share of the windows of
+  each large die, and passed three M4.S.2 gaps of release 2.0 (a tool row
+  in `tb/pending`). The full-die spacing check stands in for the spacing
+  rules of M2 to M7 on every level; the deck's other rules are checked only
+  in the drawn windows.
+- Release 2.1's tile abstract still leaves out the tile's own M4 in the
+  bands around its edge pins. Its routed top passes the full-die spacing
+  check, and taking the new abstract in would lay out anew the top that
+  carries the clear mend in metal.
+- The freeze-point test checks the freeze exactly for pointwise layers
+  only, from an empty engine and after one bank returns; the depthwise
+  freeze, later bank swaps and the weight ring's fill have no exact check.
 - The tile has 10,523 cells against the 26,000 of the plan, and the whole
   macro 99,249 synthesized cells against about 222,000. No logic is added to
   reach a size, so the top's outline is 513 x 144 um instead of about
@@ -380,7 +416,9 @@ its reason. The releases 1.0 to 1.3 keep their RTL, constraints and results.
   review found no fault (DR-33 to DR-37 fixed in documents and the proof).
 - Timing: synthesis at 833 ps builds the faster adders itself (the tile's
   row-to-row add went from -64.4 to +50.3 ps). The grade's tile keeps its
-  wires off its chain edges so that the top routes clean, builds leaves of at
+  wires off its chain edges but for the pins' tracks, and its abstract
+  carries its own M4 beside the pins, so that the top keeps the kit's
+  spacing there (since commit 8e4248d). The tile builds leaves of at
   most 32 clock pins, and the top aims repair at 15 ps, gives the SRAM clock
   pins a `BUFx12` and takes `scan_in` from the controller's flops beside the
   pins. The record Release 2.0, the 1.2 GHz grade in `runs/` gives the paths
@@ -415,42 +453,48 @@ and there `signoff lock` gives LOCK PASS. The record is Release 2.0, the 1.2
 GHz grade in `runs/`, with the pictures `runs/tile_1200.png` and
 `runs/top_1200.png`.
 
-The figures of release 2.0 come from run clean-6 (commit 040b130), whose
-routed DEFs equal those of the working build of run grade-1. The drop-in
-check of release 2.1 proves each inner pin wire covered, and on release
-2.0's views it fails at 22 of them (open, below).
+The top of release 2.0 has since been laid out again over a tile abstract
+that carries the tile's own M4 beside its edge pins (commit 8e4248d; the
+record Spacing at the tile's pins in release 2.0). A clean checkout of that
+commit rebuilt every level with routed DEFs equal to the working build's
+(run spacing-2), and `dwc_tile_1200` (27 checks) and `varna_dwc_1200` (29)
+gave SIGNOFF PASS at the release bars (run clean-9). The figures of the top
+below come from runs clean-9 and spacing-2, and those of the tile, whose
+layout did not change, from run clean-6 (commit 040b130). The drop-in check
+of release 2.1 proves each inner pin wire covered, and on release 2.0's
+views it fails at 21 of them (open, below).
 
 | target | specification | dwc_tile_1200 | varna_dwc_1200 |
 |---|---|---|---|
-| setup at SS, 833 ps | slack >= 0 | +45.9 ps | +25.4 ps |
-| hold at FF | slack >= 0 | +11.3 ps | +7.6 ps |
-| flat timing across both levels | slack >= 0 | | setup +34.0 ps, hold +5.7 ps |
-| partial-sum hop between tiles (flat) | slack >= 0 | | setup +204.4 ps, hold +30.4 ps |
+| setup at SS, 833 ps | slack >= 0 | +45.9 ps | +20.4 ps |
+| hold at FF | slack >= 0 | +11.3 ps | +9.3 ps |
+| flat timing across both levels | slack >= 0 | | setup +39.3 ps, hold +4.5 ps |
+| partial-sum hop between tiles (flat) | slack >= 0 | | setup +212.6 ps, hold +33.6 ps |
 | pointwise throughput | 128 MACs per cycle | | 128.0 |
 | depthwise cycles per output | at most 9 | | 8.93 |
 | core idle cycles between queued layers | at most 100 | | 50 |
-| utilization | 54% tile, 52% top, +/- 2 points | 55.74% | 52.46% |
+| utilization | 54% tile, 52% top, +/- 2 points | 55.74% | 52.44% |
 | die area, the 941 ps outline | 3,734 um2 tile, 74,158 um2 top | 3,733.3 um2 | 74,157.5 um2 |
-| drop-in: outline and pins of release 1.3 | one for one | | 561 of 561 pins equal on the outline, 22 inner wires open |
+| drop-in: outline and pins of release 1.3 | one for one | | 561 of 561 pins equal on the outline, 21 inner wires open |
 | channels between tiles | at most 10 um | | 7.99 to 8.03 um |
-| SLVT share | at most 25% | 14.1% | 5.6% |
+| SLVT share | at most 25% | 14.1% | 4.7% |
 | static IR drop, SRAM power scaled to 833 ps | 0.5% tile, 1.5% top | 0.31% | 1.28% |
-| port-register skew | 5% or 30 ps of the mean | 5.4 ps | 6.9 ps |
+| port-register skew | 5% or 30 ps of the mean | 5.4 ps | 9.1 ps |
 | clock-path slew at SS | at most 60 ps | 53.8 ps | 53.8 ps |
-| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 11.8 / 10.4 ps | 25.4 / 24.7 ps |
+| tree skew, all registers, SS / FF | 25 / 25 ps tile, 40 / 35 ps top | 11.8 / 10.4 ps | 31.2 / 22.4 ps |
 | register-file box | at most a third of the tile | 32.5% | |
 | south-edge pin order | scratchpad table, one for one | | 456 of 456 |
 | spare cells, with the standard cells | at least 1.5% of synthesized cells | 170 (1.57%) | 357 (2.36%) |
-| spare reach measured on the routed layouts | cells within a group's reach | 2.0 um, 2.5% of cells (open) | 66.6 um, every cell |
-| power at TT, bench workload, SRAMs at the specification's figures | recorded beside release 1.3's 81.1 mW | 5.28 mW | 92.5 mW (estimate) |
+| spare reach measured on the routed layouts | cells within a group's reach | 2.0 um, 2.5% of cells (open) | 60.1 um, every cell |
+| power at TT, bench workload, SRAMs at the specification's figures | recorded beside release 1.3's 81.1 mW | 5.28 mW | 92.2 mW (estimate) |
 | sign-off command | SIGNOFF PASS | PASS | PASS |
 | cells | about 26,000 a tile, 14,000 top | 10,837 | 15,105 (synthesized) |
 
 The top's power in the table counts each SRAM once, at the specification's
 figures scaled to 833 ps (32.8 mW for the seven), which are the SRAM
-estimate. The sign-off command's own figure, 129.1 mW, adds these to the
+estimate. The sign-off command's own figure, 128.8 mW, adds these to the
 power of the stand-in SRAM models (36.6 mW), so it counts each SRAM twice.
-With the models alone the top takes 96.3 mW, but the models are not a power
+With the models alone the top takes 96.0 mW, but the models are not a power
 model of the real SRAMs. For release 1.3 (run clean-5) the three counts
 give 81.1 mW with the specification's figures, 84.7 mW with the models and
 113.7 mW with both.
@@ -554,12 +598,14 @@ of the grade's queued send and of release 2.1's gates on the queues and the
 register file, the schedule check of the model, the APB and crossing unit
 test of releases 1.0, 1.1, 1.3 and 2.1, the same test on the RTL of
 releases 1.3 and 2.1 before the clear mend, where it must fail, the
-tile-level test, the
-tile's flow through placement with its equivalence and floorplan checks, and
-the early sign-off run of both levels. It prints each step's time; its 19
-steps passed in 1,581 s on a fresh clone of commit d972c98 with an empty
-`HOME`, while a clean `make signoff` run shared the machine (818 s for 17
-steps on commit 7e004f2 alone). The cancel's mutants (six minutes)
+output-bank freeze point of the top and of releases 1.3 and 2.1 and on a
+mutant of the sequencer, where it must fail, the full-die spacing check on
+its bad inputs and on the routed levels of every release, the tile-level
+test, the tile's flow through placement with its equivalence and floorplan
+checks, and the early sign-off run of both levels. It prints each step's
+time; its 22 steps passed in 3,346 s on a fresh clone of commit 9086c8d
+with an empty `HOME`, while a clean `make signoff` run shared the machine.
+The spacing step lays out every release's levels and took 1,241 s of that. The cancel's mutants (six minutes)
 and the coverage and mutant checks of the ECOs (four) moved to `make
 signoff`, whose whole sign-off runs repeat the latter, and the gate proofs
 of the tile and the PE run there too, to keep CI near 20 minutes with the
@@ -574,7 +620,9 @@ grade, the mask list of release 1.3, the spare reach trials, the grade's
 drop-in comparison, paths by class, queued-send proof and mutants, the
 cancel's mutants, and both levels of release 2.1 with their sign-off and
 the same checks, power by mode, gating report, SLVT list, gate proofs and
-mutants. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
+mutants. The full-die spacing check (`make drc-spacing`) runs on both
+levels of every release, and the freeze-point test on the RTL of the top and
+of releases 1.3 and 2.1. It runs outside the landing checks (`SIGNOFF_OPTIONS=--release`
 gives the release bars). `make handoff` builds the hand-off folder
 `build/handoff` of the release 1.3 top with the release 1.2 tile
 (`HANDOFF_TILE` and `HANDOFF_TOP` give an earlier release's) with its
@@ -584,7 +632,8 @@ for release 2.1 in `build/handoff_1200lp`. Other targets: `make
 grade-tile` and `make grade-top` build the grade's levels, `make lp-tile`
 and `make lp-top` release 2.1's (`make lp-base-top` its top before the clear
 mend), `make irq-clear-before` the unit test on the RTL before the clear
-mend, `make
+mend, `make bank-full`, `make bank-full-releases` and `make
+bank-full-mutant` the freeze-point test, `make
 tile-final` and `make top-final` build each level, `make eco2-tile`, `make
 eco2-top` and `make eco3` the release 1.2 and 1.3 levels, `make spare-reach`
 the reach trials, `make eco3-cancel-mutants` the cancel mutants, `make
@@ -608,7 +657,7 @@ tools and their command lines are described in the README of `tools/`.
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), verification plan, integration notes, design review, pin order |
 | `model/` | reference model and schedule check |
 | `rtl/` | `common/`, `tile/`, `top/` |
-| `tb/`, `tests/` | testbench, case files, unit and tile tests |
+| `tb/`, `tests/` | testbench, case files, unit, tile and freeze-point tests, bad inputs of the project's checks |
 | `constraints/` | SDC by level, grade and mode |
 | `flow/` | Tcl flow library (with the spare groups in `flow/lib/spares`) and the scripts of each level |
 | `signoff/` | sign-off configuration and the locked limits |
