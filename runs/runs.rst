@@ -488,6 +488,71 @@ made the run.
      - 0
      - 3,694 top 1.3, 1,935 tile, 3,465 top 2.1
      - 95ac412
+   * - spacing-seed3
+     - release 2.0's top before the mend, rebuilt from commit 9f6026e,
+       sign-off drc alone with ``--seed 3``
+     - drc FAIL: rule M4.S.2, 2 markers at one of the three gaps (156 of
+       780 windows); full-die spacing check: 3 markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 (full die)
+     - n/a
+     - 9f6026e
+   * - spacing-0
+     - release 2.0's top laid out over the tile abstract with the tile's
+       pin-band metal joined in full, on the working build
+     - GDS; full-die spacing check 0 markers; sign-off routing check FAIL,
+       126 end-of-line keep-out markers where joined pins abut the tile's
+       obstruction; not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ac263a2 with changes, layout not committed
+   * - spacing-1
+     - as spacing-0 with the joined pieces kept 72 nm short of the
+       obstruction, on the working build
+     - GDS; sign-off routing PASS, full-die spacing check 0 markers; spare
+       report FAIL (a NAND2 of ``spare_21`` 5.22 um from its group's
+       centre); not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 150b449 with changes, layout not committed
+   * - spacing-2
+     - as spacing-1 with the top's spare groups placed FIRM, on the working
+       build
+     - GDS; the grade's own checks pass but the drop-in (21 inner wires
+       open); full-die spacing check 0 markers on every level; hand-off
+       read 25 of 25
+     - +39.3 (flat)
+     - 0
+     - +4.5 (flat, FF)
+     - 0
+     - 0
+     - 3,729 top 2.0
+     - 8e4248d
+   * - clean-9
+     - all ten configurations, clean checkout, at the release bars
+       (``SIGNOFF_OPTIONS=--release``)
+     - GDS of every level, routed DEFs equal run spacing-2's byte for byte;
+       SIGNOFF PASS of ``dwc_tile`` (27), ``varna_dwc`` (30, the new fault
+       caught), ``dwc_tile_1200`` (27) and ``varna_dwc_1200`` (29); the grade's own
+       checks pass but the drop-in
+     - +20.4 top 2.0, the rest as clean-8
+     - 0
+     - +9.3 top 2.0
+     - 0
+     - 0 (3 in clean-8's top 2.0 by the full-die check)
+     - 3,729 top 2.0
+     - 8e4248d
 
 The records are Tile size and register-file depth, Tile back end, Top
 placement, Top back end, Closure from a clean checkout (runs
@@ -496,5 +561,6 @@ tile-backend-F to clean-2), Release 1.0, Release 1.1 start queue ECO
 eco2-2 and clean-4), Release 1.3 cancel (runs eco3-1 and clean-5) and Release
 2.0, the 1.2 GHz grade (runs top-1200-a to clean-6) and Release 2.1, power
 recovery of the 1.2 GHz grade (runs lp-1 to clean-7) and Clear mend of
-releases 1.3 and 2.1 (runs clear-0 to clean-8), each in a file of its own
-in this folder.
+releases 1.3 and 2.1 (runs clear-0 to clean-8) and Spacing at the tile's
+pins in release 2.0 (runs spacing-seed3 to clean-9), each in a file of its
+own in this folder.
