@@ -543,9 +543,12 @@ made the run.
      - all ten configurations, clean checkout, at the release bars
        (``SIGNOFF_OPTIONS=--release``)
      - GDS of every level, routed DEFs equal run spacing-2's byte for byte;
-       SIGNOFF PASS of ``dwc_tile`` (27), ``varna_dwc`` (30, the new fault
-       caught), ``dwc_tile_1200`` (27) and ``varna_dwc_1200`` (29); the grade's own
-       checks pass but the drop-in
+       full sign-off PASS of all ten (``varna_dwc`` with 30, its new fault
+       caught). Of the 93 steps of ``make signoff``, run in three passes
+       of one clone (the grade first, the project's own checks beside the
+       last sign-off runs), 89 passed and 3 failed, the open items
+       ``grade-dropin``, ``lp-dropin`` and ``lp-clock-tree``;
+       ``lp-gating-mutants`` had not ended at the time of this entry
      - +20.4 top 2.0, the rest as clean-8
      - 0
      - +9.3 top 2.0

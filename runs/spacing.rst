@@ -148,6 +148,25 @@ scripts):
      - 226,460 um
 
 The routed DEFs of releases 1.0 to 1.3 and 2.1 equal runs clean-8 and
-clear-1 byte for byte. In run clean-9, ``varna_dwc`` gave SIGNOFF PASS with
-30 checks, its faults check now catching the sequencer mutant through the
-freeze-point test, and ``dwc_tile`` with 27.
+clear-1 byte for byte. Run clean-9 went on to sign off all ten
+configurations at the release bars, ``varna_dwc`` with 30 checks, its
+faults check now catching the sequencer mutant through the freeze-point
+test. It ran ``make signoff`` in three passes of one clone, the grade's
+steps first and the project's own checks beside the last sign-off runs:
+
+.. code-block:: text
+
+    SIGNOFF PASS dwc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+    SIGNOFF PASS varna_dwc_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS dwc_tile_eco2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS varna_dwc_eco3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS dwc_tile_1200lp: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS varna_dwc_1200lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Of its 93 steps, 89 passed and 3 failed, the open items ``grade-dropin``,
+``lp-dropin`` and ``lp-clock-tree``. The last step, ``lp-gating-mutants``,
+had not ended when this record was written. Every full-die spacing check
+passed, and so did the freeze-point test on all three RTLs and its mutant
+run.
