@@ -546,9 +546,9 @@ made the run.
        full sign-off PASS of all ten (``varna_dwc`` with 30, its new fault
        caught). Of the 93 steps of ``make signoff``, run in three passes
        of one clone (the grade first, the project's own checks beside the
-       last sign-off runs), 89 passed and 3 failed, the open items
-       ``grade-dropin``, ``lp-dropin`` and ``lp-clock-tree``;
-       ``lp-gating-mutants`` had not ended at the time of this entry
+       last sign-off runs), 90 passed and 3 failed, the open items
+       ``grade-dropin``, ``lp-dropin`` and ``lp-clock-tree``, in about 270
+       minutes beside CI
      - +20.4 top 2.0, the rest as clean-8
      - 0
      - +9.3 top 2.0

@@ -165,8 +165,7 @@ steps first and the project's own checks beside the last sign-off runs:
     SIGNOFF PASS dwc_tile_1200lp: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS varna_dwc_1200lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-Of its 93 steps, 89 passed and 3 failed, the open items ``grade-dropin``,
-``lp-dropin`` and ``lp-clock-tree``. The last step, ``lp-gating-mutants``,
-had not ended when this record was written. Every full-die spacing check
+Of its 93 steps, 90 passed and 3 failed, the open items ``grade-dropin``,
+``lp-dropin`` and ``lp-clock-tree``. Every full-die spacing check
 passed, and so did the freeze-point test on all three RTLs and its mutant
 run.

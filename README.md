@@ -40,8 +40,7 @@ minutes, and the 3 that failed are open items listed below
 8e4248d, which lays out release 2.0's top again, rebuilt every level with
 the working build's routed DEFs, release 2.1's equal to run clean-8's, and
 signed off all ten configurations at the release bars (run clean-9, in
-Release 2.0 below): 89 of its 93 steps passed, the same 3 failed, and
-`lp-gating-mutants` had not ended when this was written. The figures of releases 1.0 to 2.0 are in their own
+Release 2.0 below): 90 of its 93 steps passed, and the same 3 failed. The figures of releases 1.0 to 2.0 are in their own
 sections below.
 
 | target | specification | dwc_tile_1200lp | varna_dwc_1200lp |
